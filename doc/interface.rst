@@ -1,0 +1,200 @@
+Photinia-RSP interface
+======================
+
+This page specifies what is seen at the chip's ports: the pins and their timing, the host link's bytes
+and packets, the registers, the resets, and the outcome wherever two requests meet on one resource. It is
+written to verify from. The function behind it is in :doc:`spec`.
+
+Ports
+-----
+
+================== ===== ===== ========== =========================================================
+Port               Dir   Side  Clock      Function
+================== ===== ===== ========== =========================================================
+``adc_clk``        in    W     (clock)    ADC sample clock, 100 MHz, forwarded with the data
+``adc_data[13:0]`` in    W     adc_clk    ADC sample, two's complement
+``adc_sync``       in    W     adc_clk    high with the sample at range zero of a pulse
+``host_rx_data``   in    N     host_clk   host to chip byte
+``host_rx_valid``  in    N     host_clk   host to chip byte valid
+``host_rx_ready``  out   N     host_clk   chip accepts a byte
+``host_tx_data``   out   E     host_clk   chip to host byte
+``host_tx_valid``  out   E     host_clk   chip to host byte valid
+``host_tx_ready``  in    E     host_clk   host accepts a byte
+``core_clk``       in    S     (clock)    core clock, 120 MHz
+``host_clk``       in    S     (clock)    host link clock, 50 MHz, shared with the host
+``rst_n``          in    S     async      chip reset, active low
+``test_mode``      in    S     static     1 selects scan test
+``scan_en``        in    S     test clock 1 shifts the scan chains (0 in functional use)
+``bist_start``     in    S     async      a rising edge starts memory BIST
+``scan_in[2:0]``   in    S     test clock scan chain inputs
+``scan_out[2:0]``  out   S     test clock scan chain outputs
+================== ===== ===== ========== =========================================================
+
+Every input is sampled on the rising edge of its clock. The ADC data is valid from 1.0 ns to 4.5 ns after
+the rising edge of ``adc_clk`` at its pin, and ``adc_sync`` alike. Host inputs are valid 10 ns after the
+rising edge of ``host_clk`` at its pin and held 2 ns after the next. Host outputs change at most 12 ns
+after the rising edge of ``host_clk`` into 10 pF. In scan shift all three clocks run at 25 MHz, inputs
+are valid 10 ns after the clock and held 2 ns, and outputs change at most 28 ns after it. ``rst_n``,
+``test_mode`` and ``bist_start`` are asynchronous or static. ``bist_start`` must stay high or low for at
+least three ``core_clk`` cycles.
+
+Host link
+---------
+
+Bytes
+  Each direction is a byte with valid and ready. A byte moves on a rising edge of ``host_clk`` at which
+  valid and ready are both high. The sender holds data and valid until that edge. The chip drives
+  ``host_rx_ready`` low while it is in reset and while its command FIFO is full, and holds
+  ``host_tx_data`` stable while ``host_tx_valid`` is high and ``host_tx_ready`` is low.
+
+Framing
+  A packet is ``START TYPE LEN PAYLOAD CHECK``, with START = 0x7E. Inside a packet any byte equal to 0x7E
+  or 0x7D is sent as 0x7D followed by the byte XOR 0x20. LEN counts the payload bytes. CHECK is the
+  CRC-8 with polynomial 0x07, initial value 0, most significant bit first, no reflection and no final
+  XOR, over TYPE, LEN and PAYLOAD before escaping. (Its check value over the ASCII string "123456789" is
+  0xF4.) Multi-byte fields are big-endian.
+
+Packets from the host:
+
+======= ====== ===== ================================ ==================================================
+Name    TYPE   LEN   Payload                          Action
+======= ====== ===== ================================ ==================================================
+WRITE   0x01   5     ADDR, DATA[31:24] ... DATA[7:0]  writes a register
+READ    0x02   1     ADDR                             sends a READ_DATA packet with the register's value
+======= ====== ===== ================================ ==================================================
+
+Packets from the chip:
+
+========= ====== ===== =================================================================================
+Name      TYPE   LEN   Payload
+========= ====== ===== =================================================================================
+READ_DATA 0x81   5     ADDR, DATA[31:24] ... DATA[7:0]
+MOMENT    0x82   10    DWELL, GATE, POWER[15:8], POWER[7:0], CLUTTER_RATIO (2), WIDTH (2), VELOCITY (2)
+========= ====== ===== =================================================================================
+
+For example, a READ of address 0x00 is the bytes ``7E 02 01 00 C3``, and its answer is
+``7E 81 05 00 52 53 50 01 9A``.
+
+Errors
+  The chip drops a host packet, counts it in RX_ERRORS and sends nothing for it when:
+
+  * a START arrives before the packet is complete (the packet is truncated; the new START begins a new
+    packet),
+  * TYPE is not 0x01 or 0x02,
+  * LEN is not the length of its TYPE,
+  * CHECK does not match,
+  * 0x7D is followed by a byte other than 0x5E or 0x5D,
+  * a READ or WRITE names an address that is not in the register map, or a WRITE names a read-only
+    register.
+
+  After an error, and after reset, the chip ignores bytes until the next START. Bytes between packets are
+  ignored and not counted. Packets are executed in the order they arrive.
+
+  A host that sees a START inside a packet from the chip must drop the partial packet. This happens only
+  when ``rst_n`` cuts a packet short. No other reset cuts a chip packet, because the chip to host FIFO
+  takes only whole packets.
+
+Registers
+---------
+
+Addresses are 8 bits and data 32 bits. Unused bits read 0 and are ignored on write.
+
+======= ================== ======= ============= ===========================================================
+Address Name               Access  Reset         Contents
+======= ================== ======= ============= ===========================================================
+0x00    ID                 RO      0x52535001    identification
+0x01    CTRL               RW      0             bit 0 RX_RESET, bit 1 PROC_RESET (each held while 1); bit 2
+                                                 BIST_START (writing 1 starts BIST, reads 0)
+0x02    STATUS             RO/W1C  0             see below
+0x03    GATES              RW      256           range gates per pulse, bits 8:0; 0 acts as 1, above 256 as 256
+0x04    T1_COUNT           RW      60000         short interval in ADC samples, bits 16:0
+0x05    T2_COUNT           RW      90000         long interval in ADC samples, bits 16:0
+0x06    TOLERANCE          RW      32            interval tolerance in ADC samples, bits 9:0
+0x07    NCO_FREQ           RW      0x40000000    NCO phase step per ADC sample
+0x08    PASSES             RW      4             filter passes, bits 2:0; 0 acts as 1, above 4 as 4
+0x09    NOTCH_WIDTH        RW      1             bit 0: 1 notches three bins at each replica, 0 one
+0x0A    DWELLS             RO      0             bits 15:0 dwells accepted, bits 31:16 dwells dropped
+0x0B    RX_ERRORS          RW0     0             dropped host packets, bits 15:0, saturating
+0x0C    CYCLES             RO      0             core_clk cycles since reset, wrapping
+0x10    LANE0_BUSY         RO      0             core_clk cycles in which lane 0 was busy, wrapping
+0x11    LANE1_BUSY         RO      0             the same for lane 1
+0x12    LANE2_BUSY         RO      0             the same for lane 2 (0 without it)
+0x14    LANE0_GATE_MAX     RW0     0             largest gate time of lane 0, bits 15:0
+0x15    LANE1_GATE_MAX     RW0     0             the same for lane 1
+0x16    LANE2_GATE_MAX     RW0     0             the same for lane 2 (0 without it)
+======= ================== ======= ============= ===========================================================
+
+RW0 registers are cleared by any write. The reset values are those after ``rst_n``. No other reset
+changes a register, except that PROC_RESET and BIST clear nothing here and the counters keep counting.
+
+STATUS:
+
+===== ============== ===========================================================================
+Bit   Name           Meaning
+===== ============== ===========================================================================
+0     DWELL_DROPPED  a started dwell was dropped (bad interval or rx reset); write 1 to clear
+1     DWELL_OVERRUN  a completed dwell was dropped because the reader was busy; write 1 to clear
+2     RX_ACTIVE      the ADC capture and receiver are out of reset in both clock domains
+3     PROC_ACTIVE    the processing side is out of reset
+4     BIST_BUSY      BIST is running
+5     BIST_DONE      BIST has finished since it was last started
+6     BIST_PASS      the last BIST found no error (valid with BIST_DONE)
+11:8  BIST_FAIL_ID   first failing macro port: 0 to 7 buffer SRAMs, 8 + 2L lane L port A,
+                     9 + 2L lane L port B, 15 none
+===== ============== ===========================================================================
+
+A lane is busy from the first SRAM read of a gate's window step until the gate's last result is taken.
+The gate time is measured over the same span.
+
+Resets
+------
+
+``rst_n``
+  Asserting it resets every register of all three clock domains at once, asynchronously, and the host
+  link stops at once (a chip packet may be cut short). Each domain leaves reset within three cycles of
+  its own clock after ``rst_n`` rises. ``host_rx_ready`` is low during reset and rises once both sides
+  of the host to core FIFO run (within eight ``host_clk`` cycles after ``rst_n`` rises); the first byte
+  offered while it is high is accepted. ADC samples are used once STATUS.RX_ACTIVE is 1, and the first
+  ``adc_sync`` taken then starts a provisional pulse 0. Registers read their reset values.
+
+RX_RESET (CTRL bit 0)
+  While it is 1, the ADC capture, the ADC FIFO, the receiver, the framer and the buffer's write side are
+  held in reset, STATUS.RX_ACTIVE reads 0, and samples are discarded. A started dwell is dropped
+  (STATUS.DWELL_DROPPED). The processing side, moment packets and the host link carry on, and the bank
+  being read is finished. After it is written to 0, RX_ACTIVE becomes 1 within eight ``adc_clk`` cycles
+  plus eight ``core_clk`` cycles; from then on the first ``adc_sync`` starts a provisional pulse 0.
+
+PROC_RESET (CTRL bit 1)
+  While it is 1, the buffer's read side, the scheduler, the lanes and the estimators are held in reset,
+  STATUS.PROC_ACTIVE reads 0, and a dwell that completes is dropped as an overrun (the reader is not
+  available). Gates not yet turned into moments are lost. A moment packet already handed to the link is
+  sent whole. The receiver carries on filling. After it is written to 0 the reader is idle and the next
+  completed dwell is accepted, numbered 0, and processed from its first gate.
+
+BIST
+  While BIST runs it holds both RX_RESET and PROC_RESET in effect, with the outcomes above, whatever CTRL
+  holds. When it ends both are released (unless CTRL still holds them) and the next dwell starts fresh.
+  The host link and the registers work throughout, so STATUS can be polled.
+
+Where requests meet
+-------------------
+
+* A register write against a dwell in flight: GATES, T1_COUNT, T2_COUNT, TOLERANCE and NCO_FREQ are taken
+  by the receiver at the next provisional pulse 0, PASSES and NOTCH_WIDTH by the buffer at the next bank
+  swap for every gate of that dwell. A dwell in flight is never changed.
+* A READ against moment packets: packets leave in the order they are written into the chip to host FIFO.
+  Between packets, a waiting READ_DATA goes before a waiting MOMENT, so a READ_DATA waits for at most the
+  one MOMENT packet being written. MOMENT packets stay in gate order.
+* A WRITE followed by a READ of the same register: the READ returns the written value. Packets are executed
+  in order.
+* A WRITE of STATUS with a bit to clear in the same cycle as a new event that sets it: the bit stays set.
+* A WRITE to RW0 registers in the same cycle as an update: the register reads 0 afterwards, and the
+  update is lost.
+* BIST against traffic: BIST starts at once. The rx and proc resets take effect in the same cycle. Memories
+  are rewritten, so the dwell in flight is dropped and the one being processed is abandoned. A start
+  (pin or CTRL) while BIST runs is ignored.
+* A bank swap against a slow reader: the completed dwell is dropped whole as an overrun, and the reader
+  finishes its own dwell undisturbed.
+* Host back-pressure: while ``host_tx_ready`` is low the chip holds its byte. Moment packets wait in
+  order, the lanes wait behind them, and when the buffer's reader cannot finish a dwell in time the next
+  dwell is dropped as an overrun. No moment of an accepted dwell is lost.

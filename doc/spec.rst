@@ -1,0 +1,396 @@
+Photinia-RSP specification
+==========================
+
+Photinia-RSP is the range processor of a staggered-PRT X-band weather radar. It takes 14-bit ADC
+samples at 100 MS/s, forms 256 range gates of 150 m as 16-bit I/Q for every pulse, holds a dwell of 16
+pulses, removes ground clutter from each gate with an iterative frequency-domain filter, and sends power,
+clutter ratio, spectrum width and unfolded velocity for every gate to a host over a byte-wide link. The
+core clock is 120 MHz. The chip is built in IHP SG13G2 as one flat level, `photinia`, with 68 pads, 10
+SRAMs and about 32,000 standard cells. Ports, registers, packets and resets are specified in
+:doc:`interface`. This page gives the function, bit-exact where the testbench compares results, the
+memories, the clocks and the unit interfaces. The floorplan and power grid are in :doc:`floorplan`.
+
+The reference model in ``model/`` implements this page in integer arithmetic and produces the
+testbench's inputs and expected results.
+
+Data flow
+---------
+
+Samples enter on the west edge and moments leave on the east edge.
+
+================= ================================================ ========== ====================
+Unit              Modules                                          Clock      Cells (estimate)
+================= ================================================ ========== ====================
+ADC capture       ``adc_capture``                                  adc, core  400
+Receiver          ``rx_nco``, ``rx_mixer``, ``rx_cic``,            core       9,000
+                  ``rx_cfir``, ``rx_pulse``
+Range-gate buffer ``rgb_ctrl``, 8 ``rgb_sram``                     core       3,000
+Lane scheduler    ``lane_sched``                                   core       500
+Clutter filter    ``cf_lane`` with ``cf_seq``, ``cf_cmac``,        core       6,500 each
+lane (LANES)      ``cf_notch``, ``lane_sram``
+Estimators        ``ac_est``, ``mom_calc``                         core       6,000
+Host link         ``host_rx``, ``host_tx``, ``cfg_regs``           host, core 3,000
+Memory BIST       ``mbist``                                        core       1,000
+Test and reset    ``test_ctrl``, ``reset_sync``                    all        300
+================= ================================================ ========== ====================
+
+``LANES`` (1 to 3, default 2) is the only sizing parameter of ``photinia_core``. Every rate change in the
+receiver is a clock enable, and no clock is divided.
+
+Number formats
+--------------
+
+All samples are two's complement. A complex word in memory or on an internal bus is 32 bits, with the
+real part (I) in bits 31 to 16 and the imaginary part (Q) in bits 15 to 0. ``>>>`` is an arithmetic
+shift right, which rounds toward minus infinity. ``rnd(a, s)`` is ``(a + 2^(s-1)) >>> s``, rounding
+half up. ``sat16(a)`` clamps to -32768 to 32767. Tables of constants are computed with
+``floor(v + 0.5)`` and are listed by ``model/tables.py``, which the RTL table generator also uses.
+
+Receiver
+--------
+
+ADC samples (``adc_data``, 14 bits, two's complement) and the range-zero mark (``adc_sync``) are
+registered at the pads on ``adc_clk`` and cross to ``core_clk`` in an asynchronous FIFO. The core takes
+at most one sample a cycle, so at 120 MHz the FIFO never fills. Let n be the sample index since the last
+sample with ``adc_sync`` high, so that the sync sample has n = 0.
+
+NCO and mixer
+  The phase is ``phase(n) = (n * NCO_FREQ) mod 2^32``. The table index is ``p = phase[31:22]`` (10 bits),
+  split into the quadrant ``q = p[9:8]`` and ``i = p[7:0]``. The quarter-wave table holds
+  ``S[i] = floor(32767 * sin(2 pi (2i + 1) / 2048) + 0.5)`` for i = 0 to 255. Then ``sin(p)`` is
+  ``S[i]``, ``S[255-i]``, ``-S[i]``, ``-S[255-i]`` for q = 0, 1, 2, 3, and ``cos(p) = sin((p + 256) mod
+  1024)``. The mixer gives ``I(n) = (x(n) * cos(p)) >>> 13`` and ``Q(n) = (x(n) * -sin(p)) >>> 13``, both
+  within 16 bits.
+
+CIC decimator
+  Fourth order, decimation by 25, with 35-bit registers that wrap. All integrator and comb registers are
+  cleared when the sync sample arrives, before it is added. For each sample, in this order and all from
+  the values before the update: ``i4 += i3``, ``i3 += i2``, ``i2 += i1``, ``i1 += x``. (The cascade is
+  registered, so ``i4`` sees ``x`` three samples late.) After the update for a sample with n mod 25 = 24,
+  the combs run once: ``d1 = i4 - z1``, ``d2 = d1 - z2``, ``d3 = d2 - z3``, ``d4 = d3 - z4``, then
+  ``z1 = i4``, ``z2 = d1``, ``z3 = d2``, ``z4 = d3``. The output is ``c(m) = sat16(d4 >>> 19)`` for the
+  m-th such sample (m = 0, 1, ...). I and Q are filtered alike. The gain is 25^4 / 2^19 = 0.745.
+
+Compensation FIR
+  24 taps, decimation by 4, at the CIC output rate of 4 MS/s. Gate g is
+  ``y(g) = sat16(rnd(sum over k = 0..23 of h[k] * c(4g + 3 - k), 15))`` with ``c(j) = 0`` for j < 0, so the
+  delay line is empty at each sync. The taps (Q15, sum 32768) come from ``model/design_cfir.py``:
+
+  ``180 237 77 -369 -987 -1451 -1330 -293 1677 4185 6523 7935 7935 6523 4185 1677 -293 -1330 -1451 -987 -369 77 237 180``
+
+  Gate g is complete once sample n = 100 g + 99 has been taken. Only gates 0 to G-1 are formed, where G is
+  the dwell's gate count. The gate sample written to the buffer is ``{y_I(g), y_Q(g)}``.
+
+Pulse and dwell framing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pulse intervals alternate between T1 (600 us) and T2 (900 us). ``rx_pulse`` counts samples between syncs.
+The interval of a pulse is the n of the next sync (the counter saturates at 131,071), and it matches
+T1 when ``|interval - T1_COUNT| <= TOLERANCE``, and likewise for T2. A pulse is complete when its interval
+is at least 100 G samples, so that all G gates were formed. The last gate of a pulse is written even when
+the next sync follows right after sample 100 G - 1.
+
+A dwell holds 16 pulses. Pulse 0 opens a T1 interval, so even pulses open T1 intervals and odd pulses T2.
+On the uniform grid of 40 slots of 300 us, pulse p lies in slot ``s(p) = 5 floor(p/2) + 2 (p mod 2)``,
+that is 0, 2, 5, 7, ..., 35, 37.
+
+The framer is in one of the states HUNT, PROVISIONAL (pulse 0 written, its interval not yet known) and
+PULSE p (p = 1 to 15). At every sync:
+
+==================== ================================================= =====================================
+State                Condition on the interval just ended               Next state for the new sync
+==================== ================================================= =====================================
+HUNT                 (no interval)                                      PROVISIONAL
+PROVISIONAL          complete and matches T1                            PULSE 1
+PROVISIONAL          anything else                                      PROVISIONAL (restart, nothing dropped)
+PULSE p, p < 15      complete and matches T2 (p odd) or T1 (p even)     PULSE p+1
+PULSE 15             complete and matches T2                            PROVISIONAL, and the dwell is done
+PULSE p              anything else                                      PROVISIONAL, and the dwell is dropped
+==================== ================================================= =====================================
+
+The T1 test is made first, so with T1_COUNT equal to T2_COUNT every interval of the right length
+matches. A dwell is *started* once it reaches PULSE 1. Dropping a started dwell sets the DWELL_DROPPED
+status bit and counts in DWELLS. ``rx_reset`` (and BIST, which holds it) returns the framer to HUNT, and
+if a dwell was started it is dropped in the same way. GATES, T1_COUNT, T2_COUNT, TOLERANCE and NCO_FREQ
+are copied into the receiver at every sync that enters PROVISIONAL, so a register write takes effect at
+the next dwell start and never changes a dwell in flight.
+
+Every gate of the current pulse is written to the buffer as it is formed, into the fill bank at pulse
+index p (0 in PROVISIONAL). A restart overwrites pulse 0. When a dwell is done the buffer is asked to
+swap banks.
+
+Range-gate buffer
+-----------------
+
+The buffer has two banks of four RM_IHPSG13_1P_512x64 SRAMs (``rgb_sram`` 0 to 3 are bank 0, 4 to 7
+bank 1). SRAM k of a bank holds pulses 4k to 4k+3. Pulse p of gate g lies in SRAM ``p[3:2]`` at address
+``{g[7:0], p[1]}``, in bits 31 to 0 for even p and 63 to 32 for odd p. The receiver writes one 32-bit half
+with the bit mask.
+
+The *fill bank* is written by the receiver. The *read bank* is read by the processing side. When a dwell
+is done:
+
+* if the reader is idle, the banks swap. The reader starts on the completed dwell, with its gate count G
+  and the PASSES and NOTCH_WIDTH values of that moment, and the next dwell fills the other bank. The dwell
+  is counted as accepted in DWELLS and numbered (8 bits, from 0 after ``rst_n`` or ``proc_reset``).
+* if the reader is still loading gates of the previous dwell, the completed dwell is dropped whole, the
+  DWELL_OVERRUN status bit is set, DWELLS counts a drop, and the next dwell fills the same bank again.
+
+The reader is idle once every gate of its dwell has been loaded into a lane. The bank pointer is reset
+only by ``rst_n``. ``rx_reset`` leaves the read side alone. ``proc_reset`` makes the reader idle and
+abandons the rest of its dwell, and leaves the fill side alone.
+
+Reading a gate takes two SRAM reads, each of all four SRAMs of the bank at once (the 256-bit read bus):
+address ``{g, 0}`` gives pulses 0, 1, 4, 5, 8, 9, 12, 13 and ``{g, 1}`` gives 2, 3, 6, 7, 10, 11, 14,
+15. The bus multiplexers at the spine offer these 16 pulses one at a time, in that order, to the lane that
+takes the gate, at one pulse a cycle while the lane accepts.
+
+Lane scheduler
+--------------
+
+Gates are handed to lanes in turn: gate j of the stream (counted over dwells, from 0 after ``proc_reset``)
+goes to lane ``j mod LANES``, as soon as that lane has a free input region. Results are taken from the
+lanes in the same order, so moments leave in gate order. A lane that finishes early waits.
+
+Clutter-filter lane
+-------------------
+
+Each lane owns one RM_IHPSG13_2P_256x32 SRAM (``lane_sram``) and one complex multiply-accumulate
+(``cf_cmac``). Its word addresses are:
+
+========= ======== ===================================================
+Region    Address  Contents
+========= ======== ===================================================
+GRID      0-39     time-domain grid, 40 slots
+TEMP      64-103   stage outputs between the two factors of a transform
+SPEC      128-167  spectrum, 40 bins
+MEAS      192-207  windowed measured samples, by pulse
+INPUT 0   224-239  raw samples of a waiting gate, by pulse
+INPUT 1   240-255  the same, second region
+========= ======== ===================================================
+
+A gate is loaded into a free input region in the background while the previous gate runs. The region
+stays in use until the gate's last result has been handed on.
+
+Window
+  ``u(p) = x(p) * w[p] >>> 16`` for each part, with the Hamming weights
+  ``w[p] = floor(32767 (0.54 - 0.46 cos(2 pi (s(p) + 0.5) / 40)) + 0.5)``:
+  ``2668 3769 7905 11926 18877 23462 29156 31620 32721 31620 27483 23462 16512 11926 6233 3769``.
+  The extra halving leaves one bit of headroom for the transforms. ``u`` is written to MEAS.
+
+Grid
+  The input ``g(n)`` of a pass's forward transform is ``u(p)`` where n = s(p), and elsewhere zero in pass
+  1 and the previous pass's inverse transform in later passes. This substitution is the restore step: it
+  is made by the sequencer's read addresses, and GRID holds the inverse transform unchanged.
+
+Transforms
+  A 40-point DFT is taken in the Good-Thomas form with N1 = 5 and N2 = 8. The twiddle tables are
+  ``C_N[m] = floor(A 16384 cos(2 pi m / N) + 0.5)`` and ``S_N[m]`` likewise with sin, with A = 1 except
+  where stated. The forward twiddle is ``(C, -S)`` and the inverse ``(C, +S)``, at index ``m`` taken
+  modulo N. Each output is one sum of 5 or 8 complex products accumulated in full precision, then
+  ``sat16(rnd(sum, shift))`` on each part. The four stages are:
+
+  ====== ============================================== ========================================== ===== ======
+  Stage  Reads                                          Writes                                     A     Shift
+  ====== ============================================== ========================================== ===== ======
+  F1     ``g((8 n1 + 5 n2) mod 40)``, n1 = 0..4          ``TEMP[8 k1 + n2]``, W5 index n1 k1         1     16
+  F2     ``TEMP[8 k1 + n2]``, n2 = 0..7                  ``SPEC[(16 k1 + 25 k2) mod 40]``, W8 n2 k2  1     17
+  I1     ``SPEC[(16 k1 + 25 k2) mod 40]``, k1 = 0..4     ``TEMP[8 n1 + k2]``, W5 index n1 k1         1     16
+  I2     ``TEMP[8 n1 + k2]``, k2 = 0..7                  ``GRID[(8 n1 + 5 n2) mod 40]``, W8 n2 k2    0.8   12
+  ====== ============================================== ========================================== ===== ======
+
+  F1 and I1 use the forward and inverse W5, F2 and I2 the forward and inverse W8 (A = 0.8 in I2). The
+  twiddle values are:
+
+  ==== ======================================================================
+  W5   C: 16384 5063 -13255 -13255 5063, S: 0 15582 9630 -9630 -15582
+  W8   C: 16384 11585 0 -11585 -16384 -11585 0 11585, S: 0 11585 16384 11585 0 -11585 -16384 -11585
+  W8x  C: 13107 9268 0 -9268 -13107 -9268 0 9268, S: 0 9268 13107 9268 0 -9268 -13107 -9268 (A = 0.8)
+  ==== ======================================================================
+
+  So SPEC holds the DFT over 32, and a round trip gives back u. The product of a word (a, b) and a twiddle
+  (c, d) is ``(a c - b d, a d + b c)``, each product 16 x 16 bits. A sum of eight terms needs 36 bits.
+
+Notch and interpolation
+  The zero-velocity bin and its replicas are bins k0 = 0, 8, 16, 24 and 32 (the stagger pattern repeats
+  every 5 slots, so a stationary target shows in every eighth bin). With NOTCH_WIDTH = 1, for each k0 in
+  that order, bins k0-1, k0, k0+1 are replaced by ``L + ((R - L) * j >>> 2)`` for j = 1, 2, 3, where
+  ``L = SPEC[k0-2]`` and ``R = SPEC[k0+2]`` (indices modulo 40, values read before any replacement of this
+  pass, each part separately). With NOTCH_WIDTH = 0, bin k0 alone becomes ``(L + R) >>> 1`` with
+  ``L = SPEC[k0-1]`` and ``R = SPEC[k0+1]``. The notched bins of one k0 never overlap the neighbours of
+  another, so the order does not change the result.
+
+Passes
+  A pass is F1, F2, notch, I1, I2. PASSES (1 to 4) passes run on a gate. The result of the gate is the last
+  pass's GRID value at each measured slot, ``v(p) = GRID[s(p)]``, handed to the estimators in pulse order.
+  The measured samples are not restored into the result, so a clutter-only gate is suppressed.
+
+Timing of a lane
+  ``cf_cmac`` takes one complex term a cycle: four 16 x 16 multipliers in two pipeline stages, the two
+  product sums, and two 36-bit accumulators. Each accumulator is loaded by the first term of each sum and
+  adds every later term, and its loop holds only that adder and the load multiplexer, so it closes in one
+  cycle and consecutive sums run back to back. The lane pipeline is: read address, SRAM read, DOUT
+  register, two multiplier stages, accumulate, round and saturate, write. A forward or inverse transform
+  is 200 + 320 = 520 terms, so a pass costs about 1,100 cycles and four passes about 4,400.
+
+  The sequencer issues no read of an address in the cycle that the same address is written, because the
+  two-port macro has no conflict handling; ``lane_sram`` asserts this. A pass's last result must turn into
+  the next pass's first SRAM read within 8 cycles: counted from the cycle in which the last read of I2 is
+  issued to the cycle in which the first read of the next F1 is issued, the turnaround is at most 8, and
+  ``cf_seq`` asserts it.
+
+  The *gate time* runs from the first SRAM read of the gate's window step to the cycle in which its last
+  result is handed to the estimators. It must be at most 5,000 cycles at four passes, against the 5,625
+  cycles a gate that a 12 ms dwell of 256 gates allows (1,440,000 / 256). Loading the next gate is not
+  counted. Each lane reports its largest gate time and its busy cycles in registers (see
+  :doc:`interface`), and the testbench's workload run prints the largest as ``FIGURE gate_cycles N``.
+
+Estimators
+----------
+
+``ac_est`` takes the unfiltered samples ``x(p)`` from the bus while a gate is loaded into a lane, and
+forms ``PU = sum |x(p)|^2`` (40 bits, kept until the gate's result arrives). From the lane's result
+``v(p)`` it forms, in 40-bit two's complement:
+
+* ``R0 = sum over p = 0..15 of |v(p)|^2``
+* ``R1 = sum over p = 0, 2, ..., 14 of conj(v(p)) v(p+1)`` (lag T1, 8 pairs)
+* ``R2 = sum over p = 1, 3, ..., 13 of conj(v(p)) v(p+1)`` (lag T2, 7 pairs)
+
+``mom_calc`` then forms the four moments with these building blocks.
+
+Logarithm
+  For an unsigned x, ``L(x) = 0`` if x = 0. Otherwise, with ``e = bit length of x - 1`` and the six bits
+  after the leading one ``m = floor(x * 64 / 2^e) - 64``, ``L(x) = 256 e + T[m]`` with
+  ``T[m] = floor(256 log2(1 + m/64) + 0.5)``. L is log2 in steps of 1/256.
+
+CORDIC
+  For a complex ``(a, b)``: ``sh = max(0, bitlen(max(|a|, |b|)) - 20)``, ``x = a >>> sh``,
+  ``y = b >>> sh``. If x < 0, then ``x = -x``, ``y = -y`` and ``z = 32768``, else ``z = 0``. For
+  i = 0 to 15, from the values before the step: if y >= 0, ``x += y >>> i``, ``y -= x >>> i``,
+  ``z += A[i]``, else ``x -= y >>> i``, ``y += x >>> i``, ``z -= A[i]``. The angle is z modulo 65536 as a
+  signed 16-bit number (32768 is pi), and the magnitude is ``((x * 19898) >> 15) << sh``. The arctangent
+  table is ``A = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0``.
+
+Moments
+  ==================== ======= ============================================================================
+  Moment               Format  Value
+  ==================== ======= ============================================================================
+  POWER                u16     ``L(R0)``
+  CLUTTER_RATIO        s16     ``L(PU) - L(R0)``
+  WIDTH                u16     ``isqrt((d * 45426) >> 8)`` with ``d = max(0, L(R0) - L(|R1|))``, 0 if R0 = 0
+  VELOCITY             s16     see below
+  ==================== ======= ============================================================================
+
+  ``|R1|`` is the CORDIC magnitude and ``isqrt`` the floor of the square root. WIDTH is
+  ``256 sqrt(ln(R0 / |R1|))``, from which the host forms the spectrum width as
+  ``lambda / (2 sqrt(2) pi T1)`` times WIDTH / 256. POWER and CLUTTER_RATIO include the window and the
+  halving of the window step. For white noise CLUTTER_RATIO reads about ``256 log2(4 / mean(w^2))``, and
+  the host removes that offset.
+
+  Velocity is unfolded with the two lags. With the angles ``a1`` of R1 and ``a2`` of R2, the coarse estimate
+  is ``c = (a2 - a1)`` wrapped to 16 bits, which is half of ``omega T1``. With ``t = 2c - a1``, ``k`` is 1
+  if t > 32768, -1 if t < -32768, and 0 otherwise, and ``VELOCITY = clamp((a1 + 65536 k) >>> 1)`` to
+  16 bits. VELOCITY / 32768 is the radial velocity over ``lambda / (2 T1)``, which is twice the short
+  interval's Nyquist velocity.
+
+Each gate's moments go to the host as one MOMENT packet (:doc:`interface`), in gate order.
+
+Clocks and resets
+-----------------
+
+============ ============ ========= ==================================================================
+Clock        Port         Period    Contents
+============ ============ ========= ==================================================================
+``core_clk`` core_clk (S) 8.333 ns  everything but the two below
+``adc_clk``  adc_clk (W)  10 ns     ADC capture registers and the write side of the ADC FIFO
+``host_clk`` host_clk (S) 20 ns     host byte paths and the host sides of the two host FIFOs
+============ ============ ========= ==================================================================
+
+The clocks are mutually asynchronous. Data crosses only in the three asynchronous FIFOs (``async_fifo``,
+Gray pointers), single bits only through ``sync_cell``, and resets only through ``reset_sync``
+(asynchronous assertion, synchronous release, bypassed to ``rst_n`` in test mode). A FIFO is reset as a
+whole: a reset of either side resets both, and the write side reports full until both sides run.
+
+Reset domains:
+
+=============== ============================================ =========================================
+Reset           Source                                       Resets
+=============== ============================================ =========================================
+core            ``rst_n``                                    every core_clk register
+adc             ``rst_n`` or rx reset                        ADC capture registers, ADC FIFO write side
+host            ``rst_n``                                    host_clk registers
+rx              ``rst_n``, CTRL.RX_RESET or BIST             ADC FIFO read side, receiver, framer,
+                                                             buffer write side
+proc            ``rst_n``, CTRL.PROC_RESET or BIST           buffer read side, scheduler, lanes,
+                                                             estimators
+=============== ============================================ =========================================
+
+What each reset does at the ports is specified in :doc:`interface`.
+
+Clock gates (``clock_gate``, on sg13g2_slgcp_1, test enable from ``scan_en``) stop each lane while it is
+idle, the estimators between gates and the compensation FIR between its outputs.
+
+Memory BIST
+-----------
+
+``mbist`` runs March C- on every port of all ten SRAMs at 120 MHz, one macro port at a time in the order
+``rgb_sram`` 0 to 7, then lane 0 port A, lane 0 port B, lane 1 port A, and so on. The elements are
+``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words and every
+bit enabled. Each read is compared with its expected word two cycles later, at the DOUT register. It
+starts on a rising edge of ``bist_start`` or a write of CTRL.BIST_START, holds the rx and proc resets while
+it runs, and reports in STATUS. The macros' BIST clock pins are tied to their functional clock nets, and
+the wrappers keep both memory enables low in the cycle before and the cycle after a BIST enable changes.
+BIST ends by releasing the held resets, so the first dwell after it starts fresh. A run takes about
+5,100 cycles for each 512-word port and 2,600 for each 256-word port, about 52,000 cycles (0.43 ms) in all
+with two lanes.
+
+Test
+----
+
+There are three scan chains. Chains 0 and 1 hold the core_clk registers, split evenly. Chain 2 holds the
+host_clk registers, then a lockup latch (``lockup_latch``), then the adc_clk registers. No chain ends on
+a synchronizer's first stage. In test mode (``test_mode`` = 1) every reset synchronizer passes ``rst_n``
+straight through, and ``scan_en`` enables every clock gate. The flow replaces flip-flops with scan
+flip-flops and stitches the chains in placement order.
+
+Unit interfaces
+---------------
+
+All signals are on ``core_clk`` unless stated. Valid/ready pairs transfer on a rising edge where both
+are high. Resets are active low.
+
+``adc_capture``: ``adc_clk``, ``adc_rst_n``, ``adc_data[13:0]``, ``adc_sync`` in; ``core_clk``,
+``rx_rst_n`` in; ``sample_valid``, ``sample_data[13:0]``, ``sample_sync`` out, at most one sample a cycle
+with no back-pressure; ``adc_running`` out (the ADC side is out of reset, synchronized to core_clk).
+
+``rx_pulse`` to ``rgb_ctrl``: ``wr_valid``, ``wr_pulse[3:0]``, ``wr_gate[7:0]``, ``wr_data[31:0]``;
+``dwell_done`` (one-cycle pulse) with ``dwell_gates[8:0]``. ``rx_pulse`` to ``cfg_regs``:
+``dwell_started`` (level, PULSE 1 to 15) and ``dwell_dropped`` (one-cycle pulse on a dropped started dwell).
+
+``rgb_ctrl`` to the lanes (load bus): ``ld_valid``, ``ld_lane[1:0]``, ``ld_pulse[3:0]``, ``ld_data[31:0]``,
+``ld_first``, ``ld_last``, ``ld_gate[7:0]``, ``ld_dwell[7:0]``, ``ld_dwell_last`` (the gate is its dwell's
+last), ``ld_passes[2:0]``, ``ld_notch``; ``ld_ready`` from the addressed lane. ``lane_sched`` gives
+``next_lane`` and ``next_free``, and takes ``gate_taken``. ``rgb_ctrl`` to ``cfg_regs``:
+``dwell_accepted`` and ``dwell_overrun`` (one-cycle pulses), ``reader_busy``.
+
+``cf_lane``: load port ``ld_valid``, ``ld_pulse``, ``ld_data``, ``ld_first``, ``ld_last``, ``ld_passes``,
+``ld_notch``, ``ld_ready``; ``free`` (an input region is free); result port ``out_valid``,
+``out_pulse[3:0]``, ``out_data[31:0]``, ``out_last``, ``out_ready``; ``busy``, ``gate_done`` with
+``gate_cycles[15:0]``; BIST port ``bist_en_a``, ``bist_en_b``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+``bist_addr[7:0]``, ``bist_din[31:0]``, ``bist_dout[31:0]``; ``scan_en``.
+
+``lane_sched`` to ``ac_est``: ``est_valid``, ``est_pulse[3:0]``, ``est_data[31:0]``, ``est_last``,
+``est_ready``. ``ac_est`` also watches the load bus (a transfer is ``ld_valid`` and the addressed lane's
+``ld_ready``) and keeps, for each lane in load order, the gate's ``PU``, gate, dwell and last-of-dwell.
+
+``mom_calc`` to ``host_tx``: ``mom_valid``, ``mom_ready``, ``mom_dwell[7:0]``, ``mom_gate[7:0]``,
+``mom_power[15:0]``, ``mom_clutter[15:0]``, ``mom_width[15:0]``, ``mom_velocity[15:0]``.
+
+``host_rx`` to ``cfg_regs`` (core side of the host-to-core FIFO): ``cmd_valid``, ``cmd_kind[1:0]``
+(0 write, 1 read, 2 a dropped packet), ``cmd_addr[7:0]``, ``cmd_data[31:0]``, ``cmd_ready``.
+``cfg_regs`` to ``host_tx``: ``rsp_valid``, ``rsp_addr[7:0]``, ``rsp_data[31:0]``, ``rsp_ready``.
+
+``mbist``: ``start``, ``busy``, ``done``, ``pass``, ``fail_id[3:0]``; a shared BIST bus
+``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr[8:0]``, ``bist_din[63:0]`` with one enable per
+macro port (``rgb_bist_en[7:0]``, ``lane_bist_en_a[LANES-1:0]``, ``lane_bist_en_b[LANES-1:0]``), and the
+DOUT of the enabled port back (``rgb_bist_dout[63:0]``, ``lane_bist_dout[32*LANES-1:0]``).
