@@ -108,8 +108,8 @@ PULSE 15             complete and matches T2                            PROVISIO
 PULSE p              anything else                                      PROVISIONAL, and the dwell is dropped
 ==================== ================================================= =====================================
 
-The T1 test is made first, so with T1_COUNT equal to T2_COUNT every interval of the right length
-matches. A dwell is *started* once it reaches PULSE 1. Dropping a started dwell sets the DWELL_DROPPED
+The two tests are independent, so with T1_COUNT equal to T2_COUNT every interval of the right length
+matches whatever the pulse. A dwell is *started* once it reaches PULSE 1. Dropping a started dwell sets the DWELL_DROPPED
 status bit and counts in DWELLS. ``rx_reset`` (and BIST, which holds it) returns the framer to HUNT, and
 if a dwell was started it is dropped in the same way. GATES, T1_COUNT, T2_COUNT, TOLERANCE and NCO_FREQ
 are copied into the receiver at every sync that enters PROVISIONAL, so a register write takes effect at
@@ -225,6 +225,23 @@ Passes
   pass's GRID value at each measured slot, ``v(p) = GRID[s(p)]``, handed to the estimators in pulse order.
   The measured samples are not restored into the result, so a clutter-only gate is suppressed.
 
+Known limits of the filter
+  These follow from the definitions above and were found with the reference model.
+
+  * Because every replica is notched and interpolated alike, the notch commutes with the 5-slot stagger
+    pattern, so a pass leaves the unmeasured slots at zero and the restore feeds nothing new into the next
+    pass. Passes 2 to 4 reproduce pass 1 to within rounding (14 LSB at most over 400 random gates). The
+    lane still runs and times every pass, and the throughput figures count them.
+  * NOTCH_WIDTH = 0 removes only about 4 dB of stationary clutter, because the window's main lobe spans
+    two bins each side. NOTCH_WIDTH = 1 removes it completely.
+  * The window's halving and the forward transform's division by 32 leave gate signals below about
+    16 LSB at zero, which limits the lane's dynamic range to about 66 dB. In exchange no stage can
+    saturate on any 16-bit input.
+  * I1 rounds at a quarter and I2 scales by 3.2, so a round trip carries about 3 LSB rms of rounding
+    error.
+  * The first six or so gates of each pulse hold the receiver's start-up transient, and a target within
+    about two bins of a replica has a biased velocity.
+
 Timing of a lane
   ``cf_cmac`` takes one complex term a cycle: four 16 x 16 multipliers in two pipeline stages, the two
   product sums, and two 36-bit accumulators. Each accumulator is loaded by the first term of each sum and
@@ -264,11 +281,12 @@ Logarithm
   ``T[m] = floor(256 log2(1 + m/64) + 0.5)``. L is log2 in steps of 1/256.
 
 CORDIC
-  For a complex ``(a, b)``: ``sh = max(0, bitlen(max(|a|, |b|)) - 20)``, ``x = a >>> sh``,
+  For a complex ``(a, b)`` other than zero: ``sh = max(0, bitlen(max(|a|, |b|)) - 20)``, ``x = a >>> sh``,
   ``y = b >>> sh``. If x < 0, then ``x = -x``, ``y = -y`` and ``z = 32768``, else ``z = 0``. For
   i = 0 to 15, from the values before the step: if y >= 0, ``x += y >>> i``, ``y -= x >>> i``,
   ``z += A[i]``, else ``x -= y >>> i``, ``y += x >>> i``, ``z -= A[i]``. The angle is z modulo 65536 as a
-  signed 16-bit number (32768 is pi), and the magnitude is ``((x * 19898) >> 15) << sh``. The arctangent
+  signed 16-bit number (32768 is pi), and the magnitude is ``((x * 19898) >> 15) << sh``. For zero
+  both the angle and the magnitude are 0. The arctangent
   table is ``A = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0``.
 
 Moments
@@ -277,12 +295,12 @@ Moments
   ==================== ======= ============================================================================
   POWER                u16     ``L(R0)``
   CLUTTER_RATIO        s16     ``L(PU) - L(R0)``
-  WIDTH                u16     ``isqrt((d * 45426) >> 8)`` with ``d = max(0, L(R0) - L(|R1|))``, 0 if R0 = 0
+  WIDTH                u16     ``isqrt((d * 45426) >> 8)`` with ``d = max(0, L(R0) - L(|R1|) - 256)``, 0 if R0 = 0
   VELOCITY             s16     see below
   ==================== ======= ============================================================================
 
-  ``|R1|`` is the CORDIC magnitude and ``isqrt`` the floor of the square root. WIDTH is
-  ``256 sqrt(ln(R0 / |R1|))``, from which the host forms the spectrum width as
+  ``|R1|`` is the CORDIC magnitude and ``isqrt`` the floor of the square root. The 256 in d removes the
+  factor of two between R0's 16 terms and R1's 8 pairs. WIDTH is ``256 sqrt(ln(R0 / (2 |R1|)))``, from which the host forms the spectrum width as
   ``lambda / (2 sqrt(2) pi T1)`` times WIDTH / 256. POWER and CLUTTER_RATIO include the window and the
   halving of the window step. For white noise CLUTTER_RATIO reads about ``256 log2(4 / mean(w^2))``, and
   the host removes that offset.

@@ -42,7 +42,7 @@ def design():
     taps = np.concatenate([coef[::-1], coef])
     taps = taps / taps.sum()
     q = np.round(taps * 32768).astype(int)
-    q[half - 1] += 32768 - q.sum() - 0
+    q[half - 1] += 32768 - q.sum()
     return q
 
 
