@@ -62,3 +62,58 @@ R12   The pass turnaround is 8 cycles once the write to read low      No stage m
 The plan's review found no fault in the pad count and geometry, the spine's routing tracks, the SRAM read
 path, the ADC and host port budgets or the clock trunk current. Those rest on arithmetic until the
 placed and routed runs measure them.
+
+Specification review
+--------------------
+
+The specification was then reviewed the same way, by a reviewer given the requirements, the plan and the
+specification, and worked through with the reference model. Each fix below is in the specification and
+the model. Rows without a fix are open and are listed in the README.
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Failing case                                           Severity Fix                                       Covered by
+===== ====================================================== ======== ========================================= ==========================================
+S1    After pass 1 the grid is exactly zero at all 24        high     None yet. The requirements define the     ``model/test_model.py`` reproduces it
+      unmeasured slots, because every replica is notched              filter this way. A replica-aware clutter  (passes 1 and 4 differ by rounding only);
+      alike and the notch then commutes with the stagger              estimate is the fix and changes the       listed as open in the README
+      pattern. Passes 2 to 4 repeat pass 1 to within 14 LSB.          requirements, so it is raised with the
+                                                                      customer. The lane runs and times every
+                                                                      pass as specified.
+S2    Weather at 0.4 and 0.8 of ``lambda / (2 T1)`` lies on  medium   Stated in the specification as blind      bench run ``clutter`` keeps its weather
+      the replica bins and is cut by 96 dB with the clutter.          bands. It goes with S1.                   velocities outside the bands
+S3    WIDTH reads 215 for a pure tone (5 m/s at X band),     high     d subtracts 261, the tone's ratio of R0's bench run ``clutter`` (moments against
+      because R0 sums 16 terms and R1 only 8 pairs.                   16 windowed terms to R1's 8 pairs.        the model)
+S4    SPEC held the DFT over 32 and I2 scaled by 3.2: a      high     Shifts 15, 16, 16, 14 (SPEC holds the DFT ``model/test_model.py`` (round trip within
+      round trip missed u by 3.2 LSB rms and weak echoes              over 8) and a rounded window step. Round  1.2 LSB rms); bench runs against the model
+      lost their velocity.                                            trip 1 LSB rms, no stage saturates.
+S5    Flooring in the mixer and after the CIC adds about     medium   Both round half up.                       ``model/test_model.py`` (receiver against a
+      -0.9 LSB of DC to each gate part, so noise-only gates                                                     literal reading); bench runs against the
+      show clutter.                                                                                             model
+S6    "The T1 test is made first" makes T1 = T2 drop every   medium   The two tests are independent.            bench run ``overrun`` (T1 = T2)
+      dwell at PULSE 1.
+S7    ``7D`` followed by ``7E``: the escape rule and the     medium   A 0x7E always starts a new packet; the    bench run ``host_errors``
+      truncation rule disagree, and the next READ may be              cut packet counts once.
+      lost.
+S8    A functional access already on its way to a macro      medium   The first BIST enable rises four cycles   bench run ``bist``
+      when BIST starts lands in the cycle before the BIST             after the resets take effect, and the
+      enable changes.                                                 resets are released four cycles after
+                                                                      the last enable falls.
+S9    The shift-mode output budget was written as 28 ns      medium   12 ns clock-to-out into 10 pF, which is   sign-off sdc and slack in mode ``shift``
+      clock-to-out, which is the output delay.                        an output delay of 28 ns at 40 ns.
+S10   A READ after a WRITE of an RW0 or W1C register does    low      The READ returns the value after the      bench run ``registers``
+      not return the written value.                                   write.
+S11   The CORDIC of zero gives 18,182, so an empty gate      low      Zero has angle and magnitude 0.           ``model/test_model.py``; bench runs
+      reads VELOCITY 9,091.
+S12   The white-noise CLUTTER_RATIO offset was wrong by up   low      The offset is given for each NOTCH_WIDTH  bench run ``clutter``
+      to 0.74 dB.                                                     from the model.
+S13   Same-cycle meetings (rx reset at the last sync of a    low      Each is stated, with the order free.      none beyond the stated freedom
+      dwell, a dwell completing as PROC_RESET ends, a
+      register write in the copy cycle) had no outcome.
+S14   DWELLS and the gate-time registers did not say how     low      DWELLS wraps and LANEn_GATE_MAX           bench run ``registers``
+      they end.                                                       saturates. The gate time keeps the plan's
+                                                                      definition, waits included.
+S15   ``bist_start`` held high through ``rst_n`` looks like  low      An edge is a change from a low level seen bench run ``bist``
+      a rising edge after every reset.                                after reset.
+S16   Gate g is centred on sample 100 g - 239.5, so gates    low      The offset is stated for the host.        none (a documented property)
+      0 to 2 lie before range zero.
+===== ====================================================== ======== ========================================= ==========================================

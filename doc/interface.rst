@@ -34,7 +34,7 @@ Every input is sampled on the rising edge of its clock. The ADC data is valid fr
 the rising edge of ``adc_clk`` at its pin, and ``adc_sync`` alike. Host inputs are valid 10 ns after the
 rising edge of ``host_clk`` at its pin and held 2 ns after the next. Host outputs change at most 12 ns
 after the rising edge of ``host_clk`` into 10 pF. In scan shift all three clocks run at 25 MHz, inputs
-are valid 10 ns after the clock and held 2 ns, and outputs change at most 28 ns after it. ``rst_n``,
+are valid 10 ns after the clock and held 2 ns, and outputs change at most 12 ns after it into 10 pF. ``rst_n``,
 ``test_mode`` and ``bist_start`` are asynchronous or static. ``bist_start`` must stay high or low for at
 least three ``core_clk`` cycles.
 
@@ -83,7 +83,8 @@ Errors
   * TYPE is not 0x01 or 0x02,
   * LEN is not the length of its TYPE,
   * CHECK does not match,
-  * 0x7D is followed by a byte other than 0x5E or 0x5D,
+  * 0x7D is followed by a byte other than 0x5E, 0x5D or 0x7E (a 0x7E always starts a new packet, even
+    right after 0x7D, and the cut packet counts as one error),
   * a READ or WRITE names an address that is not in the register map, or a WRITE names a read-only
     register.
 
@@ -113,13 +114,13 @@ Address Name               Access  Reset         Contents
 0x07    NCO_FREQ           RW      0x40000000    NCO phase step per ADC sample
 0x08    PASSES             RW      4             filter passes, bits 2:0; 0 acts as 1, above 4 as 4
 0x09    NOTCH_WIDTH        RW      1             bit 0: 1 notches three bins at each replica, 0 one
-0x0A    DWELLS             RO      0             bits 15:0 dwells accepted, bits 31:16 dwells dropped
+0x0A    DWELLS             RO      0             bits 15:0 dwells accepted, bits 31:16 dwells dropped, each wrapping
 0x0B    RX_ERRORS          RW0     0             dropped host packets, bits 15:0, saturating
 0x0C    CYCLES             RO      0             core_clk cycles since reset, wrapping
 0x10    LANE0_BUSY         RO      0             core_clk cycles in which lane 0 was busy, wrapping
 0x11    LANE1_BUSY         RO      0             the same for lane 1
 0x12    LANE2_BUSY         RO      0             the same for lane 2 (0 without it)
-0x14    LANE0_GATE_MAX     RW0     0             largest gate time of lane 0, bits 15:0
+0x14    LANE0_GATE_MAX     RW0     0             largest gate time of lane 0, bits 15:0, saturating
 0x15    LANE1_GATE_MAX     RW0     0             the same for lane 1
 0x16    LANE2_GATE_MAX     RW0     0             the same for lane 2 (0 without it)
 ======= ================== ======= ============= ===========================================================
@@ -185,8 +186,8 @@ Where requests meet
 * A READ against moment packets: packets leave in the order they are written into the chip to host FIFO.
   Between packets, a waiting READ_DATA goes before a waiting MOMENT, so a READ_DATA waits for at most the
   one MOMENT packet being written. MOMENT packets stay in gate order.
-* A WRITE followed by a READ of the same register: the READ returns the written value. Packets are executed
-  in order.
+* A WRITE followed by a READ of the same register: the READ returns the register's value after the
+  write (for RW registers the written value). Packets are executed in order.
 * A WRITE of STATUS with a bit to clear in the same cycle as a new event that sets it: the bit stays set.
 * A WRITE to RW0 registers in the same cycle as an update: the register reads 0 afterwards, and the
   update is lost.
@@ -195,6 +196,12 @@ Where requests meet
   (pin or CTRL) while BIST runs is ignored.
 * A bank swap against a slow reader: the completed dwell is dropped whole as an overrun, and the reader
   finishes its own dwell undisturbed.
+* RX_RESET or BIST taking effect in the cycle in which the sync that ends PULSE 15 is handled: the order
+  is free, so that dwell may be accepted or dropped.
+* A dwell completing in the cycle in which PROC_RESET is released: the order is free, so the dwell may be
+  accepted or dropped as an overrun.
+* A register write executed in the cycle in which the receiver takes its copy at PROVISIONAL, or the
+  buffer at a bank swap: the order is free, so the copy holds either the old or the new value.
 * Host back-pressure: while ``host_tx_ready`` is low the chip holds its byte. Moment packets wait in
   order, the lanes wait behind them, and when the buffer's reader cannot finish a dwell in time the next
   dwell is dropped as an overrun. No moment of an accepted dwell is lost.

@@ -59,8 +59,9 @@ NCO and mixer
   split into the quadrant ``q = p[9:8]`` and ``i = p[7:0]``. The quarter-wave table holds
   ``S[i] = floor(32767 * sin(2 pi (2i + 1) / 2048) + 0.5)`` for i = 0 to 255. Then ``sin(p)`` is
   ``S[i]``, ``S[255-i]``, ``-S[i]``, ``-S[255-i]`` for q = 0, 1, 2, 3, and ``cos(p) = sin((p + 256) mod
-  1024)``. The mixer gives ``I(n) = (x(n) * cos(p)) >>> 13`` and ``Q(n) = (x(n) * -sin(p)) >>> 13``, both
-  within 16 bits.
+  1024)``. The mixer gives ``I(n) = rnd(x(n) * cos(p), 13)`` and ``Q(n) = rnd(x(n) * -sin(p), 13)``,
+  both within 16 bits. Rounding here and after the CIC keeps the gate samples free of a DC offset, which
+  flooring would add (about -0.9 LSB on each part).
 
 CIC decimator
   Fourth order, decimation by 25, with 35-bit registers that wrap. All integrator and comb registers are
@@ -68,7 +69,7 @@ CIC decimator
   the values before the update: ``i4 += i3``, ``i3 += i2``, ``i2 += i1``, ``i1 += x``. (The cascade is
   registered, so ``i4`` sees ``x`` three samples late.) After the update for a sample with n mod 25 = 24,
   the combs run once: ``d1 = i4 - z1``, ``d2 = d1 - z2``, ``d3 = d2 - z3``, ``d4 = d3 - z4``, then
-  ``z1 = i4``, ``z2 = d1``, ``z3 = d2``, ``z4 = d3``. The output is ``c(m) = sat16(d4 >>> 19)`` for the
+  ``z1 = i4``, ``z2 = d1``, ``z3 = d2``, ``z4 = d3``. The output is ``c(m) = sat16(rnd(d4, 19))`` for the
   m-th such sample (m = 0, 1, ...). I and Q are filtered alike. The gain is 25^4 / 2^19 = 0.745.
 
 Compensation FIR
@@ -78,6 +79,8 @@ Compensation FIR
 
   ``180 237 77 -369 -987 -1451 -1330 -293 1677 4185 6523 7935 7935 6523 4185 1677 -293 -1330 -1451 -987 -369 77 237 180``
 
+  The filters' delay centres gate g on sample 100 g - 239.5, so gate g covers range (g - 2.4) x 150 m.
+  The host subtracts that offset, and gates 0 to 2 hold the start-up transient of each pulse.
   Gate g is complete once sample n = 100 g + 99 has been taken. Only gates 0 to G-1 are formed, where G is
   the dwell's gate count. The gate sample written to the buffer is ``{y_I(g), y_Q(g)}``.
 
@@ -173,7 +176,7 @@ A gate is loaded into a free input region in the background while the previous g
 stays in use until the gate's last result has been handed on.
 
 Window
-  ``u(p) = x(p) * w[p] >>> 16`` for each part, with the Hamming weights
+  ``u(p) = rnd(x(p) * w[p], 16)`` for each part, with the Hamming weights
   ``w[p] = floor(32767 (0.54 - 0.46 cos(2 pi (s(p) + 0.5) / 40)) + 0.5)``:
   ``2668 3769 7905 11926 18877 23462 29156 31620 32721 31620 27483 23462 16512 11926 6233 3769``.
   The extra halving leaves one bit of headroom for the transforms. ``u`` is written to MEAS.
@@ -193,10 +196,10 @@ Transforms
   ====== ============================================== ========================================== ===== ======
   Stage  Reads                                          Writes                                     A     Shift
   ====== ============================================== ========================================== ===== ======
-  F1     ``g((8 n1 + 5 n2) mod 40)``, n1 = 0..4          ``TEMP[8 k1 + n2]``, W5 index n1 k1         1     16
-  F2     ``TEMP[8 k1 + n2]``, n2 = 0..7                  ``SPEC[(16 k1 + 25 k2) mod 40]``, W8 n2 k2  1     17
+  F1     ``g((8 n1 + 5 n2) mod 40)``, n1 = 0..4          ``TEMP[8 k1 + n2]``, W5 index n1 k1         1     15
+  F2     ``TEMP[8 k1 + n2]``, n2 = 0..7                  ``SPEC[(16 k1 + 25 k2) mod 40]``, W8 n2 k2  1     16
   I1     ``SPEC[(16 k1 + 25 k2) mod 40]``, k1 = 0..4     ``TEMP[8 n1 + k2]``, W5 index n1 k1         1     16
-  I2     ``TEMP[8 n1 + k2]``, k2 = 0..7                  ``GRID[(8 n1 + 5 n2) mod 40]``, W8 n2 k2    0.8   12
+  I2     ``TEMP[8 n1 + k2]``, k2 = 0..7                  ``GRID[(8 n1 + 5 n2) mod 40]``, W8 n2 k2    0.8   14
   ====== ============================================== ========================================== ===== ======
 
   F1 and I1 use the forward and inverse W5, F2 and I2 the forward and inverse W8 (A = 0.8 in I2). The
@@ -208,7 +211,9 @@ Transforms
   W8x  C: 13107 9268 0 -9268 -13107 -9268 0 9268, S: 0 9268 13107 9268 0 -9268 -13107 -9268 (A = 0.8)
   ==== ======================================================================
 
-  So SPEC holds the DFT over 32, and a round trip gives back u. The product of a word (a, b) and a twiddle
+  So SPEC holds the DFT over 8, and a round trip gives back u to within about 1 LSB rms. Over every
+  reachable gate (windowed 16-bit inputs, any pass) the stage outputs stay below 18,000, 20,000, 11,100
+  and 17,900, so no stage saturates. The product of a word (a, b) and a twiddle
   (c, d) is ``(a c - b d, a d + b c)``, each product 16 x 16 bits. A sum of eight terms needs 36 bits.
 
 Notch and interpolation
@@ -234,11 +239,10 @@ Known limits of the filter
     lane still runs and times every pass, and the throughput figures count them.
   * NOTCH_WIDTH = 0 removes only about 4 dB of stationary clutter, because the window's main lobe spans
     two bins each side. NOTCH_WIDTH = 1 removes it completely.
-  * The window's halving and the forward transform's division by 32 leave gate signals below about
-    16 LSB at zero, which limits the lane's dynamic range to about 66 dB. In exchange no stage can
-    saturate on any 16-bit input.
-  * I1 rounds at a quarter and I2 scales by 3.2, so a round trip carries about 3 LSB rms of rounding
-    error.
+  * The window's halving and the forward transform's division by 8 leave gate signals below about
+    2 LSB at zero, which limits the lane's dynamic range to about 84 dB.
+  * Weather at a velocity of about 0.4 or 0.8 of ``lambda / (2 T1)`` (either sign) lies on the replica
+    bins and is removed with the clutter (blind bands about 0.05 wide each side at 6 dB).
   * The first six or so gates of each pulse hold the receiver's start-up transient, and a target within
     about two bins of a replica has a biased velocity.
 
@@ -295,15 +299,17 @@ Moments
   ==================== ======= ============================================================================
   POWER                u16     ``L(R0)``
   CLUTTER_RATIO        s16     ``L(PU) - L(R0)``
-  WIDTH                u16     ``isqrt((d * 45426) >> 8)`` with ``d = max(0, L(R0) - L(|R1|) - 256)``, 0 if R0 = 0
+  WIDTH                u16     ``isqrt((d * 45426) >> 8)`` with ``d = max(0, L(R0) - L(|R1|) - 261)``, 0 if R0 = 0
   VELOCITY             s16     see below
   ==================== ======= ============================================================================
 
-  ``|R1|`` is the CORDIC magnitude and ``isqrt`` the floor of the square root. The 256 in d removes the
-  factor of two between R0's 16 terms and R1's 8 pairs. WIDTH is ``256 sqrt(ln(R0 / (2 |R1|)))``, from which the host forms the spectrum width as
+  ``|R1|`` is the CORDIC magnitude and ``isqrt`` the floor of the square root. The 261 in d removes
+  the ratio that a pure tone shows between R0's 16 windowed terms and R1's 8 pairs
+  (``256 log2(sum w^2 / sum over even p of w(p) w(p+1))``). WIDTH is then about
+  ``256 sqrt(ln(R0 / (2.03 |R1|)))``, from which the host forms the spectrum width as
   ``lambda / (2 sqrt(2) pi T1)`` times WIDTH / 256. POWER and CLUTTER_RATIO include the window and the
-  halving of the window step. For white noise CLUTTER_RATIO reads about ``256 log2(4 / mean(w^2))``, and
-  the host removes that offset.
+  halving of the window step. For white noise CLUTTER_RATIO reads about 930 with NOTCH_WIDTH = 1 and 880
+  with NOTCH_WIDTH = 0 (the model's mean over 300 gates), and the host removes that offset.
 
   Velocity is unfolded with the two lags. With the angles ``a1`` of R1 and ``a2`` of R2, the coarse estimate
   is ``c = (a2 - a1)`` wrapped to 16 bits, which is half of ``omega T1``. With ``t = 2c - a1``, ``k`` is 1
@@ -356,7 +362,10 @@ Memory BIST
 ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words and every
 bit enabled. Each read is compared with its expected word two cycles later, at the DOUT register. It
 starts on a rising edge of ``bist_start`` or a write of CTRL.BIST_START, holds the rx and proc resets while
-it runs, and reports in STATUS. The macros' BIST clock pins are tied to their functional clock nets, and
+it runs, and reports in STATUS. A rising edge is a change from a low level seen after reset, so a pin
+held high through reset starts nothing. The resets take effect in the cycle BIST starts. Because a
+functional access already on its way to a macro cannot be stopped, the first BIST enable rises four
+cycles later, and the held resets are released four cycles after the last BIST enable falls. The macros' BIST clock pins are tied to their functional clock nets, and
 the wrappers keep both memory enables low in the cycle before and the cycle after a BIST enable changes.
 BIST ends by releasing the held resets, so the first dwell after it starts fresh. A run takes about
 5,100 cycles for each 512-word port and 2,600 for each 256-word port, about 52,000 cycles (0.43 ms) in all

@@ -82,8 +82,8 @@ def moments(pu, r0, r1, r2, detail=None):
         width = 0
         d = 0
     else:
-        # R0 sums 16 terms and R1 only 8 pairs, so a ratio of 2 (256) means no spread
-        d = max(0, power - log2_fixed(mag1) - 256)
+        # R0 sums 16 windowed terms and R1 only 8 pairs, so a tone reads 261 with no spread
+        d = max(0, power - log2_fixed(mag1) - 261)
         width = isqrt((d * WIDTH_SCALE) >> 8)
     vel = velocity(a1, a2)
     if detail is not None:

@@ -9,7 +9,7 @@ SPEC_INDEX = [[(16 * k1 + 25 * k2) % SLOTS for k2 in range(8)] for k1 in range(5
 
 
 def window(x):
-    return [((i * w) >> 16, (q * w) >> 16) for (i, q), w in zip(x, WINDOW)]
+    return [(rnd(i * w, 16), rnd(q * w, 16)) for (i, q), w in zip(x, WINDOW)]
 
 
 def grid_input(u, grid):
@@ -36,7 +36,7 @@ def stage_f1(g):
     for n2 in range(8):
         for k1 in range(5):
             terms = [(g[GRID_INDEX[n1][n2]], (n1 * k1) % 5) for n1 in range(5)]
-            temp[8 * k1 + n2] = _sum(terms, W5_COS, W5_SIN, -1, 16)
+            temp[8 * k1 + n2] = _sum(terms, W5_COS, W5_SIN, -1, 15)
     return temp
 
 
@@ -45,7 +45,7 @@ def stage_f2(temp):
     for k1 in range(5):
         for k2 in range(8):
             terms = [(temp[8 * k1 + n2], (n2 * k2) % 8) for n2 in range(8)]
-            spec[SPEC_INDEX[k1][k2]] = _sum(terms, W8_COS, W8_SIN, -1, 17)
+            spec[SPEC_INDEX[k1][k2]] = _sum(terms, W8_COS, W8_SIN, -1, 16)
     return spec
 
 
@@ -63,7 +63,7 @@ def stage_i2(temp):
     for n1 in range(5):
         for n2 in range(8):
             terms = [(temp[8 * n1 + k2], (n2 * k2) % 8) for k2 in range(8)]
-            grid[GRID_INDEX[n1][n2]] = _sum(terms, W8X_COS, W8X_SIN, 1, 12)
+            grid[GRID_INDEX[n1][n2]] = _sum(terms, W8X_COS, W8X_SIN, 1, 14)
     return grid
 
 

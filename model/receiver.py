@@ -49,8 +49,8 @@ def pulse_gates(samples, nco_freq, gates, cic_out=None):
         x = samples[n]
         p = phase >> 22
         phase = (phase + nco_freq) & 0xFFFFFFFF
-        mi = (x * cos[p]) >> 13
-        mq = (x * -sin[p]) >> 13
+        mi = rnd(x * cos[p], 13)
+        mq = rnd(x * -sin[p], 13)
         a4 += a3
         a3 += a2
         a2 += a1
@@ -71,7 +71,7 @@ def _comb(value, z):
     d = value & CIC_MASK
     for stage in range(4):
         d, z[stage] = (d - z[stage]) & CIC_MASK, d
-    return sat16(wrap(d, CIC_BITS) >> 19)
+    return sat16(rnd(wrap(d, CIC_BITS), 19))
 
 
 def _fir(c, g):

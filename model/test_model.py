@@ -49,39 +49,40 @@ def test_forward_transform():
     rng = random.Random(1)
     worst = 0
     for _ in range(50):
-        g = random_words(rng, 40, 16383)
+        # every slot filled, which no gate reaches, so keep clear of saturation
+        g = random_words(rng, 40, 4000)
         spec = lane.stage_f2(lane.stage_f1(g))
-        reference = np.fft.fft(as_complex(g)) / 32
+        reference = np.fft.fft(as_complex(g)) / 8
         error = as_complex(spec) - reference
         worst = max(worst, np.abs(error.real).max(), np.abs(error.imag).max())
     assert worst <= 1.5, f"forward transform off by {worst:.2f} LSB"
 
 
 def test_inverse_transform():
-    # I1 rounds to a quarter of the 5-point sum and I2 scales by 3.2, so the
-    # TEMP rounding reaches the grid amplified; a few LSB rms is the spec's own
+    # I1 rounds to a quarter of the 5-point sum and I2 scales by 0.8, so the
+    # TEMP rounding reaches the grid nearly unchanged
     rng = random.Random(2)
     errors = []
     for _ in range(50):
         spec = random_words(rng, 40, 1000)
         grid = lane.stage_i2(lane.stage_i1(spec))
-        error = as_complex(grid) - np.fft.ifft(as_complex(spec)) * 40 * 0.8
+        error = as_complex(grid) - np.fft.ifft(as_complex(spec)) * 40 * 0.2
         errors += list(error.real) + list(error.imag)
     errors = np.array(errors)
-    assert np.sqrt(np.mean(errors ** 2)) <= 3.5, f"inverse transform rms error {errors.std():.2f} LSB"
-    assert np.abs(errors).max() <= 20, f"inverse transform off by {np.abs(errors).max():.2f} LSB"
+    assert np.sqrt(np.mean(errors ** 2)) <= 1.2, f"inverse transform rms error {errors.std():.2f} LSB"
+    assert np.abs(errors).max() <= 5, f"inverse transform off by {np.abs(errors).max():.2f} LSB"
 
 
 def test_round_trip():
     rng = random.Random(3)
     errors = []
     for _ in range(50):
-        u = random_words(rng, 40, 16383)
+        u = random_words(rng, 40, 4000)
         back = lane.stage_i2(lane.stage_i1(lane.stage_f2(lane.stage_f1(u))))
         errors += [a - c for (a, b), (c, d) in zip(u, back)] + [b - d for (a, b), (c, d) in zip(u, back)]
     errors = np.array(errors)
-    assert np.sqrt(np.mean(errors ** 2)) <= 4, f"round trip rms error {errors.std():.2f} LSB"
-    assert np.abs(errors).max() <= 20, f"round trip off by {np.abs(errors).max()} LSB"
+    assert np.sqrt(np.mean(errors ** 2)) <= 1.2, f"round trip rms error {errors.std():.2f} LSB"
+    assert np.abs(errors).max() <= 5, f"round trip off by {np.abs(errors).max()} LSB"
 
 
 def test_crc():
@@ -209,7 +210,7 @@ def literal_cic(samples, nco_freq):
         values = []
         for n, x in enumerate(samples):
             p = ((n * nco_freq) & 0xFFFFFFFF) >> 22
-            mixed = (x * receiver.COSINE10[p]) >> 13 if part == 0 else (x * -receiver.SINE10[p]) >> 13
+            mixed = (x * receiver.COSINE10[p] + 4096) >> 13 if part == 0 else (x * -receiver.SINE10[p] + 4096) >> 13
             i4, i3, i2, i1 = (i4 + i3) & mask, (i3 + i2) & mask, (i2 + i1) & mask, (i1 + mixed) & mask
             if n % 25 == 24:
                 d1 = (i4 - z[0]) & mask
@@ -217,7 +218,7 @@ def literal_cic(samples, nco_freq):
                 d3 = (d2 - z[2]) & mask
                 d4 = (d3 - z[3]) & mask
                 z = [i4, d1, d2, d3]
-                values.append(max(-32768, min(32767, wrap(d4, 35) >> 19)))
+                values.append(max(-32768, min(32767, (wrap(d4, 35) + (1 << 18)) >> 19)))
         out.append(values)
     return list(zip(*out))
 
