@@ -79,7 +79,7 @@ Errors
   The chip drops a host packet, counts it in RX_ERRORS and sends nothing for it when:
 
   * a START arrives before the packet is complete (the packet is truncated; the new START begins a new
-    packet),
+    packet). A START followed directly by another START counts too, so a host must not send idle STARTs,
   * TYPE is not 0x01 or 0x02,
   * LEN is not the length of its TYPE,
   * CHECK does not match,
@@ -114,7 +114,8 @@ Address Name               Access  Reset         Contents
 0x07    NCO_FREQ           RW      0x40000000    NCO phase step per ADC sample
 0x08    PASSES             RW      4             filter passes, bits 2:0; 0 acts as 1, above 4 as 4
 0x09    NOTCH_WIDTH        RW      1             bit 0: 1 notches three bins at each replica, 0 one
-0x0A    DWELLS             RO      0             bits 15:0 dwells accepted, bits 31:16 dwells dropped, each wrapping
+0x0A    DWELLS             RO      0             bits 15:0 dwells accepted, bits 31:16 dwells dropped (by the
+                                                 framer, an rx reset or an overrun), each wrapping
 0x0B    RX_ERRORS          RW0     0             dropped host packets, bits 15:0, saturating
 0x0C    CYCLES             RO      0             core_clk cycles since reset, wrapping
 0x10    LANE0_BUSY         RO      0             core_clk cycles in which lane 0 was busy, wrapping
