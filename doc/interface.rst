@@ -118,6 +118,7 @@ Address Name               Access  Reset         Contents
                                                  framer, an rx reset or an overrun), each wrapping
 0x0B    RX_ERRORS          RW0     0             dropped host packets, bits 15:0, saturating
 0x0C    CYCLES             RO      0             core_clk cycles since reset, wrapping
+0x0D    CONFIG             RO      LANES         bits 1:0 the number of clutter-filter lanes
 0x10    LANE0_BUSY         RO      0             core_clk cycles in which lane 0 was busy, wrapping
 0x11    LANE1_BUSY         RO      0             the same for lane 1
 0x12    LANE2_BUSY         RO      0             the same for lane 2 (0 without it)

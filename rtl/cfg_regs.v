@@ -62,6 +62,7 @@ module cfg_regs #(
     localparam [7:0] ADDR_DWELLS = 8'h0A;
     localparam [7:0] ADDR_RX_ERRORS = 8'h0B;
     localparam [7:0] ADDR_CYCLES = 8'h0C;
+    localparam [7:0] ADDR_CONFIG = 8'h0D;
 
     localparam [31:0] CHIP_ID = 32'h52535001;
 
@@ -74,8 +75,8 @@ module cfg_regs #(
     wire lane_row = (cmd_addr[7:3] == 5'b00010) & (cmd_addr[1:0] != 2'b11);
     wire lane_busy_row = lane_row & ~cmd_addr[2];
 
-    wire in_map = (cmd_addr <= ADDR_CYCLES) | lane_row;
-    wire read_only = (cmd_addr == ADDR_ID) | (cmd_addr == ADDR_DWELLS) | (cmd_addr == ADDR_CYCLES) | lane_busy_row;
+    wire in_map = (cmd_addr <= ADDR_CONFIG) | lane_row;
+    wire read_only = (cmd_addr == ADDR_ID) | (cmd_addr == ADDR_DWELLS) | (cmd_addr == ADDR_CYCLES) | (cmd_addr == ADDR_CONFIG) | lane_busy_row;
     wire writable = in_map & ~read_only;
 
     wire do_write = execute & kind_write & writable;
@@ -292,6 +293,7 @@ module cfg_regs #(
             ADDR_DWELLS: read_value = {dwells_dropped, dwells_accepted};
             ADDR_RX_ERRORS: read_value = {16'd0, rx_errors};
             ADDR_CYCLES: read_value = cycles;
+            ADDR_CONFIG: read_value = LANES;
             8'h10: read_value = lane_busy_count[0];
             8'h11: read_value = lane_busy_count[1];
             8'h12: read_value = lane_busy_count[2];

@@ -783,7 +783,7 @@ module host_link_tb;
         expect_errors("bytes between packets ignored, not counted");
 
         // addresses: unknown and read-only
-        send_read(8'h0D);
+        send_read(8'h0E);
         send_read(8'h0F);
         send_read(8'h13);
         send_read(8'h17);
