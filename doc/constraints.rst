@@ -1,0 +1,146 @@
+Timing constraints
+==================
+
+The chip has three clocks, each named after its pad, and the SDC defines all three in every mode. They
+are mutually asynchronous, so every path between them is either one of the crossing structures of the
+design, which get a bound, or a fault. There are no virtual clocks. Port budgets count from the clock
+at its pin, and the clock tree's insertion delay is part of every port path.
+
+The constraints live in ``constraints/``, one file per mode for clocks and case analysis and shared
+files for the board, the interfaces and the crossings. Sign-off reads them in this order for each mode:
+
+========= ============================================================================================
+Mode      Files
+========= ============================================================================================
+func      ``photinia_func.sdc``, ``board.sdc``, ``ports_func.sdc``, ``crossings.sdc``
+bist      ``photinia_bist.sdc``, ``board.sdc``, ``ports_func.sdc``, ``crossings.sdc``
+shift     ``photinia_shift.sdc``, ``board.sdc``, ``ports_shift.sdc``, ``crossings.sdc``
+========= ============================================================================================
+
+The flow reads ``flow/photinia.sdc``, which is the func set with ``test_mode`` and ``scan_en`` left
+free. That way the scan shift paths and the reset bypass in ``reset_sync`` are repaired for hold in the
+same runs as the functional paths, and sign-off then holds each mode to its own case analysis.
+
+Clocks
+------
+
+============ ========== ========= ============== ==============================================
+Clock        Period     Setup     Hold           Source
+             (ns)       margin    uncertainty
+============ ========== ========= ============== ==============================================
+core_clk     8.333      0.25 ns   0.05 ns        south pad, 120 MHz
+adc_clk      10.0       0.30 ns   0.05 ns        west pad, forwarded by the converter with its data
+host_clk     20.0       0.60 ns   0.05 ns        south pad, shared with the host
+============ ========== ========= ============== ==============================================
+
+The setup uncertainty is 3% of each period. In shift mode the tester drives all three clock pins at
+40 ns, with 1.2 ns of setup uncertainty, and the three clocks then run in phase. That is what lets the
+host part of scan chain 2 hand over to the ADC part through a lockup latch.
+
+Case analysis
+-------------
+
+============ ============ ========== =======================================================
+Mode         test_mode    scan_en    Purpose
+============ ============ ========== =======================================================
+func         0            0          normal operation
+bist         0            0          March C- on every SRAM port at 120 MHz
+shift        1            1          scan shift at 25 MHz
+============ ============ ========== =======================================================
+
+The memory BIST mode has the functional clocks and case analysis. Its paths run from ``mbist``
+through the BIST ports of the SRAM wrappers, which are timed in every mode, so the mode exists to give
+BIST its own report.
+
+Board and derates
+-----------------
+
+Every input is driven by an ``sg13g2_buf_4`` and every output drives 10 pF. Cell and net delays carry
+a 5% derate, early and late. The fanout limit of 8 from the cell library is set for every net,
+clock nets included.
+
+Interface budgets
+-----------------
+
+================================================ ========= ======================== ==========================
+Ports                                            Clock     Input (min, max)         Output (min, max)
+================================================ ========= ======================== ==========================
+``adc_data[*]``, ``adc_sync``                    adc_clk   1.0 ns, 4.5 ns
+``host_rx_data[*]``, ``host_rx_valid``,          host_clk  2.0 ns, 10.0 ns
+``host_tx_ready``
+``host_rx_ready``, ``host_tx_data[*]``,          host_clk                           0.0 ns, 8.0 ns
+``host_tx_valid``
+================================================ ========= ======================== ==========================
+
+The output budget of 8 ns is the 20 ns period less the 12 ns clock-to-out that the host allows into
+10 pF. The ADC data may change 1.0 ns after its clock edge, so the capture registers must see
+``adc_clk`` less than 1.0 ns after the pad, and they sit beside the west pads for that reason.
+
+In shift mode every input is valid 10 ns after the test clock and held 2 ns, and every output leaves
+28 ns outside (12 ns clock-to-out in a 40 ns period). ``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]``
+and ``scan_out[1]`` count from ``core_clk``. ``scan_in[2]`` counts from ``host_clk`` and
+``scan_out[2]`` from ``adc_clk``, because chain 2 starts with the host registers and ends with the ADC
+registers. The functional data ports keep their own clocks.
+
+Asynchronous and static inputs
+------------------------------
+
+These ports have no budget. Each gets a zero input or output delay only so that its paths are
+clocked, then a bound with ``set_max_delay -ignore_clock_latency`` and no hold check.
+
+=============== ============ ================================================================
+Port            Bound        Reason
+=============== ============ ================================================================
+rst_n           8.333 ns     asserted asynchronously and released through ``reset_sync`` in
+                (40 ns in    each domain; in shift it reaches every register reset through
+                shift)       the test bypass and is static while the chains shift
+bist_start      8.333 ns     enters through a ``sync_cell`` in the core domain
+                (40 ns)
+scan_in[*]      8.333 ns     in the functional modes these reach only scan data pins, which
+                             the scan multiplexers ignore; clocked by the chain's first domain
+scan_out[*]     8.333 ns     in the functional modes they only show the last register of each
+                             chain; clocked by the chain's last domain (adc_clk for chain 2)
+test_mode,      none         static, held by case analysis in every mode (bounded at 8.333 ns in
+scan_en                      the flow, where they are free)
+=============== ============ ================================================================
+
+Crossings
+---------
+
+``crossings.sdc`` finds every crossing by the register names of the wrapper modules, so it needs no
+list of instances and follows the RTL as it grows. Each bound is the shortest period of the mode
+(8.333 ns in func and bist, 40 ns in shift), so that a Gray pointer's bits or a FIFO word arrive within
+one cycle of the faster clock. Hold is not checked on any of them.
+
+================================= ======================================= ==============================
+Structure                         Found by                                Constraint
+================================= ======================================= ==============================
+``sync_cell`` first stage         registers ``*.meta$*`` whose data        bound to the D pin
+(single bits, Gray pointers)      input is driven by logic
+``reset_sync`` stages             registers ``*.meta$*`` whose data        bound to the reset pins of
+                                  input is a tie-high, and the register    both stages
+                                  each one drives
+``async_fifo`` storage            registers ``*.mem[*``, grouped by        bound from the storage to the
+                                  FIFO                                     clock of that FIFO's
+                                                                           ``rd_gray`` registers
+scan lockup latch                 cells ``sg13g2_dllrq_1``                 bound through its output in
+                                                                           func and bist
+================================= ======================================= ==============================
+
+With the current RTL this gives the three FIFOs (``capture.sample_fifo``, ADC to core;
+``link_receive.command_fifo``, host to core; ``link_transmit.packet_fifo``, core to host), the single
+bits ``running_sync`` and ``bist_pin_sync``, and the five domain resets in ``test_ctrl`` plus the two
+of each FIFO. For example, ``core.capture.sample_fifo.pointer_sync[2].to_read.meta`` is a Gray pointer
+bit from ``adc_clk`` into ``core_clk`` and gets ``set_max_delay 8.333 -ignore_clock_latency`` on its D
+pin.
+
+The lockup latch exists only once the flow has stitched the chains. In shift mode it is timed like any
+other register path, with the clocks in phase.
+
+Sign-off's crossing check finds the same structures in the netlist, and ``signoff/photinia.toml``
+lists them by register name: the Gray pointers (``*.wr_gray*``, ``*.rd_gray*``, and ``*.rd_bin*``,
+since synthesis merges the top bit of the read pointer's Gray and binary counts), the FIFO running
+flags, ``capture.adc_side_ready``, ``bist_start``, the FIFO words (``*.mem*``), and the resets
+(``rst_n``, each ``reset_sync``'s second stage, and the receive-reset holds from ``memory_test.busy``
+and ``registers.rx_reset_request``). In shift mode the reset bypass gets an entry of its own, since
+``rst_n`` then reaches every register directly.

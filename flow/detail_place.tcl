@@ -1,0 +1,2 @@
+# Supplies of the cells that timing repair added before legalization
+global_connect

@@ -1,0 +1,2 @@
+# Drop the RTL's assertions before synthesis proper
+chformal -remove
