@@ -5,8 +5,8 @@ Photinia-RSP is the range processor of a staggered-PRT X-band weather radar. It 
 samples at 100 MS/s, forms 256 range gates of 150 m as 16-bit I/Q for every pulse, holds a dwell of 16
 pulses, removes ground clutter from each gate with an iterative frequency-domain filter, and sends power,
 clutter ratio, spectrum width and unfolded velocity for every gate to a host over a byte-wide link. The
-core clock is 120 MHz. The chip is built in IHP SG13G2 as one flat level, `photinia`, with 68 pads, 10
-SRAMs and about 32,000 standard cells. Ports, registers, packets and resets are specified in
+core clock is 120 MHz. The chip is built in IHP SG13G2 as one flat level, ``photinia``, with 68 pads,
+nine SRAMs and about 41,000 standard cells. Ports, registers, packets and resets are specified in
 :doc:`interface`. This page gives the function, bit-exact where the testbench compares results, the
 memories, the clocks and the unit interfaces. The floorplan and power grid are in :doc:`floorplan`.
 
@@ -19,7 +19,7 @@ Data flow
 Samples enter on the west edge and moments leave on the east edge.
 
 ================= ================================================ ========== ====================
-Unit              Modules                                          Clock      Cells (estimate)
+Unit              Modules                                          Clock      Cells (synthesised)
 ================= ================================================ ========== ====================
 ADC capture       ``adc_capture``                                  adc, core  400
 Receiver          ``rx_nco``, ``rx_mixer``, ``rx_cic``,            core       9,000
@@ -34,8 +34,11 @@ Memory BIST       ``mbist``                                        core       1,
 Test and reset    ``test_ctrl``, ``reset_sync``                    all        300
 ================= ================================================ ========== ====================
 
-``LANES`` (1 to 3, default 2) is the only sizing parameter of ``photinia_core``. Every rate change in the
-receiver is a clock enable, and no clock is divided.
+``LANES`` (1 to 3) is the only sizing parameter of ``photinia`` and ``photinia_core``. The first synthesis
+set it to 1, the value whose cell and SRAM area comes nearest the planned 32,000 cells plus ten SRAMs
+(``runs/first_synthesis.rst``). One lane takes 4,147 cycles a gate at four passes, against the 5,625
+that a 12 ms dwell of 256 gates allows, so it keeps up alone. Every rate change in the receiver is a
+clock enable, and no clock is divided.
 
 Number formats
 --------------

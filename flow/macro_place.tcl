@@ -76,10 +76,16 @@ set master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set lane_width [expr {[$master getWidth] / double($dbu)}]
 set band_centre [expr {($south_inner_y + $buffer_height + $north_inner_y) / 2.0}]
 set lane_y [expr {$band_centre + $lane_lift}]
-set lane_slots [list \
-    [list [expr {$centre_x - $spine / 2.0 - $lane_width}] $lane_y R0] \
-    [list [expr {$centre_x + $spine / 2.0}] $lane_y R0]]
-if {[llength $lanes] < 1 || [llength $lanes] > [llength $lane_slots]} {
+set west_lane [list [expr {$centre_x - $spine / 2.0 - $lane_width}] $lane_y R0]
+set east_lane [list [expr {$centre_x + $spine / 2.0}] $lane_y R0]
+
+# A single lane goes east of the spine, between the buffer's read bus and
+# the estimators, because the receiver already fills the west half.
+if {[llength $lanes] == 1} {
+    set lane_slots [list $east_lane]
+} elseif {[llength $lanes] == 2} {
+    set lane_slots [list $west_lane $east_lane]
+} else {
     error "expected one or two lane SRAMs, found [llength $lanes]"
 }
 foreach name $lanes slot $lane_slots {

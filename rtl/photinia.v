@@ -1,7 +1,7 @@
 // Photinia-RSP chip: pad ring around the core
 
 module photinia #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire        core_clk,
     input  wire        adc_clk,
