@@ -347,6 +347,7 @@ module photinia_core #(
     // estimators
     wire        acc_valid;
     wire        acc_ready;
+    wire        acc_release;
     wire [39:0] acc_r0;
     wire [39:0] acc_r1_re;
     wire [39:0] acc_r1_im;
@@ -379,6 +380,7 @@ module photinia_core #(
         .est_ready(est_ready),
         .acc_valid(acc_valid),
         .acc_ready(acc_ready),
+        .acc_release(acc_release),
         .acc_r0(acc_r0),
         .acc_r1_re(acc_r1_re),
         .acc_r1_im(acc_r1_im),
@@ -406,6 +408,7 @@ module photinia_core #(
         .scan_en(gate_test_enable),
         .acc_valid(acc_valid),
         .acc_ready(acc_ready),
+        .acc_release(acc_release),
         .acc_r0(acc_r0),
         .acc_r1_re(acc_r1_re),
         .acc_r1_im(acc_r1_im),
