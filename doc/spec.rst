@@ -18,21 +18,25 @@ Data flow
 
 Samples enter on the west edge and moments leave on the east edge.
 
-================= ================================================ ========== ====================
-Unit              Modules                                          Clock      Cells (synthesised)
-================= ================================================ ========== ====================
-ADC capture       ``adc_capture``                                  adc, core  400
-Receiver          ``rx_nco``, ``rx_mixer``, ``rx_cic``,            core       9,000
+================= ================================================ ========== ===========
+Unit              Modules                                          Clock      Cells
+================= ================================================ ========== ===========
+ADC capture       ``adc_capture``                                  adc, core  550
+Receiver          ``rx_nco``, ``rx_mixer``, ``rx_cic``,            core       13,800
                   ``rx_cfir``, ``rx_pulse``
-Range-gate buffer ``rgb_ctrl``, 8 ``rgb_sram``                     core       3,000
-Lane scheduler    ``lane_sched``                                   core       500
-Clutter filter    ``cf_lane`` with ``cf_seq``, ``cf_cmac``,        core       6,500 each
+Range-gate buffer ``rgb_ctrl``, 8 ``rgb_sram``                     core       2,800
+Lane scheduler    ``lane_sched``                                   core       130
+Clutter filter    ``cf_lane`` with ``cf_seq``, ``cf_cmac``,        core       7,200 each
 lane (LANES)      ``cf_notch``, ``lane_sram``
-Estimators        ``ac_est``, ``mom_calc``                         core       6,000
-Host link         ``host_rx``, ``host_tx``, ``cfg_regs``           host, core 3,000
-Memory BIST       ``mbist``                                        core       1,000
-Test and reset    ``test_ctrl``, ``reset_sync``                    all        300
-================= ================================================ ========== ====================
+Estimators        ``ac_est``, ``mom_calc``                         core       9,400
+Host link         ``host_rx``, ``host_tx``, ``cfg_regs``           host, core 3,800
+Memory BIST       ``mbist``                                        core       350
+Test and reset    ``test_ctrl``, ``reset_sync``                    all        25
+================= ================================================ ========== ===========
+
+The cell counts are from synthesis of each unit alone, without buffers (the plan had estimated 400,
+9,000, 3,000, 500, 6,500, 6,000, 3,000, 1,000 and 300). The whole chip's count is in
+``runs/first_synthesis.rst``.
 
 ``LANES`` (1 to 3) is the only sizing parameter of ``photinia`` and ``photinia_core``. The first synthesis
 set it to 1, the value whose cell and SRAM area comes nearest the planned 32,000 cells plus ten SRAMs

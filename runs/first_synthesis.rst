@@ -28,8 +28,9 @@ of 14.49 um2 that is 463,680 + 1,393,352 = 1,857,032 um2. One lane comes nearest
 cycles against the 5,625 that a 12 ms dwell of 256 gates allows.
 
 The plan's estimate is corrected accordingly. The units outside the lanes came to about 32,000 cells
-rather than 23,300: the receiver about 16,000 (estimate 9,400 with capture), the estimators about
-7,000, the host link about 3,800. The design was neither padded nor cut to reach the planned size.
+rather than 23,300. Synthesised alone, the receiver with its capture is about 14,300 cells (estimate
+9,400), the estimators about 9,400 (6,000) and the host link about 3,800 (3,000). The design was
+neither padded nor cut to reach the planned size.
 
 One SRAM fewer means nine macros instead of ten, and the peak load for power and drop becomes the single
 lane at four passes while samples stream.
