@@ -402,8 +402,7 @@ with no back-pressure; ``adc_running`` out (the ADC side is out of reset, synchr
 ``dwell_started`` (level, PULSE 1 to 15) and ``dwell_dropped`` (one-cycle pulse on a dropped started dwell).
 
 ``rgb_ctrl`` to the lanes (load bus): ``ld_valid``, ``ld_lane[1:0]``, ``ld_pulse[3:0]``, ``ld_data[31:0]``,
-``ld_first``, ``ld_last``, ``ld_gate[7:0]``, ``ld_dwell[7:0]``, ``ld_dwell_last`` (the gate is its dwell's
-last), ``ld_passes[2:0]``, ``ld_notch``; ``ld_ready`` from the addressed lane. ``lane_sched`` gives
+``ld_first``, ``ld_last``, ``ld_gate[7:0]``, ``ld_dwell[7:0]``, ``ld_passes[2:0]``, ``ld_notch``; ``ld_ready`` from the addressed lane. ``lane_sched`` gives
 ``next_lane`` and ``next_free``, and takes ``gate_taken``. ``rgb_ctrl`` to ``cfg_regs``:
 ``dwell_accepted`` and ``dwell_overrun`` (one-cycle pulses), ``reader_busy``.
 
@@ -415,7 +414,8 @@ last), ``ld_passes[2:0]``, ``ld_notch``; ``ld_ready`` from the addressed lane. `
 
 ``lane_sched`` to ``ac_est``: ``est_valid``, ``est_pulse[3:0]``, ``est_data[31:0]``, ``est_last``,
 ``est_ready``. ``ac_est`` also watches the load bus (a transfer is ``ld_valid`` and the addressed lane's
-``ld_ready``) and keeps, for each lane in load order, the gate's ``PU``, gate, dwell and last-of-dwell.
+``ld_ready``) and keeps, for each lane in load order, the gate's ``PU``, gate and dwell. It hands the
+sums to ``mom_calc`` on ``acc_valid``/``acc_ready`` and holds them until ``acc_release``.
 
 ``mom_calc`` to ``host_tx``: ``mom_valid``, ``mom_ready``, ``mom_dwell[7:0]``, ``mom_gate[7:0]``,
 ``mom_power[15:0]``, ``mom_clutter[15:0]``, ``mom_width[15:0]``, ``mom_velocity[15:0]``.

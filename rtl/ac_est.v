@@ -23,7 +23,6 @@ module ac_est #(
     input  wire             ld_last,
     input  wire [7:0]       ld_gate,
     input  wire [7:0]       ld_dwell,
-    input  wire             ld_dwell_last,
     input  wire [LANES-1:0] ld_ready,
 
     input  wire             est_valid,
@@ -42,8 +41,7 @@ module ac_est #(
     output wire [39:0]      acc_r2_im,
     output wire [39:0]      acc_pu,
     output reg  [7:0]       acc_gate,
-    output reg  [7:0]       acc_dwell,
-    output reg              acc_dwell_last
+    output reg  [7:0]       acc_dwell
 );
 
     localparam IDLE = 3'd0;
@@ -102,7 +100,6 @@ module ac_est #(
     reg  [1:0] meta_lane;
     reg  [7:0] meta_gate;
     reg  [7:0] meta_dwell;
-    reg        meta_dwell_last;
 
     reg  [2:0] state;
     reg [31:0] current;
@@ -144,12 +141,10 @@ module ac_est #(
             meta_lane <= 2'd0;
             meta_gate <= 8'd0;
             meta_dwell <= 8'd0;
-            meta_dwell_last <= 1'b0;
         end else if (load_transfer & ld_last) begin
             meta_lane <= ld_lane;
             meta_gate <= ld_gate;
             meta_dwell <= ld_dwell;
-            meta_dwell_last <= ld_dwell_last;
         end
     end
 
@@ -292,7 +287,6 @@ module ac_est #(
     reg [35:0] queue_pu [0:2*LANES-1];
     reg  [7:0] queue_gate [0:2*LANES-1];
     reg  [7:0] queue_dwell [0:2*LANES-1];
-    reg        queue_dwell_last [0:2*LANES-1];
     reg [LANES-1:0] queue_write;
     reg [LANES-1:0] queue_read;
     reg  [1:0] result_lane;
@@ -307,7 +301,6 @@ module ac_est #(
             queue_pu[push_slot] <= sum[35:0];
             queue_gate[push_slot] <= meta_gate;
             queue_dwell[push_slot] <= meta_dwell;
-            queue_dwell_last[push_slot] <= meta_dwell_last;
         end
     end
 
@@ -327,7 +320,6 @@ module ac_est #(
             pu_out <= 36'd0;
             acc_gate <= 8'd0;
             acc_dwell <= 8'd0;
-            acc_dwell_last <= 1'b0;
         end else begin
             case (sq_target)
                 TO_PU:    pu_sum <= sum[35:0];
@@ -351,7 +343,6 @@ module ac_est #(
                 pu_out <= queue_pu[pop_slot];
                 acc_gate <= queue_gate[pop_slot];
                 acc_dwell <= queue_dwell[pop_slot];
-                acc_dwell_last <= queue_dwell_last[pop_slot];
             end
 
             if (sq_end && sq_target != TO_PU)

@@ -23,7 +23,6 @@ module mom_calc (
     input  wire [39:0] acc_pu,
     input  wire [7:0]  acc_gate,
     input  wire [7:0]  acc_dwell,
-    input  wire        acc_dwell_last,
 
     output wire        mom_valid,
     input  wire        mom_ready,
@@ -32,8 +31,7 @@ module mom_calc (
     output reg  [15:0] mom_power,
     output reg  [15:0] mom_clutter,
     output wire [15:0] mom_width,
-    output reg  [15:0] mom_velocity,
-    output reg         mom_dwell_last
+    output reg  [15:0] mom_velocity
 );
 
     localparam IDLE = 4'd0;
@@ -301,7 +299,6 @@ module mom_calc (
             mom_power <= 16'd0;
             mom_clutter <= 16'd0;
             mom_velocity <= 16'd0;
-            mom_dwell_last <= 1'b0;
             log_out <= 16'd0;
             log_of_pu <= 1'b1;
             log_of_r0 <= 1'b0;
@@ -317,7 +314,6 @@ module mom_calc (
                         work_im <= acc_r2_im[35:0];
                         mom_gate <= acc_gate;
                         mom_dwell <= acc_dwell;
-                        mom_dwell_last <= acc_dwell_last;
                         r1_pass <= 1'b0;
                         shift <= 4'd0;
                         sticky_re <= 1'b0;

@@ -211,7 +211,6 @@ module photinia_core #(
     wire             ld_last;
     wire [7:0]       ld_gate;
     wire [7:0]       ld_dwell;
-    wire             ld_dwell_last;
     wire [2:0]       ld_passes;
     wire             ld_notch;
     wire [LANES-1:0] ld_ready;
@@ -256,7 +255,6 @@ module photinia_core #(
         .ld_last(ld_last),
         .ld_gate(ld_gate),
         .ld_dwell(ld_dwell),
-        .ld_dwell_last(ld_dwell_last),
         .ld_passes(ld_passes),
         .ld_notch(ld_notch),
         .ld_ready(ld_ready),
@@ -356,7 +354,6 @@ module photinia_core #(
     wire [39:0] acc_pu;
     wire [7:0]  acc_gate;
     wire [7:0]  acc_dwell;
-    wire        acc_dwell_last;
 
     ac_est #(
         .LANES(LANES)
@@ -371,7 +368,6 @@ module photinia_core #(
         .ld_last(ld_last),
         .ld_gate(ld_gate),
         .ld_dwell(ld_dwell),
-        .ld_dwell_last(ld_dwell_last),
         .ld_ready(ld_ready),
         .est_valid(est_valid),
         .est_pulse(est_pulse),
@@ -388,8 +384,7 @@ module photinia_core #(
         .acc_r2_im(acc_r2_im),
         .acc_pu(acc_pu),
         .acc_gate(acc_gate),
-        .acc_dwell(acc_dwell),
-        .acc_dwell_last(acc_dwell_last)
+        .acc_dwell(acc_dwell)
     );
 
     wire        mom_valid;
@@ -400,7 +395,6 @@ module photinia_core #(
     wire [15:0] mom_clutter;
     wire [15:0] mom_width;
     wire [15:0] mom_velocity;
-    wire        mom_dwell_last;
 
     mom_calc moments (
         .clk(core_clk),
@@ -417,7 +411,6 @@ module photinia_core #(
         .acc_pu(acc_pu),
         .acc_gate(acc_gate),
         .acc_dwell(acc_dwell),
-        .acc_dwell_last(acc_dwell_last),
         .mom_valid(mom_valid),
         .mom_ready(mom_ready),
         .mom_dwell(mom_dwell),
@@ -425,8 +418,7 @@ module photinia_core #(
         .mom_power(mom_power),
         .mom_clutter(mom_clutter),
         .mom_width(mom_width),
-        .mom_velocity(mom_velocity),
-        .mom_dwell_last(mom_dwell_last)
+        .mom_velocity(mom_velocity)
     );
 
     // host link and registers

@@ -39,7 +39,6 @@ module rgb_ctrl #(
     output reg              ld_last,
     output wire [7:0]       ld_gate,
     output wire [7:0]       ld_dwell,
-    output wire             ld_dwell_last,
     output wire [2:0]       ld_passes,
     output wire             ld_notch,
     input  wire [LANES-1:0] ld_ready,
@@ -144,7 +143,6 @@ module rgb_ctrl #(
     assign reader_busy = rd_busy;
     assign ld_gate = rd_gate;
     assign ld_dwell = rd_dwell;
-    assign ld_dwell_last = last_gate;
     assign ld_passes = rd_passes;
     assign ld_notch = rd_notch;
 

@@ -61,7 +61,6 @@ module estimators_tb;
     reg         ld_last = 1'b0;
     reg  [7:0]  ld_gate = 8'd0;
     reg  [7:0]  ld_dwell = 8'd0;
-    reg         ld_dwell_last = 1'b0;
     reg  [LANES-1:0] ld_ready = {LANES{1'b0}};
     reg         gate_taken = 1'b0;
 
@@ -92,7 +91,6 @@ module estimators_tb;
     wire [39:0] acc_pu;
     wire [7:0]  acc_gate;
     wire [7:0]  acc_dwell;
-    wire        acc_dwell_last;
 
     wire        mom_valid;
     reg         mom_ready = 1'b0;
@@ -102,7 +100,6 @@ module estimators_tb;
     wire [15:0] mom_clutter;
     wire [15:0] mom_width;
     wire [15:0] mom_velocity;
-    wire        mom_dwell_last;
 
     lane_sched #(.LANES(LANES)) scheduler (
         .clk(clk),
@@ -134,7 +131,6 @@ module estimators_tb;
         .ld_last(ld_last),
         .ld_gate(ld_gate),
         .ld_dwell(ld_dwell),
-        .ld_dwell_last(ld_dwell_last),
         .ld_ready(ld_ready),
         .est_valid(est_valid),
         .est_pulse(est_pulse),
@@ -151,8 +147,7 @@ module estimators_tb;
         .acc_r2_im(acc_r2_im),
         .acc_pu(acc_pu),
         .acc_gate(acc_gate),
-        .acc_dwell(acc_dwell),
-        .acc_dwell_last(acc_dwell_last)
+        .acc_dwell(acc_dwell)
     );
 
     mom_calc moments (
@@ -170,7 +165,6 @@ module estimators_tb;
         .acc_pu(acc_pu),
         .acc_gate(acc_gate),
         .acc_dwell(acc_dwell),
-        .acc_dwell_last(acc_dwell_last),
         .mom_valid(mom_valid),
         .mom_ready(mom_ready),
         .mom_dwell(mom_dwell),
@@ -178,8 +172,7 @@ module estimators_tb;
         .mom_power(mom_power),
         .mom_clutter(mom_clutter),
         .mom_width(mom_width),
-        .mom_velocity(mom_velocity),
-        .mom_dwell_last(mom_dwell_last)
+        .mom_velocity(mom_velocity)
     );
 
     // Gate j of the stream uses record j mod gates, gate number j mod gates
@@ -231,7 +224,6 @@ module estimators_tb;
                 ld_last <= (k == 15);
                 ld_gate <= j % gates;
                 ld_dwell <= j / gates;
-                ld_dwell_last <= (j % gates == gates - 1);
                 @(posedge clk);
                 while (!ld_ready[lane])
                     @(posedge clk);
@@ -332,7 +324,6 @@ module estimators_tb;
             record = record_of(received);
             check(mom_gate == (received % gates) % 256, "mom_gate in order");
             check(mom_dwell == (received / gates) % 256, "mom_dwell");
-            check(mom_dwell_last == (received % gates == gates - 1), "mom_dwell_last");
             check(mom_power == vectors[record + POWER_AT][15:0], "POWER");
             check(mom_clutter == vectors[record + POWER_AT + 1][15:0], "CLUTTER_RATIO");
             check(mom_width == vectors[record + POWER_AT + 2][15:0], "WIDTH");

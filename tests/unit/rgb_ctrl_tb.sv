@@ -71,7 +71,6 @@ module rgb_ctrl_tb;
     wire        ld_last;
     wire [7:0]  ld_gate;
     wire [7:0]  ld_dwell;
-    wire        ld_dwell_last;
     wire [2:0]  ld_passes;
     wire        ld_notch;
     reg  [LANES-1:0] ld_ready;
@@ -117,7 +116,6 @@ module rgb_ctrl_tb;
         .ld_last(ld_last),
         .ld_gate(ld_gate),
         .ld_dwell(ld_dwell),
-        .ld_dwell_last(ld_dwell_last),
         .ld_passes(ld_passes),
         .ld_notch(ld_notch),
         .ld_ready(ld_ready),
@@ -169,7 +167,6 @@ module rgb_ctrl_tb;
     integer entry_serial [0:QUEUE-1];
     integer entry_gate [0:QUEUE-1];
     integer entry_dwell [0:QUEUE-1];
-    integer entry_last [0:QUEUE-1];
     integer entry_passes [0:QUEUE-1];
     integer entry_notch [0:QUEUE-1];
     integer queue_head = 0;
@@ -263,7 +260,6 @@ module rgb_ctrl_tb;
                 check(ld_first == (beat == 0) && ld_last == (beat == 15), "ld_first and ld_last");
                 check(ld_gate == entry_gate[current], "ld_gate");
                 check(ld_dwell == entry_dwell[current], "ld_dwell");
-                check(ld_dwell_last == entry_last[current], "ld_dwell_last");
                 check(ld_passes == entry_passes[current], "ld_passes copied at the swap");
                 check(ld_notch == entry_notch[current], "ld_notch copied at the swap");
                 if (ld_data != expected_word && failed < 40)
@@ -361,7 +357,6 @@ module rgb_ctrl_tb;
                     entry_serial[queue_tail % QUEUE] = serial;
                     entry_gate[queue_tail % QUEUE] = k;
                     entry_dwell[queue_tail % QUEUE] = dwell_number % 256;
-                    entry_last[queue_tail % QUEUE] = (k == gates - 1);
                     entry_passes[queue_tail % QUEUE] = (cfg_passes == 0) ? 1 : (cfg_passes > 4) ? 4 : cfg_passes;
                     entry_notch[queue_tail % QUEUE] = cfg_notch;
                     queue_tail = queue_tail + 1;
