@@ -127,9 +127,12 @@ module ac_est #(
     wire active = ld_valid | (op_target != TO_NONE) | (sq_target != TO_NONE) |
                   est_valid | (state != IDLE) | acc_valid | acc_release;
 
+    // The clock also runs while reset is low, so every register behind the
+    // gate takes its reset value even when reset was low from power-up and
+    // made no edge, as simulations start.
     clock_gate estimator_gate (
         .clk(clk),
-        .enable(active),
+        .enable(active | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(gclk)
     );

@@ -69,7 +69,7 @@ module cf_lane (
 
     clock_gate lane_gate (
         .clk(clk),
-        .enable(lane_enable),
+        .enable(lane_enable | ~rst_n | ~mem_rst_n),
         .test_enable(scan_en),
         .gated_clk(lane_clk)
     );

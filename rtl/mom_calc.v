@@ -225,12 +225,12 @@ module mom_calc (
     assign mom_valid = (state == DONE);
     assign mom_width = {5'd0, root};
 
-    // clock gate: still between gates
+    // clock gate: still between gates, running in reset as in ac_est
     wire gclk;
 
     clock_gate moment_gate (
         .clk(clk),
-        .enable(acc_valid | (state != IDLE)),
+        .enable(acc_valid | (state != IDLE) | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(gclk)
     );

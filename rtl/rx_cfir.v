@@ -32,14 +32,14 @@ module rx_cfir (
 
     clock_gate line_gate (
         .clk(clk),
-        .enable(in_valid),
+        .enable(in_valid | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(line_clk)
     );
 
     clock_gate work_gate (
         .clk(clk),
-        .enable(start | busy),
+        .enable(start | busy | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(work_clk)
     );

@@ -1,0 +1,248 @@
+Verification
+============
+
+The chip is verified by one self-checking testbench, ``tb/photinia_tb.sv`` (top module ``photinia_tb``),
+which instantiates ``photinia`` as ``dut`` and works only through its ports. Expected moments come
+from the reference model in ``model/`` by way of case files in ``tests/cases/``. Each run is selected
+with ``+test=NAME``, runs in Verilator with ``--binary --timing``, and ends with ``BENCH PASS`` only if
+every check passed, otherwise with ``BENCH FAIL``.
+
+The testbench
+-------------
+
+Clocks
+  ``core_clk`` takes its period from ``+period_ns`` (8.333 ns by default), ``adc_clk`` runs at 10 ns and
+  ``host_clk`` at 20 ns. The three start at unrelated offsets, so their edges never line up in a fixed
+  pattern. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0 and ``bist_start`` is used only by the
+  ``bist`` run.
+
+ADC stimulus
+  One sample is driven 2.5 ns after every rising edge of ``adc_clk``, inside the 1.0 to 4.5 ns window of
+  :doc:`interface`. The samples follow the stimulus definition below exactly, so the model sees the
+  same numbers. Before a scenario starts, and after its last sync once the run no longer needs it, the
+  ADC sends zeros without a sync.
+
+Host driver
+  Packets are framed, escaped and given their CRC-8 as :doc:`interface` specifies. One process sends
+  them byte by byte from a queue, with data and valid changing 5 ns after ``host_clk`` and an optional
+  random gap between bytes. A byte counts as taken on an edge where valid is high and
+  ``host_rx_ready`` (sampled on the falling edge before) is high. The testbench checks its own CRC
+  against the check value 0xF4 and its READ of ID against the example ``7E 02 01 00 C3``.
+
+Receiver
+  ``host_tx_ready`` is always high, random, or held low for long stretches, as a run asks. The receiver
+  takes a byte on each edge with valid and ready high, checks that data and valid hold while ready is
+  low, and parses every packet: START only at a packet boundary, no byte outside a packet, escapes only
+  of 0x7E and 0x7D, a known TYPE with its LEN, and the CHECK byte. A packet cut short is accepted only
+  when ``rst_n`` fell inside it. READ_DATA packets answer the READs in the order sent, and each must
+  carry the address asked for. While ``rst_n`` is low, ``host_rx_ready`` and ``host_tx_valid`` must be
+  low.
+
+Moment comparison
+  In most runs every MOMENT packet is compared, in order, with the next line of the expected file. An
+  ``E`` line (see below) takes any number of packets of one dwell, starting at gate 0 and in gate order,
+  and exact comparison resumes at the first packet equal to the next exact line. The overrun run instead
+  matches each accepted dwell with a later dwell of the model, by its gate 0, and then compares its
+  remaining gates with that dwell. A MOMENT where none is expected fails the run.
+
+Dwell counts
+  The testbench applies the framing table of :doc:`spec` to the scenario's pulse lines itself, so it
+  knows after every sync how many dwells have been accepted and dropped. In the middle of an interval it
+  reads DWELLS and STATUS and compares them with that prediction (it skips the comparison when the
+  answer comes back after the next sync, which happens only under long host stalls).
+
+Watchdog
+  Every run has a time limit in simulated time. When it expires the run fails.
+
+Case files
+----------
+
+The testbench and the model share a scenario format, a stimulus definition and two generated files.
+The scenario ``tests/cases/NAME.scn`` is written by hand. ``python3 model/gen_cases.py
+tests/cases/NAME.scn`` writes ``NAME.params.hex`` and ``NAME.expected.hex`` beside it, and the
+generated files are kept in the repository.
+
+Scenario
+  One directive a line, ``#`` comments, decimal or 0x numbers:
+
+  ============================================ ==========================================================
+  Directive                                    Meaning
+  ============================================ ==========================================================
+  ``gates G``                                  GATES for the whole run (1 to 256)
+  ``t1 N``, ``t2 N``, ``tolerance N``          T1_COUNT, T2_COUNT, TOLERANCE
+  ``nco N``                                    NCO_FREQ, also the carrier of the stimulus
+  ``passes N``, ``notch N``                    PASSES, NOTCH_WIDTH
+  ``seed N``                                   noise seed, nonzero
+  ``noise N``                                  noise amplitude, 0 to 1024
+  ``target GLO GHI AMP DELTA PHASE``           up to four targets in gates GLO to GHI-1, amplitude 0 to
+                                               8191, Doppler phase step per 300 us slot and start phase
+                                               (32-bit, 2^32 is 2 pi)
+  ``pulse INTERVAL SLOTS FLAGS``               one line per sync, in order: INTERVAL samples follow the
+                                               sync, SLOTS is the Doppler time the interval advances (2
+                                               for T1, 3 for T2), FLAGS bit 0 pulses rx_reset, bit 1
+                                               proc_reset and bit 2 starts BIST inside the interval
+  ============================================ ==========================================================
+
+  The last pulse line is followed by one more sync and then by samples until processing has finished.
+
+Stimulus
+  Pulse k starts with its sync. Its Doppler time S_k is the sum of SLOTS over lines 0 to k-1. For the
+  sample n after the sync, in 32-bit wrapping arithmetic, the carrier phase is ``c = n * NCO``. A target
+  with ``100 GLO <= n < 100 GHI`` adds ``(AMP * cos10(p)) >>> 15`` with ``p = (c + PHASE + DELTA * S_k)
+  >> 22``, where ``cos10`` is the NCO's cosine of :doc:`spec`. The noise is a xorshift32 state set at
+  each sync to ``seed XOR (k * 0x9E3779B9)`` (1 if that is 0), stepped before every sample (``s ^= s <<
+  13``, ``s ^= s >> 17``, ``s ^= s << 5``), giving ``(signed8(s >> 24) * NOISE) >>> 7``. The sample is
+  the sum clamped to -8192 to 8191, with ``adc_sync`` high at n = 0 only.
+
+Parameter file
+  One 32-bit hex word a line: the magic 0x50525350, gates, t1, t2, tolerance, nco, passes, notch, seed,
+  noise, the target count, five words per target (low, high, amplitude, delta, phase), the pulse count,
+  three words per pulse (interval, slots, flags), and the number of expected lines.
+
+Expected file
+  One line per MOMENT packet, in order, of 20 hex digits: the ten payload bytes (DWELL, GATE, POWER,
+  CLUTTER_RATIO, WIDTH, VELOCITY, big-endian). A line of twenty ``F`` ends the file. Where a flag makes a
+  dwell's packets depend on timing (the dwell being processed when proc_reset or BIST hits), the model
+  writes a line of twenty ``E`` in place of its packets, meaning any number of packets of that one dwell,
+  possibly none. Dwell numbers restart at 0 after proc_reset and BIST. When dwells could complete faster
+  than the reader loads them, every dwell becomes an ``E`` line and the header says so.
+
+Two freedoms of the testbench lie outside the files. In an interval flagged with rx_reset or BIST, the
+receiver is held in reset and returns to HUNT, so what it is sent there and how long the interval lasts
+change nothing. Where a run needs the first sync right after the receiver runs again, the testbench ends
+such an interval early, on the first ``adc_clk`` after STATUS.RX_ACTIVE reads 1. Some runs also write a
+register value that acts as the scenario's (GATES 0x1FF for 256, GATES 0 for 1, PASSES 0 for 1,
+PASSES 7 for 4), to cover those rules of the register map.
+
+Runs
+----
+
+The runs assume the chip's two lanes (LANES = 2): the peak window needs both, the BIST length counts
+four lane ports, and the ``registers`` run expects gates on lane 1. Every run starts with ``rst_n`` low
+for 100 to 200 ns and checks that ``host_rx_ready`` rises within
+eight ``host_clk`` cycles, then writes the scenario's registers and reads each back. The R12 assertions
+are immediate assertions in the RTL (``lane_sram`` for no read and write of one address in one cycle,
+``cf_seq`` for a pass turnaround of at most 8 cycles), so every run that moves gates through a lane
+checks them, and a failed assertion fails the run.
+
+================ ===================================================================== ==============
+Run              Checks                                                                Covers
+================ ===================================================================== ==============
+``workload``     Three dwells of 32 gates at four passes, T1 3,400 and T2 5,100 samples R2, R6
+                 (``workload.scn``), compared with the model. The peak window runs
+                 from the first result of dwell 1 to the result five gates before its
+                 end, while dwell 2 streams in. CYCLES and LANEn_BUSY are read at both
+                 ends: both lanes must be busy in at least 95% of the window's cycles,
+                 CYCLES must match the elapsed time, and samples must arrive
+                 throughout. The times of the two reads are printed as
+                 ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``. The largest
+                 LANEn_GATE_MAX is printed as ``FIGURE gate_cycles`` and must lie
+                 between 4,160 (four passes of 1,040 terms) and 5,000. A write then
+                 clears both LANEn_GATE_MAX (RW0).
+``full_gates``   One dwell of all 256 gates (``full_gates.scn``), written as GATES     256 gates
+                 0x1FF and PASSES 0, compared with the model. READs of STATUS run
+                 against the MOMENT stream, and on a link that has not stalled a
+                 READ_DATA may be passed by at most two MOMENT packets.
+``clutter``      36 gates at four passes (``clutter.scn``): noise-only gates 0 to 7,   R1
+                 clutter-only 8 to 17, clutter with weather at velocity 5,120 (18 to
+                 26) and at -20,480, beyond the short interval's Nyquist velocity
+                 (27 to 35). Moments are compared with the model, and their meaning is
+                 checked: the clutter-only gates 14 to 17 have a CLUTTER_RATIO at least
+                 1,701 (20 dB) above the mean of noise gates 3 to 7 and a POWER at
+                 most 512 (6 dB) above theirs, and weather gates 24 to 26 and 33 to 35
+                 have a VELOCITY within 1,024 of the target's and a POWER 20 dB above
+                 the noise.
+``framing``      Three gates, T1 400, T2 600, tolerance 8 (``framing.scn``): a first   R4
+                 sync that opens a T2 interval, a dwell with every interval at the
+                 tolerance edge, a missing sync, an extra sync, a bad last interval,
+                 an interval one sample outside the tolerance, and rx_reset in
+                 mid-dwell. DWELLS and STATUS are checked in every interval, the five
+                 surviving dwells are compared with the model, and DWELL_DROPPED is
+                 tested as W1C (a 0 and the other bit leave it, a 1 clears it, the next
+                 drop sets it again).
+``resets``       Each reset alone in mid-traffic (``resets.scn``), with random         resets
+                 back-pressure on ``host_tx_ready``. RX_RESET during the processing of
+                 a dwell: RX_ACTIVE reads 0 and PROC_ACTIVE 1, MOMENT packets keep
+                 coming, the dwell being filled is dropped, and a sync is sent on the
+                 first ``adc_clk`` after RX_ACTIVE reads 1. PROC_RESET during
+                 processing: the dwell is abandoned, the next one is accepted and
+                 numbered 0. PROC_RESET released about 50 samples before the sync that
+                 completes a dwell: that dwell is accepted and numbered 0. PROC_RESET
+                 held across a dwell's completion: dropped as an overrun, and
+                 DWELL_OVERRUN clears alone. ``rst_n`` while a MOMENT is on the link
+                 and a host WRITE is half sent: the MOMENT is cut, the WRITE has no
+                 effect, a READ offered from the end of the reset is taken on the first
+                 edge that ``host_rx_ready`` is high, CYCLES counts from the release,
+                 every register reads its reset value, and dwell 0 comes out again
+                 after the first sync. PASSES is written as 7.
+``bist``         BIST by a CTRL write during pulse 3 of a dwell, and by the            R3
+                 ``bist_start`` pin during pulse 1 of another (``bist.scn``).
+                 STATUS is polled throughout: BIST_BUSY with RX_ACTIVE and PROC_ACTIVE
+                 0, then BIST_DONE, BIST_PASS and BIST_FAIL_ID 15. A BIST must take at
+                 least 51,200 cycles (March C- on eight 512-word and four 256-word
+                 ports) and at most 70,000. A CTRL start and a pin start while the
+                 second BIST runs must not restart it. The dwell in flight is dropped,
+                 the dwell being processed is abandoned, CYCLES and DWELLS keep their
+                 counts, a sync follows on the first ``adc_clk`` after RX_ACTIVE reads
+                 1, and the next dwell is compared with the model, numbered 0.
+``host_errors``  Packets truncated by START, of wrong LEN (0, 2, 4 and 6), of unknown  R8
+                 TYPE (0x00, 0x03, 0x81, 0x82), with a bad CHECK, with a bad escape,
+                 of unknown address (nine READs and two WRITEs), writing read-only
+                 registers, longer than their LEN, and bytes after an error: each must
+                 get no answer within 3 us, raise RX_ERRORS by exactly one and change
+                 no register, and the next good packet must work. Bytes between
+                 packets are ignored and not counted. WRITE data and READ_DATA with
+                 0x7E and 0x7D, and CHECK bytes that need escaping in both directions,
+                 read back correctly. RX_ERRORS is cleared by a write. ``rst_n`` in
+                 the middle of a WRITE leaves the register alone, and the rest of the
+                 packet is ignored and not counted. ``rst_n`` in the middle of a
+                 READ_DATA cuts it, and the next READ is answered whole.
+``overrun``      T1 equal to T2 (650 samples), six gates at two passes, seven dwells   overrun
+                 (``overrun.scn``), with ``host_tx_ready`` held low for 120 to 280 us
+                 at a time. Some dwells must overrun: DWELL_OVERRUN is set, accepted
+                 plus dropped equals the dwells completed, every accepted dwell arrives
+                 whole, numbered in turn and in gate order, and equals a later dwell of
+                 the model. DWELL_OVERRUN is tested as W1C.
+``backpressure`` Three dwells of eight gates (``backpressure.scn``) read out through   back-pressure
+                 stalls of 2 to 30 us on ``host_tx_ready`` and random gaps on the host
+                 input, compared with the model: no packet lost, corrupted or out of
+                 order, and no overrun. Three READs sent while the link is held shut
+                 must come back with at most one MOMENT packet between each pair.
+``registers``    Reset values of the whole map, CYCLES from reset, five patterns in    registers
+                 every RW register with unused bits reading 0, CTRL's RX_RESET and
+                 PROC_RESET seen in STATUS, STATUS unchanged by writing all ones with
+                 nothing to clear, RX_ERRORS cleared by a write, WRITEs and READs of
+                 one register queued back to back. A short scenario
+                 (``registers.scn``, GATES written as 0) runs three dwells of one gate,
+                 which alternate between the lanes, while PASSES and NOTCH_WIDTH change
+                 during processing and GATES, T1_COUNT, T2_COUNT, TOLERANCE and
+                 NCO_FREQ during filling (restored before the dwell ends): no dwell in
+                 flight may change. LANEn_BUSY and LANEn_GATE_MAX, then their RW0
+                 clearing, and DWELL_DROPPED as W1C after a dropped dwell.
+================ ===================================================================== ==============
+
+Running
+-------
+
+From the repository root, after any change to a scenario, regenerate its case files and then run the
+bench through the sign-off tool::
+
+    python3 model/gen_cases.py tests/cases/*.scn
+    signoff run signoff/photinia.toml --only design,bench
+
+``design.json`` lists the ten runs. Together they simulate about 17 ms and take about 21 s in the
+sign-off run. The longest are ``full_gates`` (one dwell of 256 gates, about 5.5 ms) and ``workload``.
+
+Not covered
+-----------
+
+Some rules cannot be reached from the ports in a run of reasonable length, or cannot be timed from them:
+
+* a STATUS write that clears a bit in the same cycle as the event that sets it, and an RW0 write in
+  the same cycle as an update,
+* RX_ERRORS saturating at 65,535,
+* a BIST that finds an error (the behavioural SRAM models have none),
+* scan shift, which the netlist simulations cover.
+
+PROC_RESET is released as close before a dwell's completion as the host link allows (about 50 samples)
+rather than in the exact cycle before it.

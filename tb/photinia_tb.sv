@@ -1,0 +1,2348 @@
+// Photinia-RSP chip testbench: one run per +test, self-checking
+`timescale 1ns/1ps
+
+module photinia_tb;
+
+  // link bytes and packet types
+  localparam bit [7:0] START     = 8'h7E;
+  localparam bit [7:0] ESCAPE    = 8'h7D;
+  localparam bit [7:0] WRITE     = 8'h01;
+  localparam bit [7:0] READ      = 8'h02;
+  localparam bit [7:0] READ_DATA = 8'h81;
+  localparam bit [7:0] MOMENT    = 8'h82;
+
+  // register map
+  localparam bit [7:0] ID          = 8'h00;
+  localparam bit [7:0] CTRL        = 8'h01;
+  localparam bit [7:0] STATUS      = 8'h02;
+  localparam bit [7:0] GATES       = 8'h03;
+  localparam bit [7:0] T1_COUNT    = 8'h04;
+  localparam bit [7:0] T2_COUNT    = 8'h05;
+  localparam bit [7:0] TOLERANCE   = 8'h06;
+  localparam bit [7:0] NCO_FREQ    = 8'h07;
+  localparam bit [7:0] PASSES      = 8'h08;
+  localparam bit [7:0] NOTCH_WIDTH = 8'h09;
+  localparam bit [7:0] DWELLS      = 8'h0A;
+  localparam bit [7:0] RX_ERRORS   = 8'h0B;
+  localparam bit [7:0] CYCLES      = 8'h0C;
+  localparam bit [7:0] LANE0_BUSY  = 8'h10;
+  localparam bit [7:0] LANE1_BUSY  = 8'h11;
+  localparam bit [7:0] LANE2_BUSY  = 8'h12;
+  localparam bit [7:0] LANE0_GMAX  = 8'h14;
+  localparam bit [7:0] LANE1_GMAX  = 8'h15;
+  localparam bit [7:0] LANE2_GMAX  = 8'h16;
+
+  localparam bit [31:0] CHIP_ID = 32'h52535001;
+
+  // STATUS bits
+  localparam int DWELL_DROPPED = 0;
+  localparam int DWELL_OVERRUN = 1;
+  localparam int RX_ACTIVE     = 2;
+  localparam int PROC_ACTIVE   = 3;
+  localparam int BIST_BUSY     = 4;
+  localparam int BIST_DONE     = 5;
+  localparam int BIST_PASS     = 6;
+
+  // expected-file lines
+  localparam bit [79:0] END_LINE = {20{4'hF}};
+  localparam bit [79:0] ANY_LINE = {20{4'hE}};
+
+  // March C- on every port, one port at a time: 10 accesses a word
+  localparam int BIST_MIN_CYCLES = 10 * (8 * 512 + 4 * 256);
+  localparam int BIST_MAX_CYCLES = 70000;
+
+  typedef bit [7:0] bytes_t [$];
+
+  // ports
+  logic        core_clk = 1'b0;
+  logic        adc_clk = 1'b0;
+  logic        host_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [13:0] adc_data = '0;
+  logic        adc_sync = 1'b0;
+  logic [7:0]  host_rx_data = '0;
+  logic        host_rx_valid = 1'b0;
+  wire         host_rx_ready;
+  wire  [7:0]  host_tx_data;
+  wire         host_tx_valid;
+  logic        host_tx_ready = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        bist_start = 1'b0;
+  logic [2:0]  scan_in = '0;
+  wire  [2:0]  scan_out;
+
+  photinia dut (
+    .core_clk(core_clk),
+    .adc_clk(adc_clk),
+    .host_clk(host_clk),
+    .rst_n(rst_n),
+    .adc_data(adc_data),
+    .adc_sync(adc_sync),
+    .host_rx_data(host_rx_data),
+    .host_rx_valid(host_rx_valid),
+    .host_rx_ready(host_rx_ready),
+    .host_tx_data(host_tx_data),
+    .host_tx_valid(host_tx_valid),
+    .host_tx_ready(host_tx_ready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .bist_start(bist_start),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks, with unrelated phases
+  real core_period = 8.333;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #3.71;
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever begin
+      adc_clk = 1'b1;
+      #5.0;
+      adc_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    #6.19;
+    forever begin
+      host_clk = 1'b1;
+      #10.0;
+      host_clk = 1'b0;
+      #10.0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Bookkeeping
+
+  string test_name = "workload";
+  int    errors = 0;
+  int    checks = 0;
+  bit    finished = 1'b0;
+
+  function automatic void fail(input string what);
+    errors++;
+    if (finished)
+      return;
+    if (errors <= 60)
+      $display("%0.1f ns ERROR %s", $realtime, what);
+    else if (errors == 61)
+      $display("%0.1f ns ERROR (further errors not printed)", $realtime);
+  endfunction
+
+  function automatic void check(input bit ok, input string what);
+    checks++;
+    if (!ok)
+      fail(what);
+  endfunction
+
+  function automatic void note(input string what);
+    if (!finished)
+      $display("%0.1f ns %s", $realtime, what);
+  endfunction
+
+  function automatic void figure(input string name, input longint value);
+    if (!finished)
+      $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("%0.1f ns %0d checks, %0d errors", $realtime, checks, errors);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+
+    // nothing else runs or prints after the verdict
+    forever
+      #1000;
+  endtask
+
+  // bench's own random numbers (xorshift32), seeded by +seed
+  bit [31:0] rng = 32'h2545F491;
+
+  function automatic int unsigned rand_below(input int unsigned n);
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return (n == 0) ? 0 : rng % n;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand_below(high - low + 1));
+  endfunction
+
+  // watchdog
+  real watchdog_ns = 2.0e6;
+
+  initial begin
+    #1000;
+    while ($realtime < watchdog_ns)
+      #1000;
+    fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // -------------------------------------------------------------------------
+  // Case files
+
+  bit [31:0] params [0:4095];
+  bit [79:0] expected [0:8191];
+
+  int        sc_gates;
+  int        sc_t1;
+  int        sc_t2;
+  int        sc_tolerance;
+  bit [31:0] sc_nco;
+  int        sc_passes;
+  int        sc_notch;
+  bit [31:0] sc_seed;
+  int        sc_noise;
+  int        target_count;
+  int        tg_low [4];
+  int        tg_high [4];
+  int        tg_amp [4];
+  bit [31:0] tg_delta [4];
+  bit [31:0] tg_phase [4];
+  int        pulse_count;
+  int        pl_interval [0:1023];
+  int        pl_slots [0:1023];
+  int        pl_flags [0:1023];
+  bit [31:0] pl_time [0:1024];
+  int        expected_count;
+  int        expected_end;
+  int        gates_effective;
+  string     case_name = "";
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string params_path;
+    string expected_path;
+    int i;
+
+    case_name = name;
+    params_path = {"tests/cases/", name, ".params.hex"};
+    expected_path = {"tests/cases/", name, ".expected.hex"};
+    if (!file_exists(params_path) || !file_exists(expected_path)) begin
+      fail($sformatf("case files of %s missing (run model/gen_cases.py tests/cases/%s.scn)", name, name));
+      finish_run();
+    end
+    for (i = 0; i < 4096; i++)
+      params[i] = '0;
+    for (i = 0; i < 8192; i++)
+      expected[i] = END_LINE;
+    $readmemh(params_path, params);
+    $readmemh(expected_path, expected);
+    check(params[0] == 32'h50525350, $sformatf("%s: bad magic %h", params_path, params[0]));
+
+    sc_gates = params[1];
+    sc_t1 = params[2];
+    sc_t2 = params[3];
+    sc_tolerance = params[4];
+    sc_nco = params[5];
+    sc_passes = params[6];
+    sc_notch = params[7];
+    sc_seed = params[8];
+    sc_noise = params[9];
+    target_count = params[10];
+    check(target_count <= 4, "more than four targets");
+    i = 11;
+    for (int t = 0; t < target_count && t < 4; t++) begin
+      tg_low[t] = params[i];
+      tg_high[t] = params[i + 1];
+      tg_amp[t] = params[i + 2];
+      tg_delta[t] = params[i + 3];
+      tg_phase[t] = params[i + 4];
+      i += 5;
+    end
+    pulse_count = params[i];
+    i++;
+    check(pulse_count > 0 && pulse_count < 1024, "pulse count out of range");
+    pl_time[0] = 0;
+    for (int k = 0; k < pulse_count && k < 1024; k++) begin
+      pl_interval[k] = params[i];
+      pl_slots[k] = params[i + 1];
+      pl_flags[k] = params[i + 2];
+      pl_time[k + 1] = pl_time[k] + params[i + 1];
+      i += 3;
+    end
+    expected_count = params[i];
+
+    expected_end = 0;
+    while (expected_end < 8191 && expected[expected_end] != END_LINE)
+      expected_end++;
+    gates_effective = clamp_gates(sc_gates);
+    note($sformatf("case %s: %0d gates, T1 %0d, T2 %0d, %0d passes, %0d pulse lines, %0d expected lines",
+                   name, sc_gates, sc_t1, sc_t2, sc_passes, pulse_count, expected_end));
+    check(expected_end == expected_count,
+          $sformatf("%s: %0d expected lines but the parameter file announces %0d", name, expected_end,
+                    expected_count));
+  endtask
+
+  function automatic int clamp_gates(input int value); /* verilator no_inline_task */
+    int g;
+    g = value & 9'h1FF;
+    if (g == 0)
+      return 1;
+    if (g > 256)
+      return 256;
+    return g;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // ADC stimulus
+
+  int sine_table [0:255];
+
+  initial begin
+    for (int i = 0; i < 256; i++)
+      sine_table[i] = $rtoi($floor(32767.0 * $sin(2.0 * 3.141592653589793 * (2 * i + 1) / 2048.0) + 0.5));
+  end
+
+  function automatic int sine10(input bit [9:0] p);
+    case (p[9:8])
+      2'd0: return sine_table[p[7:0]];
+      2'd1: return sine_table[255 - p[7:0]];
+      2'd2: return -sine_table[p[7:0]];
+      default: return -sine_table[255 - p[7:0]];
+    endcase
+  endfunction
+
+  function automatic int cosine10(input bit [9:0] p);
+    bit [9:0] shifted;
+    shifted = p + 10'd256;
+    return sine10(shifted);
+  endfunction
+
+  bit        adc_on = 1'b0;
+  int        adc_k = 0;
+  int        adc_n = 0;
+  int        adc_last = 0;
+  bit        adc_cut = 1'b0;
+  int        adc_since_sync = 1 << 20;
+  longint    adc_samples = 0;
+  bit [31:0] adc_noise = 1;
+  bit [31:0] adc_carrier = 0;
+  bit [31:0] adc_offset [4];
+  real       adc_skew_ns = 2.5;
+
+  // One sample per adc_clk, changing adc_skew_ns after the edge
+  initial begin
+    forever begin
+      @(posedge adc_clk);
+      #(adc_skew_ns);
+      adc_step();
+    end
+  end
+
+  task automatic adc_step();
+    int total;
+    int top;
+    bit [31:0] k_word;
+    bit [31:0] phase;
+
+    adc_since_sync++;
+    if (!adc_on) begin
+      adc_sync = 1'b0;
+      adc_data = '0;
+      return;
+    end
+
+    // early end of an interval that the receiver spends in reset
+    if (adc_cut && adc_n != 0 && adc_k < adc_last) begin
+      adc_k++;
+      adc_n = 0;
+    end
+    adc_cut = 1'b0;
+
+    if (adc_n == 0) begin
+      k_word = adc_k;
+      adc_noise = sc_seed ^ (k_word * 32'h9E3779B9);
+      if (adc_noise == 0)
+        adc_noise = 1;
+      adc_carrier = 0;
+      for (int t = 0; t < target_count; t++)
+        adc_offset[t] = tg_phase[t] + tg_delta[t] * pl_time[adc_k];
+      adc_since_sync = 1;
+    end
+
+    adc_noise ^= adc_noise << 13;
+    adc_noise ^= adc_noise >> 17;
+    adc_noise ^= adc_noise << 5;
+    top = adc_noise[31:24];
+    if (top > 127)
+      top -= 256;
+    total = (top * sc_noise) >>> 7;
+    for (int t = 0; t < target_count; t++) begin
+      if (adc_n >= 100 * tg_low[t] && adc_n < 100 * tg_high[t]) begin
+        phase = adc_carrier + adc_offset[t];
+        total += (tg_amp[t] * cosine10(phase[31:22])) >>> 15;
+      end
+    end
+    if (total > 8191)
+      total = 8191;
+    if (total < -8192)
+      total = -8192;
+
+    adc_sync = (adc_n == 0);
+    adc_data = total[13:0];
+    adc_carrier += sc_nco;
+    adc_samples++;
+    adc_n++;
+    if (adc_k < adc_last && adc_n >= pl_interval[adc_k]) begin
+      adc_k++;
+      adc_n = 0;
+    end
+  endtask
+
+  // true once n samples of pulse line k have been sent
+  function automatic bit adc_reached(input int k, input int n);
+    return adc_k > k || (adc_k == k && adc_n >= n);
+  endfunction
+
+  task automatic wait_adc(input int k, input int n);
+    while (!adc_reached(k, n))
+      @(posedge adc_clk);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Host to chip link
+
+  bit     rx_ready_seen = 1'b0;
+  int     rst_epoch = 0;
+  int     host_gap_max = 0;
+  realtime host_last_sent = 0;
+
+  // Pure helpers are kept out of line, because Verilator otherwise copies them into every caller.
+  function automatic bit [7:0] crc8(input bit [7:0] crc, input bit [7:0] value); /* verilator no_inline_task */
+    bit [7:0] c;
+    c = crc ^ value;
+    for (int i = 0; i < 8; i++)
+      c = c[7] ? ((c << 1) ^ 8'h07) : (c << 1);
+    return c;
+  endfunction
+
+  function automatic bytes_t encode(input bit [7:0] kind, input bit [7:0] length, input bytes_t payload,
+                                    input bit [7:0] check_flip); /* verilator no_inline_task */
+    bytes_t plain;
+    bytes_t raw;
+    bit [7:0] crc;
+    crc = 0;
+    plain.push_back(kind);
+    plain.push_back(length);
+    foreach (payload[i])
+      plain.push_back(payload[i]);
+    foreach (plain[i])
+      crc = crc8(crc, plain[i]);
+    plain.push_back(crc ^ check_flip);
+    raw.push_back(START);
+    foreach (plain[i]) begin
+      if (plain[i] == START || plain[i] == ESCAPE) begin
+        raw.push_back(ESCAPE);
+        raw.push_back(plain[i] ^ 8'h20);
+      end else begin
+        raw.push_back(plain[i]);
+      end
+    end
+    return raw;
+  endfunction
+
+  function automatic bytes_t write_packet(input bit [7:0] address, input bit [31:0] data); /* verilator no_inline_task */
+    bytes_t payload;
+    payload = '{address, data[31:24], data[23:16], data[15:8], data[7:0]};
+    return encode(WRITE, 8'd5, payload, 8'h00);
+  endfunction
+
+  function automatic bytes_t read_packet(input bit [7:0] address); /* verilator no_inline_task */
+    bytes_t payload;
+    payload = '{address};
+    return encode(READ, 8'd1, payload, 8'h00);
+  endfunction
+
+  always @(negedge host_clk)
+    rx_ready_seen = (host_rx_ready === 1'b1);
+
+  // packets wait in a byte queue for the one transmitter below
+  bit [7:0] host_fifo [$];
+  int       host_lengths [$];
+  int       host_tickets [$];
+  int       host_posted = 0;
+  int       host_done = 0;
+  bit       host_ok [0:4095];
+  realtime  host_first_taken [0:4095];
+
+  function automatic int host_post(input bytes_t raw, input int ticket);
+    foreach (raw[i])
+      host_fifo.push_back(raw[i]);
+    host_lengths.push_back(raw.size());
+    host_tickets.push_back(ticket);
+    host_posted++;
+    return host_posted - 1;
+  endfunction
+
+  // A reset ends the packet being sent, and its remaining bytes are dropped.
+  initial begin
+    int length;
+    int ticket;
+    int epoch;
+    int gap;
+    bit ok;
+    bit [7:0] value;
+    forever begin
+      @(posedge host_clk);
+      if (host_lengths.size() == 0)
+        continue;
+      length = host_lengths.pop_front();
+      ticket = host_tickets.pop_front();
+      epoch = rst_epoch;
+      ok = 1'b1;
+      #5;
+      for (int i = 0; i < length; i++) begin
+        value = host_fifo.pop_front();
+        if (!ok)
+          continue;
+        gap = (host_gap_max > 0) ? rand_range(0, host_gap_max) : 0;
+        if (gap > 0) begin
+          host_rx_valid = 1'b0;
+          host_rx_data = rand_below(256);
+          repeat (gap) @(posedge host_clk);
+          #5;
+        end
+        host_rx_data = value;
+        host_rx_valid = 1'b1;
+        forever begin
+          @(posedge host_clk);
+          if (rst_epoch != epoch || (rx_ready_seen && rst_n))
+            break;
+        end
+        if (rst_epoch != epoch) begin
+          ok = 1'b0;
+          host_rx_valid = 1'b0;
+          continue;
+        end
+        host_last_sent = $realtime;
+        if (i == 0)
+          host_first_taken[host_done % 4096] = $realtime;
+        #5;
+        host_rx_valid = 1'b0;
+      end
+      host_rx_valid = 1'b0;
+      if (ticket >= 0) begin
+        if (ok)
+          read_sent(ticket);
+        else
+          rd_lost[ticket % 4096] = 1'b1;
+      end
+      host_ok[host_done % 4096] = ok;
+      host_done++;
+    end
+  end
+
+  task automatic host_send(input bytes_t raw);
+    int sequence_number;
+    sequence_number = host_post(raw, -1);
+    while (host_done <= sequence_number)
+      @(posedge host_clk);
+    if (!host_ok[sequence_number % 4096])
+      fail("host packet cut by a reset");
+  endtask
+
+  task automatic reg_write(input bit [7:0] address, input bit [31:0] data);
+    host_send(write_packet(address, data));
+  endtask
+
+  // reads: issued in order, answered in order
+  bit [7:0]  rd_address [$];
+  int        rd_ticket_queue [$];
+  int        rd_issued = 0;
+  int        rd_answered = 0;
+  bit [31:0] rd_data [0:4095];
+  int        rd_moments_at_send [0:4095];
+  longint    rd_stall_at_send [0:4095];
+  int        rd_moments_at_answer [0:4095];
+  realtime   rd_sent_time [0:4095];
+  longint    rd_samples_at_send [0:4095];
+  realtime   rd_answer_time [0:4095];
+  bit        rd_lost [0:4095];
+  bit        rd_free_at_send [0:4095];
+  real       read_timeout_ns = 200000.0;
+
+  function automatic int read_book(input bit [7:0] address);
+    int ticket;
+    ticket = rd_issued;
+    rd_issued++;
+    rd_address.push_back(address);
+    rd_ticket_queue.push_back(ticket);
+    rd_lost[ticket % 4096] = 1'b0;
+    rd_free_at_send[ticket % 4096] = 1'b0;
+    return ticket;
+  endfunction
+
+  function automatic void read_sent(input int ticket);
+    rd_sent_time[ticket % 4096] = $realtime;
+    rd_samples_at_send[ticket % 4096] = adc_samples;
+    rd_moments_at_send[ticket % 4096] = moments_done;
+    rd_stall_at_send[ticket % 4096] = tx_stall_cycles;
+    rd_free_at_send[ticket % 4096] = ($realtime - last_stall_time > 10000.0);
+  endfunction
+
+  function automatic int read_issue(input bit [7:0] address);
+    int ticket;
+    ticket = read_book(address);
+    void'(host_post(read_packet(address), ticket));
+    return ticket;
+  endfunction
+
+  task automatic read_collect(input int ticket, output bit [31:0] data, output bit ok);
+    realtime limit;
+    limit = $realtime + read_timeout_ns;
+    ok = 1'b0;
+    data = '0;
+    while (rd_answered <= ticket && !rd_lost[ticket % 4096] && $realtime < limit)
+      @(posedge host_clk);
+    if (rd_lost[ticket % 4096])
+      return;
+    if (rd_answered <= ticket) begin
+      fail($sformatf("no READ_DATA within %0.0f ns", read_timeout_ns));
+      return;
+    end
+    ok = 1'b1;
+    data = rd_data[ticket % 4096];
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] data);
+    int ticket;
+    bit ok;
+    ticket = read_issue(address);
+    read_collect(ticket, data, ok);
+    if (!ok)
+      fail($sformatf("READ of 0x%02h got no answer", address));
+  endtask
+
+  task automatic expect_reg(input bit [7:0] address, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    check(data == value, $sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, data,
+                                   value));
+  endtask
+
+  task automatic poll_status(input bit [31:0] mask, input bit [31:0] value, input real timeout_ns,
+                             output bit [31:0] status, output bit ok);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    ok = 1'b0;
+    do begin
+      reg_read(STATUS, status);
+      if ((status & mask) == value) begin
+        ok = 1'b1;
+        return;
+      end
+    end while ($realtime < limit && !finished);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Chip to host link
+
+  int     tx_mode = 0;
+  int     tx_ready_percent = 100;
+  int     tx_low_min = 1;
+  int     tx_low_max = 1;
+  int     tx_high_min = 1;
+  int     tx_high_max = 1;
+  bit     tx_hold_low = 1'b0;
+  int     tx_left = 0;
+  bit     tx_state = 1'b1;
+  longint tx_stall_cycles = 0;
+  realtime last_stall_time = 0;
+
+  initial begin
+    forever begin
+      @(posedge host_clk);
+      if (!host_tx_ready) begin
+        tx_stall_cycles++;
+        last_stall_time = $realtime;
+      end
+      #5;
+      if (tx_hold_low) begin
+        host_tx_ready = 1'b0;
+      end else if (tx_mode == 1) begin
+        host_tx_ready = rand_below(100) < tx_ready_percent;
+      end else if (tx_mode == 2) begin
+        if (tx_left <= 0) begin
+          tx_state = !tx_state;
+          tx_left = tx_state ? rand_range(tx_high_min, tx_high_max) : rand_range(tx_low_min, tx_low_max);
+        end
+        tx_left--;
+        host_tx_ready = tx_state;
+      end else begin
+        host_tx_ready = 1'b1;
+      end
+    end
+  end
+
+  bit       tx_valid_seen = 1'b0;
+  bit [7:0] tx_data_seen = '0;
+  bit       tx_hold_due = 1'b0;
+  bit [7:0] tx_hold_byte = '0;
+  int       tx_hold_epoch = 0;
+  realtime  rst_fall_time = 0;
+  bit       reset_checks_on = 1'b0;
+
+  always @(negedge host_clk) begin
+    if (tx_hold_due && rst_n && tx_hold_epoch == rst_epoch)
+      check(host_tx_valid === 1'b1 && host_tx_data === tx_hold_byte,
+            "host_tx_valid or host_tx_data changed while host_tx_ready was low");
+    if (!rst_n && reset_checks_on && $realtime - rst_fall_time > 15.0 && $realtime > 100.0) begin
+      check(host_rx_ready === 1'b0, "host_rx_ready high during reset");
+      check(host_tx_valid === 1'b0, "host_tx_valid high during reset");
+    end
+    tx_valid_seen = (host_tx_valid === 1'b1);
+    tx_data_seen = host_tx_data;
+  end
+
+  always @(posedge host_clk) begin
+    tx_hold_due = 1'b0;
+    if (rst_n && tx_valid_seen) begin
+      if (host_tx_ready) begin
+        chip_byte(tx_data_seen);
+      end else begin
+        tx_hold_due = 1'b1;
+        tx_hold_byte = tx_data_seen;
+        tx_hold_epoch = rst_epoch;
+      end
+    end
+  end
+
+  // parser state
+  int       rx_state = 0;
+  bit       rx_escape = 1'b0;
+  bit [7:0] rx_kind;
+  bit [7:0] rx_length;
+  bit [7:0] rx_crc;
+  bit [7:0] rx_payload [0:15];
+  int       rx_count;
+  int       packets_cut = 0;
+  int       chip_packets = 0;
+  int       chip_bytes = 0;
+  int       moments_started = 0;
+  int       moments_done = 0;
+  bit [79:0] last_moment = '0;
+
+  always @(negedge rst_n) begin
+    rst_epoch++;
+    rst_fall_time = $realtime;
+    if (rx_state != 0)
+      packets_cut++;
+    rx_state = 0;
+    rx_escape = 1'b0;
+    while (rd_ticket_queue.size() > 0) begin
+      rd_lost[rd_ticket_queue[0] % 4096] = 1'b1;
+      void'(rd_ticket_queue.pop_front());
+      void'(rd_address.pop_front());
+    end
+  end
+
+  function automatic void chip_byte(input bit [7:0] raw);
+    bit [7:0] value;
+    chip_bytes++;
+    if (raw == START) begin
+      check(rx_state == 0, "START inside a chip packet without a reset");
+      rx_state = 1;
+      rx_escape = 1'b0;
+      rx_crc = 0;
+      rx_count = 0;
+      return;
+    end
+    if (rx_state == 0) begin
+      fail($sformatf("chip byte 0x%02h outside a packet", raw));
+      return;
+    end
+    if (raw == ESCAPE) begin
+      check(!rx_escape, "chip sent 0x7D twice in a row");
+      rx_escape = 1'b1;
+      return;
+    end
+    value = raw;
+    if (rx_escape) begin
+      check(raw == 8'h5E || raw == 8'h5D, $sformatf("chip escaped 0x%02h, which needs no escape", raw ^ 8'h20));
+      value = raw ^ 8'h20;
+      rx_escape = 1'b0;
+    end
+    case (rx_state)
+      1: begin
+        rx_kind = value;
+        rx_crc = crc8(rx_crc, value);
+        if (value == MOMENT) begin
+          moments_started++;
+          rx_state = 2;
+        end else if (value == READ_DATA) begin
+          rx_state = 2;
+        end else begin
+          fail($sformatf("chip packet of unknown TYPE 0x%02h", value));
+          rx_state = 0;
+        end
+      end
+      2: begin
+        rx_length = value;
+        rx_crc = crc8(rx_crc, value);
+        if ((rx_kind == MOMENT && value != 10) || (rx_kind == READ_DATA && value != 5)) begin
+          fail($sformatf("chip packet TYPE 0x%02h with LEN %0d", rx_kind, value));
+          rx_state = 0;
+        end else begin
+          rx_state = 3;
+        end
+      end
+      3: begin
+        rx_payload[rx_count] = value;
+        rx_count++;
+        rx_crc = crc8(rx_crc, value);
+        if (rx_count == rx_length)
+          rx_state = 4;
+      end
+      default: begin
+        rx_state = 0;
+        if (value != rx_crc) begin
+          fail($sformatf("chip packet TYPE 0x%02h has CHECK 0x%02h, expected 0x%02h", rx_kind, value, rx_crc));
+        end else begin
+          chip_packets++;
+          if (rx_kind == MOMENT)
+            moment_received({rx_payload[0], rx_payload[1], rx_payload[2], rx_payload[3], rx_payload[4],
+                             rx_payload[5], rx_payload[6], rx_payload[7], rx_payload[8], rx_payload[9]});
+          else
+            read_data_received(rx_payload[0], {rx_payload[1], rx_payload[2], rx_payload[3], rx_payload[4]});
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void read_data_received(input bit [7:0] address, input bit [31:0] data);
+    int ticket;
+    bit [7:0] wanted;
+    if (rd_ticket_queue.size() == 0) begin
+      fail($sformatf("READ_DATA for 0x%02h (0x%08h) that no READ asked for", address, data));
+      return;
+    end
+    ticket = rd_ticket_queue.pop_front();
+    wanted = rd_address.pop_front();
+    if (address != wanted)
+      fail($sformatf("READ_DATA for 0x%02h, expected 0x%02h", address, wanted));
+    rd_data[ticket % 4096] = data;
+    rd_answer_time[ticket % 4096] = $realtime;
+    rd_moments_at_answer[ticket % 4096] = moments_done;
+    rd_answered = ticket + 1;
+
+    // A READ_DATA waits for at most the MOMENT being written, so on a link that has not stalled
+    // for a while at most that one and the one already on the link can pass it.
+    if (rd_free_at_send[ticket % 4096] && tx_stall_cycles == rd_stall_at_send[ticket % 4096])
+      check(moments_done - rd_moments_at_send[ticket % 4096] <= 2,
+            $sformatf("READ_DATA for 0x%02h came after %0d MOMENT packets on a free link", address,
+                      moments_done - rd_moments_at_send[ticket % 4096]));
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Moment comparison
+
+  int        moment_mode = 0;       // 0 none expected, 1 in order against the file, 2 overrun matching
+  int        exp_pointer = 0;
+  int        exp_stop = 0;
+  bit        any_open = 1'b0;
+  int        any_dwell = 0;
+  int        any_gate = 0;
+  int        mismatches = 0;
+  bit [79:0] gate_store [0:255];
+  int        store_dwell = -1;
+
+  // overrun matching
+  int        source_start [$];
+  int        ov_source = -1;
+  int        ov_dwell = -1;
+  int        ov_gate = 0;
+  int        ov_dwells = 0;
+
+  function automatic string moment_text(input bit [79:0] m); /* verilator no_inline_task */
+    return $sformatf("dwell %0d gate %0d power %0d clutter %0d width %0d velocity %0d", m[79:72], m[71:64],
+                     m[63:48], $signed(m[47:32]), m[31:16], $signed(m[15:0]));
+  endfunction
+
+  function automatic void moment_received(input bit [79:0] m);
+    moments_done++;
+    last_moment = m;
+    if (m[79:72] == store_dwell[7:0])
+      gate_store[m[71:64]] = m;
+    case (moment_mode)
+      1: match_in_order(m);
+      2: match_overrun(m);
+      default: fail($sformatf("unexpected MOMENT: %s", moment_text(m)));
+    endcase
+  endfunction
+
+  function automatic void match_in_order(input bit [79:0] m);
+    bit [79:0] want;
+    int next;
+    if (exp_pointer >= exp_stop) begin
+      fail($sformatf("MOMENT beyond the expected packets: %s", moment_text(m)));
+      return;
+    end
+    want = expected[exp_pointer];
+    if (want == ANY_LINE) begin
+      // the first exact line after a run of timing-dependent dwells ends the run
+      next = exp_pointer + 1;
+      while (next < exp_stop && expected[next] == ANY_LINE)
+        next++;
+      if (next < exp_stop && expected[next] == m) begin
+        exp_pointer = next + 1;
+        any_open = 1'b0;
+        return;
+      end
+      // a gate 0 opens the next timing-dependent dwell when there is one
+      if (any_open && m[71:64] == 0 && exp_pointer + 1 < exp_stop && expected[exp_pointer + 1] == ANY_LINE) begin
+        exp_pointer++;
+        any_open = 1'b0;
+      end
+      if (!any_open) begin
+        check(m[71:64] == 0, $sformatf("timing-dependent dwell starts at gate %0d: %s", m[71:64], moment_text(m)));
+        any_open = 1'b1;
+        any_dwell = m[79:72];
+        any_gate = m[71:64];
+      end else begin
+        check(m[79:72] == any_dwell && m[71:64] == any_gate + 1,
+              $sformatf("timing-dependent packets not of one dwell in gate order: %s", moment_text(m)));
+        any_gate = m[71:64];
+      end
+      return;
+    end
+    if (m != want) begin
+      mismatches++;
+      fail($sformatf("MOMENT %0d differs: got %s", exp_pointer, moment_text(m)));
+      if (mismatches <= 20 && !finished)
+        $display("               expected %s", moment_text(want));
+    end else begin
+      checks++;
+    end
+    exp_pointer++;
+  endfunction
+
+  function automatic void match_overrun(input bit [79:0] m);
+    int found;
+    if (m[71:64] == 0) begin
+      if (ov_dwell >= 0)
+        check(ov_gate == gates_effective, $sformatf("accepted dwell %0d ended after %0d of %0d gates", ov_dwell,
+                                                    ov_gate, gates_effective));
+      check(m[79:72] == ((ov_dwell < 0) ? 0 : ((ov_dwell + 1) % 256)),
+            $sformatf("accepted dwell numbered %0d after %0d", m[79:72], ov_dwell));
+      found = -1;
+      for (int j = ov_source + 1; j < source_start.size(); j++) begin
+        if (expected[source_start[j]][71:0] == m[71:0]) begin
+          found = j;
+          break;
+        end
+      end
+      check(found >= 0, $sformatf("gate 0 matches no later dwell of the model: %s", moment_text(m)));
+      if (found >= 0)
+        ov_source = found;
+      ov_dwell = m[79:72];
+      ov_gate = 1;
+      ov_dwells++;
+      return;
+    end
+    if (m[79:72] != ov_dwell || m[71:64] != ov_gate) begin
+      fail($sformatf("MOMENT out of order, expected dwell %0d gate %0d: %s", ov_dwell, ov_gate, moment_text(m)));
+    end else if (ov_source >= 0) begin
+      check(expected[source_start[ov_source] + ov_gate][71:0] == m[71:0],
+            $sformatf("MOMENT differs from the model's dwell %0d: %s", ov_source, moment_text(m)));
+    end
+    ov_gate = m[71:64] + 1;
+  endfunction
+
+  // Expects lines first..stop-1 of the expected file, in order
+  task automatic expect_moments(input int first, input int stop);
+    exp_pointer = first;
+    exp_stop = stop;
+    any_open = 1'b0;
+    moment_mode = 1;
+  endtask
+
+  function automatic bit moments_complete();
+    if (exp_pointer == exp_stop)
+      return 1'b1;
+    return exp_pointer + 1 == exp_stop && expected[exp_pointer] == ANY_LINE;
+  endfunction
+
+  // Waits until every expected packet arrived; a trailing timing-dependent dwell is given the time
+  task automatic wait_moments(input real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (!(exp_pointer == exp_stop) && $realtime < limit) begin
+      if (moments_complete() && any_open && last_moment[71:64] == gates_effective - 1)
+        break;
+      repeat (50) @(posedge host_clk);
+    end
+    check(moments_complete(), $sformatf("%0d expected MOMENT packets missing (%0d of %0d received)",
+                                        exp_stop - exp_pointer, exp_pointer, exp_stop));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Dwell framing prediction, from the framing table
+
+  int frame_done [0:1023];
+  int frame_dropped [0:1023];
+
+  task automatic predict_framing(input int last);
+    int state;
+    int done;
+    int dropped;
+    int interval;
+    bit complete;
+    bit is_t1;
+    bit is_t2;
+    int t1;
+    int t2;
+    int tolerance;
+
+    t1 = sc_t1 & 32'h1FFFF;
+    t2 = sc_t2 & 32'h1FFFF;
+    tolerance = sc_tolerance & 32'h3FF;
+    state = -1;
+    done = 0;
+    dropped = 0;
+    for (int k = 0; k <= last; k++) begin
+      if (k == 0 || state == -1) begin
+        state = 0;
+      end else begin
+        interval = (pl_interval[k - 1] > 131071) ? 131071 : pl_interval[k - 1];
+        complete = interval >= 100 * gates_effective;
+        is_t1 = complete && (interval - t1 <= tolerance) && (t1 - interval <= tolerance);
+        is_t2 = complete && (interval - t2 <= tolerance) && (t2 - interval <= tolerance);
+        if (state == 0) begin
+          state = is_t1 ? 1 : 0;
+        end else if (state == 15) begin
+          if (is_t2)
+            done++;
+          else
+            dropped++;
+          state = 0;
+        end else if ((state % 2 == 1) ? is_t2 : is_t1) begin
+          state++;
+        end else begin
+          dropped++;
+          state = 0;
+        end
+      end
+      if (k < last && (pl_flags[k] & 5) != 0) begin
+        if (state >= 1)
+          dropped++;
+        state = -1;
+      end
+      frame_done[k] = done;
+      frame_dropped[k] = dropped;
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Chip set-up
+
+  task automatic chip_reset(input real low_ns);
+    int edges;
+    reset_checks_on = 1'b1;
+    rst_fall_time = $realtime;
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+
+    // host_rx_ready within eight host_clk cycles
+    edges = 0;
+    while (!rx_ready_seen && edges < 12) begin
+      @(posedge host_clk);
+      edges++;
+    end
+    check(edges <= 9, $sformatf("host_rx_ready rose %0d host_clk edges after rst_n", edges));
+  endtask
+
+  task automatic wait_active();
+    bit [31:0] status;
+    bit ok;
+    poll_status(32'h0C, 32'h0C, 20000.0, status, ok);
+    check(ok, $sformatf("RX_ACTIVE and PROC_ACTIVE not both 1 (STATUS 0x%08h)", status));
+  endtask
+
+  int gates_override = -1;
+  int passes_override = -1;
+
+  task automatic configure_body();
+    int gates_value;
+    int passes_value;
+    gates_value = (gates_override >= 0) ? gates_override : sc_gates;
+    passes_value = (passes_override >= 0) ? passes_override : sc_passes;
+    reg_write(GATES, gates_value);
+    reg_write(T1_COUNT, sc_t1);
+    reg_write(T2_COUNT, sc_t2);
+    reg_write(TOLERANCE, sc_tolerance);
+    reg_write(NCO_FREQ, sc_nco);
+    reg_write(PASSES, passes_value);
+    reg_write(NOTCH_WIDTH, sc_notch);
+    expect_reg(GATES, gates_value & 32'h1FF, "configure");
+    expect_reg(T1_COUNT, sc_t1 & 32'h1FFFF, "configure");
+    expect_reg(T2_COUNT, sc_t2 & 32'h1FFFF, "configure");
+    expect_reg(TOLERANCE, sc_tolerance & 32'h3FF, "configure");
+    expect_reg(NCO_FREQ, sc_nco, "configure");
+    expect_reg(PASSES, passes_value & 32'h7, "configure");
+    expect_reg(NOTCH_WIDTH, sc_notch & 32'h1, "configure");
+  endtask
+
+  // Starts the stream through line `last` (whose sync ends it) on the first adc_clk after
+  // RX_ACTIVE reads 1, once the last sync lies far enough back to match no interval
+  task automatic adc_begin(input int last);
+    bit [31:0] status;
+    bit ok;
+    while (adc_since_sync <= ((sc_t1 > sc_t2) ? sc_t1 : sc_t2) + sc_tolerance + 2)
+      @(posedge adc_clk);
+    poll_status(32'h04, 32'h04, 20000.0, status, ok);
+    check(ok, "RX_ACTIVE not 1 before the stream");
+    adc_k = 0;
+    adc_n = 0;
+    adc_last = last;
+    adc_cut = 1'b0;
+    adc_on = 1'b1;
+  endtask
+
+  task automatic adc_end();
+    adc_on = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Flag actions inside an interval
+
+  int      cut_rx_intervals = 0;      // end rx-reset and BIST intervals once RX_ACTIVE reads 1
+  int      late_proc_line = -1;       // proc reset released just before this interval's end
+  int      pin_bist_line = -1;        // BIST by the pin in this interval
+  int      bist_restart_line = -1;    // try to restart BIST while it runs
+  real     bist_cycles_seen [$];
+  int      moments_during_rx_reset = -1;
+  real     rx_hold_ns = 1000.0;
+
+  task automatic await_rx_active(input int k, input bit cut);
+    bit [31:0] status;
+    bit ok;
+    poll_status(32'h04, 32'h04, 20000.0, status, ok);
+    check(ok, $sformatf("RX_ACTIVE not back within 20 us (STATUS 0x%08h)", status));
+    if (cut) begin
+      longint samples_then;
+      check(adc_k == k, $sformatf("interval %0d ended before the receiver came out of reset", k));
+      samples_then = adc_samples;
+      adc_cut = 1'b1;
+      while (adc_samples <= samples_then)
+        #0.5;
+      check(adc_sync == 1'b1 && adc_k == k + 1, "no adc_sync on the first adc_clk after RX_ACTIVE");
+    end
+  endtask
+
+  task automatic do_rx_reset(input int k);
+    bit [31:0] status;
+    int moments_then;
+    wait_adc(k, 40);
+    reg_write(CTRL, 32'h1);
+    reg_read(STATUS, status);
+    check(status[RX_ACTIVE] == 1'b0 && status[PROC_ACTIVE] == 1'b1,
+          $sformatf("STATUS 0x%08h while RX_RESET is held", status));
+    expect_reg(CTRL, 32'h1, "CTRL with RX_RESET");
+    moments_then = moments_done;
+    #(rx_hold_ns);
+    moments_during_rx_reset = moments_done - moments_then;
+    reg_write(CTRL, 32'h0);
+    await_rx_active(k, cut_rx_intervals != 0);
+    if (cut_rx_intervals == 0)
+      check(!adc_reached(k + 1, 0), $sformatf("RX_RESET of interval %0d did not fit in it", k));
+  endtask
+
+  task automatic do_proc_reset(input int k);
+    bit [31:0] status;
+    bit late;
+    late = (k == late_proc_line);
+    if (late)
+      wait_adc(k, pl_interval[k] - 400);
+    else
+      wait_adc(k, pl_interval[k] * 3 / 10);
+    reg_write(CTRL, 32'h2);
+    reg_read(STATUS, status);
+    check(status[PROC_ACTIVE] == 1'b0 && status[RX_ACTIVE] == 1'b1,
+          $sformatf("STATUS 0x%08h while PROC_RESET is held", status));
+    if (late)
+      wait_adc(k, pl_interval[k] - 70);
+    else
+      #(2000);
+    reg_write(CTRL, 32'h0);
+    check(!adc_reached(k + 1, 0), $sformatf("PROC_RESET of interval %0d not released inside it", k));
+    if (late)
+      note($sformatf("PROC_RESET released %0d samples before the dwell's last sync", pl_interval[k] - adc_n));
+    reg_read(STATUS, status);
+    check(status[PROC_ACTIVE] == 1'b1, $sformatf("PROC_ACTIVE not back after PROC_RESET (STATUS 0x%08h)", status));
+  endtask
+
+  task automatic do_bist(input int k);
+    bit [31:0] status;
+    bit [31:0] cycles_before;
+    bit [31:0] cycles_after;
+    bit [31:0] dwells_before;
+    bit [31:0] data;
+    bit by_pin;
+    bit restarted;
+    bit busy_seen;
+    realtime started;
+    realtime done_at;
+    realtime cycles_read_at;
+    real cycles;
+
+    by_pin = (k == pin_bist_line);
+    wait_adc(k, 60);
+    reg_read(CYCLES, cycles_before);
+    cycles_read_at = host_last_sent;
+    reg_read(DWELLS, dwells_before);
+    if (by_pin) begin
+      @(posedge core_clk);
+      #1.1;
+      bist_start = 1'b1;
+      started = $realtime;
+      repeat (6) @(posedge core_clk);
+      #1.1;
+      bist_start = 1'b0;
+    end else begin
+      reg_write(CTRL, 32'h4);
+      started = host_last_sent;
+    end
+
+    // poll while it runs
+    busy_seen = 1'b0;
+    restarted = 1'b0;
+    done_at = 0;
+    do begin
+      reg_read(STATUS, status);
+      if (status[BIST_BUSY]) begin
+        busy_seen = 1'b1;
+        check(status[RX_ACTIVE] == 1'b0 && status[PROC_ACTIVE] == 1'b0 && status[BIST_DONE] == 1'b0,
+              $sformatf("STATUS 0x%08h while BIST runs", status));
+        if (k == bist_restart_line && !restarted && $realtime - started > 200000.0) begin
+          // a start while BIST runs is ignored
+          restarted = 1'b1;
+          reg_write(CTRL, 32'h4);
+          @(posedge core_clk);
+          #1.1;
+          bist_start = 1'b1;
+          repeat (6) @(posedge core_clk);
+          #1.1;
+          bist_start = 1'b0;
+          expect_reg(CTRL, 32'h0, "CTRL while BIST runs");
+        end
+      end
+      if (status[BIST_DONE])
+        done_at = $realtime;
+    end while (!status[BIST_DONE] && $realtime - started < 1.0e6);
+    check(busy_seen, "BIST_BUSY never read 1");
+    check(status[BIST_DONE] == 1'b1, "BIST_DONE not set within 1 ms");
+    check(status[BIST_BUSY] == 1'b0, $sformatf("BIST_BUSY with BIST_DONE (STATUS 0x%08h)", status));
+    check(status[BIST_PASS] == 1'b1, $sformatf("BIST_PASS not set (STATUS 0x%08h)", status));
+    check(status[11:8] == 4'hF, $sformatf("BIST_FAIL_ID %0d after a passing BIST", status[11:8]));
+    cycles = (done_at - started) / core_period;
+    bist_cycles_seen.push_back(cycles);
+    if (by_pin)
+      note($sformatf("BIST by the pin took at most %0.0f core cycles", cycles));
+    else
+      note($sformatf("BIST by CTRL took at most %0.0f core cycles", cycles));
+    check(cycles >= BIST_MIN_CYCLES, $sformatf("BIST done after %0.0f cycles, below March C- on every port (%0d)",
+                                               cycles, BIST_MIN_CYCLES));
+    check(cycles <= BIST_MAX_CYCLES, $sformatf("BIST took %0.0f cycles, above %0d", cycles, BIST_MAX_CYCLES));
+
+    // an access right after done: the sync on the first adc_clk once the receiver runs
+    await_rx_active(k, cut_rx_intervals != 0);
+    expect_reg(CTRL, 32'h0, "CTRL after BIST");
+    reg_read(CYCLES, cycles_after);
+    cycles = real'(cycles_after - cycles_before) * core_period - (host_last_sent - cycles_read_at);
+    check(cycles < 2000.0 && cycles > -2000.0,
+          $sformatf("CYCLES advanced %0d across BIST in %0.0f ns", cycles_after - cycles_before,
+                    host_last_sent - cycles_read_at));
+    reg_read(DWELLS, data);
+    check(data[15:0] == dwells_before[15:0], "BIST changed the accepted-dwell count");
+    reg_read(STATUS, status);
+    check(status[PROC_ACTIVE] == 1'b1, $sformatf("PROC_ACTIVE not back after BIST (STATUS 0x%08h)", status));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // A scenario stream with flag actions and count checkpoints
+
+  bit count_checks = 1'b1;
+  bit overrun_counts = 1'b0;
+  int dropped_clear_base = 0;
+  int base_accepted = 0;
+  int base_dropped = 0;
+  int checkpoints_skipped = 0;
+
+  bit w1c_pending = 1'b0;
+
+  task automatic checkpoint(input int k);
+    bit [31:0] dwells;
+    bit [31:0] status;
+    reg_read(DWELLS, dwells);
+    reg_read(STATUS, status);
+    if (adc_k != k && k < adc_last) begin
+      checkpoints_skipped++;
+      return;
+    end
+    if (overrun_counts) begin
+      check(dwells[15:0] - base_accepted + dwells[31:16] - base_dropped == frame_done[k] + frame_dropped[k],
+            $sformatf("line %0d: DWELLS 0x%08h, expected accepted plus dropped %0d", k, dwells,
+                      frame_done[k] + frame_dropped[k]));
+    end else begin
+      check(dwells[15:0] == base_accepted + frame_done[k] && dwells[31:16] == base_dropped + frame_dropped[k],
+            $sformatf("line %0d: DWELLS accepted %0d dropped %0d, expected %0d and %0d", k, dwells[15:0],
+                      dwells[31:16], base_accepted + frame_done[k], base_dropped + frame_dropped[k]));
+      check(status[DWELL_DROPPED] == (frame_dropped[k] > dropped_clear_base),
+            $sformatf("line %0d: DWELL_DROPPED %0d, expected %0d", k, status[DWELL_DROPPED],
+                      frame_dropped[k] > dropped_clear_base));
+      check(status[DWELL_OVERRUN] == 1'b0, $sformatf("line %0d: DWELL_OVERRUN set", k));
+      if (w1c_pending && status[DWELL_DROPPED]) begin
+        // W1C: 0 and the other bit leave DWELL_DROPPED, 1 clears it, the next drop sets it again
+        w1c_pending = 1'b0;
+        reg_write(STATUS, 32'hFFFFFFF2);
+        reg_read(STATUS, status);
+        check(status[DWELL_DROPPED] == 1'b1, "writing 0 to DWELL_DROPPED cleared it");
+        check(status[3:2] == 2'b11, "writing STATUS changed RX_ACTIVE or PROC_ACTIVE");
+        reg_write(STATUS, 32'h1);
+        reg_read(STATUS, status);
+        check(status[DWELL_DROPPED] == 1'b0, "writing 1 to DWELL_DROPPED left it set");
+        dropped_clear_base = frame_dropped[k];
+      end
+    end
+  endtask
+
+  task automatic play_body(input int last);
+    bit [31:0] dwells;
+    predict_framing(last);
+    reg_read(DWELLS, dwells);
+    base_accepted = dwells[15:0];
+    base_dropped = dwells[31:16];
+    adc_begin(last);
+    for (int k = 0; k < last; k++) begin
+      wait_adc(k, 1);
+      if (pl_flags[k] & 1)
+        do_rx_reset(k);
+      if (pl_flags[k] & 2)
+        do_proc_reset(k);
+      if (pl_flags[k] & 4)
+        do_bist(k);
+      if (count_checks && pl_flags[k] == 0 && pl_interval[k] >= 300) begin
+        wait_adc(k, pl_interval[k] / 2);
+        checkpoint(k);
+      end
+    end
+    wait_adc(last, 200);
+    if (count_checks)
+      checkpoint(last);
+  endtask
+
+  // time for one lane to process a dwell at the 5,000-cycle bound for four passes
+  function automatic real processing_ns();
+    return (gates_effective + 2) * 1250.0 * ((sc_passes == 0) ? 1 : (sc_passes > 4) ? 4 : sc_passes) * core_period
+           + 100000.0;
+  endfunction
+
+  // Shared routines run in their own process, so that their code exists once
+  int service_request = 0;
+  int service_argument = 0;
+
+  initial begin
+    forever begin
+      wait (service_request != 0);
+      case (service_request)
+        1: play_body(service_argument);
+        2: configure_body();
+        default: check_reset_values_body();
+      endcase
+      service_request = 0;
+    end
+  end
+
+  task automatic call_service(input int what, input int argument);
+    wait (service_request == 0);
+    service_argument = argument;
+    service_request = what;
+    wait (service_request == 0);
+  endtask
+
+  task automatic play(input int last);
+    call_service(1, last);
+  endtask
+
+  task automatic configure();
+    call_service(2, 0);
+  endtask
+
+  task automatic check_reset_values();
+    call_service(3, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Runs
+
+  bit window_done = 1'b0;
+
+  // Peak load: both lanes at four passes while the next dwell streams in
+  int        window_ticket [4];
+  bit [31:0] first [4];
+  bit [31:0] last [4];
+  realtime   start_ns;
+  realtime   end_ns;
+  longint    start_samples;
+  longint    end_samples;
+
+  task automatic run_workload();
+    bit [31:0] gate_max [3];
+    bit ok;
+    real busy;
+    int gate_cycles;
+    bit [7:0] window_addresses [4];
+
+    watchdog_ns = 6.0e6;
+    window_addresses = '{CYCLES, LANE0_BUSY, LANE1_BUSY, LANE2_BUSY};
+    load_case("workload");
+    chip_reset(200.0);
+    wait_active();
+    configure();
+    expect_moments(0, expected_end);
+    window_done = 1'b0;
+
+    fork
+      begin : peak_window
+        // from the first result of dwell 1 to the one five gates before its end
+        wait (moments_done > 0 && last_moment[79:72] == 8'd1);
+        for (int i = 0; i < 4; i++)
+          window_ticket[i] = read_issue(window_addresses[i]);
+        for (int i = 0; i < 4; i++) begin
+          read_collect(window_ticket[i], first[i], ok);
+          check(ok, "peak window read");
+        end
+        start_ns = rd_sent_time[window_ticket[0] % 4096];
+        start_samples = rd_samples_at_send[window_ticket[0] % 4096];
+        check(adc_on && adc_k < pulse_count, "peak window opens after the samples stopped");
+        wait (last_moment[79:72] == 8'd1 && last_moment[71:64] >= gates_effective - 5);
+        for (int i = 0; i < 4; i++)
+          window_ticket[i] = read_issue(window_addresses[i]);
+        for (int i = 0; i < 4; i++) begin
+          read_collect(window_ticket[i], last[i], ok);
+          check(ok, "peak window read");
+        end
+        end_ns = rd_sent_time[window_ticket[0] % 4096];
+        end_samples = rd_samples_at_send[window_ticket[0] % 4096];
+        check(adc_on && adc_k < pulse_count, "peak window closes after the samples stopped");
+        window_done = 1'b1;
+      end
+    join_none
+
+    play(pulse_count);
+    wait_moments(processing_ns());
+    wait (window_done || finished);
+    adc_end();
+
+    // window figures
+    figure("peak_start_ns", longint'(start_ns));
+    figure("peak_end_ns", longint'(end_ns));
+    check(last[0] - first[0] > 10000, $sformatf("peak window of only %0d cycles", last[0] - first[0]));
+    check((end_samples - start_samples) >= longint'((end_ns - start_ns) / 10.0) - 2,
+          "ADC samples did not arrive throughout the peak window");
+    busy = real'(last[0] - first[0]) * core_period;
+    check(busy > 0.98 * (end_ns - start_ns) && busy < 1.02 * (end_ns - start_ns),
+          $sformatf("CYCLES advanced %0d in %0.0f ns", last[0] - first[0], end_ns - start_ns));
+    for (int lane = 0; lane < 3; lane++) begin
+      busy = real'(last[lane + 1] - first[lane + 1]) / real'(last[0] - first[0]);
+      note($sformatf("lane %0d busy %0.1f%% of %0d cycles in the peak window", lane, 100.0 * busy,
+                     last[0] - first[0]));
+      if (lane < 2 || last[lane + 1] != first[lane + 1])
+        check(busy >= 0.95 && busy <= 1.001, $sformatf("lane %0d busy %0.3f of the peak window", lane, busy));
+    end
+
+    // gate time
+    reg_read(LANE0_GMAX, gate_max[0]);
+    reg_read(LANE1_GMAX, gate_max[1]);
+    reg_read(LANE2_GMAX, gate_max[2]);
+    gate_cycles = 0;
+    for (int lane = 0; lane < 3; lane++)
+      if (gate_max[lane][15:0] > gate_cycles)
+        gate_cycles = gate_max[lane][15:0];
+    figure("gate_cycles", gate_cycles);
+    check(gate_max[0][15:0] >= 4 * 1040 && gate_max[1][15:0] >= 4 * 1040,
+          $sformatf("gate times %0d and %0d below four passes of 1,040 terms", gate_max[0][15:0],
+                    gate_max[1][15:0]));
+    check(gate_cycles <= 5000, $sformatf("gate_cycles %0d above 5,000", gate_cycles));
+    check(gate_max[0][31:16] == 0 && gate_max[1][31:16] == 0, "LANEn_GATE_MAX bits 31:16 not 0");
+
+    // RW0
+    reg_write(LANE0_GMAX, 32'h0000FFFF);
+    reg_write(LANE1_GMAX, 32'h00000001);
+    expect_reg(LANE0_GMAX, 0, "LANE0_GATE_MAX after a write");
+    expect_reg(LANE1_GMAX, 0, "LANE1_GATE_MAX after a write");
+    expect_reg(DWELLS, 32'd3, "DWELLS after three dwells");
+  endtask
+
+  // Every gate of a pulse, one pass; GATES above 256 acts as 256 and PASSES 0 as 1
+  task automatic run_full_gates();
+    bit [31:0] data;
+    watchdog_ns = 8.0e6;
+    load_case("full_gates");
+    chip_reset(150.0);
+    wait_active();
+    gates_override = 32'h1FF;
+    passes_override = 0;
+    configure();
+    expect_moments(0, expected_end);
+    count_checks = 1'b0;
+
+    fork
+      begin : reads_against_moments
+        // READ_DATA against MOMENT traffic on a free link
+        wait (moments_done > 0);
+        while (moments_done < gates_effective - 8 && !finished) begin
+          reg_read(STATUS, data);
+          check(data[3:2] == 2'b11, "STATUS during traffic");
+          repeat (rand_range(20, 300)) @(posedge host_clk);
+        end
+      end
+    join_none
+
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    expect_reg(DWELLS, 32'd1, "DWELLS after one dwell");
+    reg_read(STATUS, data);
+    check(data[1:0] == 2'b00, $sformatf("STATUS 0x%08h after one clean dwell", data));
+  endtask
+
+  // Clutter-only, clutter-plus-weather and noise-only gates
+  task automatic run_clutter();
+    int noise_power;
+    int noise_clutter;
+    int count;
+    int value;
+    watchdog_ns = 4.0e6;
+    load_case("clutter");
+    chip_reset(120.0);
+    wait_active();
+    configure();
+    expect_moments(0, expected_end);
+    store_dwell = 0;
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+
+    // noise-only gates 3..7
+    noise_power = 0;
+    noise_clutter = 0;
+    for (int g = 3; g <= 7; g++) begin
+      noise_power += gate_store[g][63:48];
+      noise_clutter += $signed(gate_store[g][47:32]);
+    end
+    noise_power /= 5;
+    noise_clutter /= 5;
+    note($sformatf("noise gates: power %0d, clutter ratio %0d", noise_power, noise_clutter));
+
+    // clutter-only gates 14..17: suppressed by at least 20 dB and left near the noise floor
+    for (int g = 14; g <= 17; g++) begin
+      note($sformatf("clutter-only %s", moment_text(gate_store[g])));
+      check($signed(gate_store[g][47:32]) >= noise_clutter + 1701,
+            $sformatf("gate %0d clutter ratio %0d not 20 dB above the noise gates' %0d", g,
+                      $signed(gate_store[g][47:32]), noise_clutter));
+      check(gate_store[g][63:48] <= noise_power + 512,
+            $sformatf("gate %0d power %0d more than 6 dB above the noise gates' %0d", g, gate_store[g][63:48],
+                      noise_power));
+    end
+
+    // weather over clutter: 0x14000000 a slot is velocity 5120, 0xB0000000 is -20480 (beyond the T1 Nyquist)
+    for (int g = 24; g <= 26; g++) begin
+      value = $signed(gate_store[g][15:0]);
+      note($sformatf("weather %s", moment_text(gate_store[g])));
+      check(value >= 5120 - 1024 && value <= 5120 + 1024,
+            $sformatf("gate %0d velocity %0d, target 5120", g, value));
+      check(gate_store[g][63:48] >= noise_power + 1700, $sformatf("gate %0d weather power %0d too low", g,
+                                                                  gate_store[g][63:48]));
+    end
+    for (int g = 33; g <= 35; g++) begin
+      value = $signed(gate_store[g][15:0]);
+      note($sformatf("weather %s", moment_text(gate_store[g])));
+      check(value >= -20480 - 1024 && value <= -20480 + 1024,
+            $sformatf("gate %0d velocity %0d, target -20480", g, value));
+      check(gate_store[g][63:48] >= noise_power + 1700, $sformatf("gate %0d weather power %0d too low", g,
+                                                                  gate_store[g][63:48]));
+    end
+    count = 0;
+    for (int g = 0; g < gates_effective; g++)
+      if (gate_store[g][79:72] == 0 && gate_store[g][71:64] == g)
+        count++;
+    check(count == gates_effective, "clutter dwell incomplete");
+  endtask
+
+  // Start on T2, missing and extra syncs, tolerance edges, rx_reset mid-dwell
+  task automatic run_framing();
+    bit [31:0] status;
+    watchdog_ns = 3.0e6;
+    load_case("framing");
+    chip_reset(100.0);
+    wait_active();
+    configure();
+    expect_moments(0, expected_end);
+    w1c_pending = 1'b1;
+    play(pulse_count);
+    check(!w1c_pending, "no dropped dwell to test DWELL_DROPPED's clearing on");
+    wait_moments(processing_ns());
+    adc_end();
+    reg_read(STATUS, status);
+    check(status[DWELL_DROPPED] == 1'b1, "DWELL_DROPPED not set at the end");
+    check(status[DWELL_OVERRUN] == 1'b0, "DWELL_OVERRUN set");
+    note($sformatf("framing: %0d dwells accepted, %0d dropped", frame_done[pulse_count],
+                   frame_dropped[pulse_count]));
+  endtask
+
+  // Each reset alone in mid-traffic, each followed by an access right after it ends
+  task automatic run_resets();
+    bit [31:0] data;
+    bit [31:0] status;
+    bit ok;
+    int edges;
+    int first_dwell_lines;
+    int ticket;
+    int posted;
+    realtime rise;
+    bytes_t packet;
+
+    watchdog_ns = 5.0e6;
+    load_case("resets");
+    chip_reset(100.0);
+    wait_active();
+    passes_override = 7;
+    configure();
+    tx_mode = 1;
+    tx_ready_percent = 60;
+    cut_rx_intervals = 1;
+    rx_hold_ns = 40000.0;
+    late_proc_line = -1;
+    for (int k = 0; k < pulse_count; k++)
+      if (pl_flags[k] & 2)
+        late_proc_line = k;
+
+    // rx and proc resets through the scenario's flags
+    expect_moments(0, expected_end);
+    play(pulse_count);
+    wait_moments(processing_ns());
+    check(moments_during_rx_reset > 0, "no MOMENT packet while RX_RESET was held");
+    adc_end();
+
+    first_dwell_lines = 0;
+    while (first_dwell_lines < expected_end && expected[first_dwell_lines][79:72] == 0 &&
+           expected[first_dwell_lines] != ANY_LINE)
+      first_dwell_lines++;
+    check(first_dwell_lines == gates_effective, "the first dwell of the resets case is not whole");
+
+    // PROC_RESET held over a dwell's completion: dropped as an overrun
+    count_checks = 1'b0;
+    moment_mode = 0;
+    reg_read(DWELLS, data);
+    adc_begin(16);
+    wait_adc(14, 100);
+    reg_write(CTRL, 32'h2);
+    reg_read(STATUS, status);
+    check(status[PROC_ACTIVE] == 1'b0, "PROC_ACTIVE while PROC_RESET is held");
+    wait_adc(16, 300);
+    reg_write(CTRL, 32'h0);
+    wait_adc(16, 600);
+    adc_end();
+    #(20000);
+    reg_read(DWELLS, status);
+    check(status[15:0] == data[15:0] && status[31:16] == data[31:16] + 1,
+          $sformatf("DWELLS 0x%08h after a dwell completed under PROC_RESET (was 0x%08h)", status, data));
+    reg_read(STATUS, status);
+    check(status[DWELL_OVERRUN] == 1'b1, "DWELL_OVERRUN not set by a dwell completed under PROC_RESET");
+    reg_write(STATUS, 32'h2);
+    reg_read(STATUS, status);
+    check(status[DWELL_OVERRUN] == 1'b0 && status[DWELL_DROPPED] == 1'b1,
+          $sformatf("STATUS 0x%08h after clearing DWELL_OVERRUN alone", status));
+
+    // rst_n in mid-traffic: a MOMENT on the link, a host packet half sent, samples streaming
+    expect_moments(0, first_dwell_lines);
+    adc_begin(16);
+    wait (moments_done > 0 && last_moment[79:72] == 0 && exp_pointer >= 1);
+    wait (rx_state == 3);
+    tx_hold_low = 1'b1;
+    host_gap_max = 3;
+    posted = host_post(write_packet(GATES, 32'd77), -1);
+    repeat (4) @(posedge host_clk);
+    #3.3;
+    rst_n = 1'b0;
+    #1;
+    check(rx_state == 0 && packets_cut > 0, "rst_n did not cut the MOMENT packet");
+    #(93.0);
+
+    // a host byte offered from the first cycle: taken on the first edge host_rx_ready is high
+    ticket = read_book(ID);
+    posted = host_post(read_packet(ID), ticket);
+    #3;
+    rst_n = 1'b1;
+    rise = $realtime;
+    tx_hold_low = 1'b0;
+    host_gap_max = 0;
+    read_collect(ticket, data, ok);
+    check(ok && data == CHIP_ID, "READ of ID offered from the end of rst_n");
+    check(host_first_taken[posted % 4096] > rise && host_first_taken[posted % 4096] - rise <= 8 * 20.0 + 20.0,
+          $sformatf("first byte after rst_n taken %0.1f ns after the release", host_first_taken[posted % 4096] - rise));
+    check(!host_ok[(posted - 1) % 4096], "the WRITE cut by rst_n was sent whole");
+    expect_reg(GATES, 256, "GATES after a WRITE cut by rst_n");
+
+    // reset values, and CYCLES counting from the release
+    ticket = read_issue(CYCLES);
+    read_collect(ticket, data, ok);
+    check(ok && real'(data) * core_period <= $realtime - rise &&
+          real'(data) * core_period >= rd_sent_time[ticket % 4096] - rise - 10.0 * core_period,
+          $sformatf("CYCLES %0d at %0.0f ns after rst_n", data, $realtime - rise));
+    check_reset_values();
+    adc_end();
+
+    // after rst_n the first sync once RX_ACTIVE reads 1 starts pulse 0, and dwell 0 comes out again
+    configure();
+    expect_moments(0, first_dwell_lines);
+    count_checks = 1'b1;
+    dropped_clear_base = 0;
+    play(16);
+    wait_moments(processing_ns());
+    adc_end();
+    expect_reg(DWELLS, 32'd1, "DWELLS after rst_n and one dwell");
+    tx_mode = 0;
+  endtask
+
+  task automatic check_reset_values_body();
+    bit [31:0] status;
+    bit ok;
+    expect_reg(ID, CHIP_ID, "reset value");
+    expect_reg(CTRL, 0, "reset value");
+    poll_status(32'hFFFFFFFF, 32'h0000000C, 5000.0, status, ok);
+    check(ok, $sformatf("STATUS 0x%08h after reset, expected only RX_ACTIVE and PROC_ACTIVE", status));
+    expect_reg(GATES, 256, "reset value");
+    expect_reg(T1_COUNT, 60000, "reset value");
+    expect_reg(T2_COUNT, 90000, "reset value");
+    expect_reg(TOLERANCE, 32, "reset value");
+    expect_reg(NCO_FREQ, 32'h40000000, "reset value");
+    expect_reg(PASSES, 4, "reset value");
+    expect_reg(NOTCH_WIDTH, 1, "reset value");
+    expect_reg(DWELLS, 0, "reset value");
+    expect_reg(RX_ERRORS, 0, "reset value");
+    expect_reg(LANE0_BUSY, 0, "reset value");
+    expect_reg(LANE1_BUSY, 0, "reset value");
+    expect_reg(LANE2_BUSY, 0, "reset value");
+    expect_reg(LANE0_GMAX, 0, "reset value");
+    expect_reg(LANE1_GMAX, 0, "reset value");
+    expect_reg(LANE2_GMAX, 0, "reset value");
+  endtask
+
+  // BIST by CTRL and by the pin in mid-dwell
+  task automatic run_bist();
+    bit [31:0] status;
+    watchdog_ns = 4.0e6;
+    read_timeout_ns = 400000.0;
+    load_case("bist");
+    chip_reset(100.0);
+    wait_active();
+    configure();
+    cut_rx_intervals = 1;
+    pin_bist_line = -1;
+    bist_restart_line = -1;
+    for (int k = 0; k < pulse_count; k++)
+      if (pl_flags[k] & 4) begin
+        pin_bist_line = k;
+        bist_restart_line = k;
+      end
+    expect_moments(0, expected_end);
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    check(bist_cycles_seen.size() == 2, "the bist case needs two BIST intervals");
+    if (bist_cycles_seen.size() == 2)
+      check(bist_cycles_seen[1] < 1.15 * bist_cycles_seen[0],
+            $sformatf("BIST restarted by a start while it ran (%0.0f against %0.0f cycles)", bist_cycles_seen[1],
+                      bist_cycles_seen[0]));
+    reg_read(STATUS, status);
+    check(status[6:5] == 2'b11 && status[11:8] == 4'hF, $sformatf("STATUS 0x%08h at the end", status));
+  endtask
+
+  // Malformed host packets, escaping, and rst_n in mid-packet each way
+  int rx_error_count = 0;
+
+  task automatic bad_packet(input bytes_t raw, input string what);
+    int packets_then;
+    packets_then = chip_packets;
+    host_send(raw);
+    #(3000);
+    check(chip_packets == packets_then && rx_state == 0, {"the chip answered a dropped packet: ", what});
+    expect_reg(ID, CHIP_ID, {"good READ after ", what});
+    rx_errors_step(what);
+  endtask
+
+  // RX_ERRORS must have gone up by exactly one since the last look
+  task automatic rx_errors_step(input string what);
+    bit [31:0] data;
+    reg_read(RX_ERRORS, data);
+    check(data == rx_error_count + 1, $sformatf("%s: RX_ERRORS %0d, expected %0d", what, data, rx_error_count + 1));
+    rx_error_count = data;
+  endtask
+
+  function automatic bytes_t cat(input bytes_t a, input bytes_t b); /* verilator no_inline_task */
+    bytes_t r;
+    r = a;
+    foreach (b[i])
+      r.push_back(b[i]);
+    return r;
+  endfunction
+
+  function automatic bytes_t raw_packet(input bit [7:0] kind, input bit [7:0] length, input bytes_t payload,
+                                        input bit [7:0] check_flip); /* verilator no_inline_task */
+    return encode(kind, length, payload, check_flip);
+  endfunction
+
+  task automatic run_host_errors();
+    bytes_t packet;
+    bytes_t junk;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [7:0] crc;
+    bit ok;
+    int ticket;
+    int edges;
+    bit [7:0] unknown [9];
+    bit [7:0] read_only [6];
+
+    watchdog_ns = 2.0e6;
+    chip_reset(100.0);
+    wait_active();
+    expect_reg(RX_ERRORS, 0, "start");
+    rx_error_count = 0;
+    host_gap_max = 2;
+
+    // bytes between packets are ignored and not counted
+    junk = '{8'h00, 8'h55, 8'h7D, 8'h5E, 8'hAA, 8'h02, 8'h01};
+    host_send(junk);
+    expect_reg(ID, CHIP_ID, "after bytes between packets");
+    expect_reg(RX_ERRORS, 0, "bytes between packets");
+
+    // truncated by START; the new START begins a packet that executes
+    packet = write_packet(GATES, 32'd5);
+    packet = packet[0:3];
+    host_send(cat(packet, write_packet(T1_COUNT, 32'd1234)));
+    expect_reg(T1_COUNT, 1234, "packet after a truncated one");
+    rx_errors_step("truncated packet");
+    expect_reg(GATES, 256, "truncated WRITE");
+
+    // wrong LEN
+    bad_packet(raw_packet(READ, 8'd2, '{GATES, 8'h00}, 0), "READ with LEN 2");
+    bad_packet(raw_packet(READ, 8'd0, '{}, 0), "READ with LEN 0");
+    bad_packet(raw_packet(WRITE, 8'd4, '{GATES, 8'h00, 8'h00, 8'h05}, 0), "WRITE with LEN 4");
+    bad_packet(raw_packet(WRITE, 8'd6, '{GATES, 8'h00, 8'h00, 8'h00, 8'h05, 8'h00}, 0), "WRITE with LEN 6");
+    expect_reg(GATES, 256, "WRITEs of wrong LEN");
+
+    // unknown TYPE
+    bad_packet(raw_packet(8'h03, 8'd1, '{GATES}, 0), "TYPE 0x03");
+    bad_packet(raw_packet(8'h00, 8'd1, '{GATES}, 0), "TYPE 0x00");
+    bad_packet(raw_packet(READ_DATA, 8'd5, '{GATES, 8'h00, 8'h00, 8'h00, 8'h05}, 0), "TYPE 0x81");
+    bad_packet(raw_packet(MOMENT, 8'd10, '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, 0),
+               "TYPE 0x82");
+    expect_reg(GATES, 256, "packets of unknown TYPE");
+
+    // bad CHECK
+    bad_packet(raw_packet(READ, 8'd1, '{GATES}, 8'h01), "READ with a bad CHECK");
+    bad_packet(raw_packet(WRITE, 8'd5, '{GATES, 8'h00, 8'h00, 8'h00, 8'h07}, 8'h80), "WRITE with a bad CHECK");
+    expect_reg(GATES, 256, "WRITE with a bad CHECK");
+
+    // 0x7D followed by a byte other than 0x5E or 0x5D
+    packet = raw_packet(READ, 8'd1, '{GATES}, 0);
+    packet[3] = 8'h7D;
+    packet.insert(4, 8'h41);
+    bad_packet(packet, "bad escape");
+    packet = raw_packet(WRITE, 8'd5, '{GATES, 8'h00, 8'h00, 8'h00, 8'h09}, 0);
+    packet[6] = 8'h7D;
+    packet.insert(7, 8'h20);
+    bad_packet(packet, "bad escape in WRITE data");
+    expect_reg(GATES, 256, "WRITE with a bad escape");
+
+    // unknown addresses
+    unknown = '{8'h0D, 8'h0E, 8'h0F, 8'h13, 8'h17, 8'h20, 8'h7D, 8'h7E, 8'hFF};
+    foreach (unknown[i])
+      bad_packet(read_packet(unknown[i]), $sformatf("READ of unknown address 0x%02h", unknown[i]));
+    bad_packet(write_packet(8'h0D, 32'h1), "WRITE of unknown address 0x0D");
+    bad_packet(write_packet(8'h7E, 32'h1), "WRITE of unknown address 0x7E");
+
+    // writes to read-only registers
+    read_only = '{ID, DWELLS, CYCLES, LANE0_BUSY, LANE1_BUSY, LANE2_BUSY};
+    foreach (read_only[i])
+      bad_packet(write_packet(read_only[i], 32'h00000000), $sformatf("WRITE of read-only 0x%02h", read_only[i]));
+    expect_reg(DWELLS, 0, "DWELLS after a WRITE");
+    expect_reg(LANE0_BUSY, 0, "LANE0_BUSY after a WRITE");
+
+    // after an error, bytes until the next START are ignored
+    packet = raw_packet(8'h05, 8'd1, '{GATES}, 0);
+    junk = write_packet(GATES, 32'd9);
+    junk.pop_front();
+    bad_packet(cat(packet, junk), "bytes after an error");
+    expect_reg(GATES, 256, "a WRITE without START after an error");
+
+    // a packet longer than its LEN: the extra byte is taken as CHECK
+    packet = read_packet(GATES);
+    crc = packet[packet.size() - 1];
+    packet.insert(packet.size() - 1, crc ^ 8'h5A);
+    bad_packet(packet, "READ with an extra byte");
+
+    // good packets still work
+    reg_write(GATES, 77);
+    expect_reg(GATES, 77, "WRITE after errors");
+    reg_write(GATES, 256);
+
+    // escaping in WRITE data and READ_DATA
+    reg_write(NCO_FREQ, 32'h7E7D7E7D);
+    expect_reg(NCO_FREQ, 32'h7E7D7E7D, "escaped WRITE data");
+    reg_write(T1_COUNT, 32'h00017E7D);
+    expect_reg(T1_COUNT, 32'h00017E7D, "escaped WRITE data");
+    for (int want = 0; want < 4; want++) begin
+      // a WRITE whose CHECK needs escaping, then a READ_DATA whose CHECK does
+      value = 32'h12340000;
+      forever begin
+        packet = '{READ_DATA, 8'd5, NCO_FREQ, value[31:24], value[23:16], value[15:8], value[7:0]};
+        crc = 0;
+        foreach (packet[i])
+          crc = crc8(crc, packet[i]);
+        if (want < 2 && crc == ((want == 0) ? START : ESCAPE))
+          break;
+        packet = '{WRITE, 8'd5, NCO_FREQ, value[31:24], value[23:16], value[15:8], value[7:0]};
+        crc = 0;
+        foreach (packet[i])
+          crc = crc8(crc, packet[i]);
+        if (want >= 2 && crc == ((want == 2) ? START : ESCAPE))
+          break;
+        value++;
+      end
+      reg_write(NCO_FREQ, value);
+      expect_reg(NCO_FREQ, value, $sformatf("escaped CHECK, case %0d", want));
+    end
+    expect_reg(RX_ERRORS, rx_error_count, "after the escaping checks");
+
+    // RX_ERRORS is cleared by any write
+    reg_write(RX_ERRORS, 32'h0000FFFF);
+    expect_reg(RX_ERRORS, 0, "RX_ERRORS after a write");
+    rx_error_count = 0;
+
+    // rst_n in mid-packet, host to chip: the rest without START is ignored and not counted
+    reg_write(GATES, 99);
+    packet = write_packet(GATES, 32'd5);
+    host_gap_max = 0;
+    host_send(packet[0:3]);
+    #(7.1);
+    rst_n = 1'b0;
+    #(120.0);
+    rst_n = 1'b1;
+    edges = 0;
+    while (!rx_ready_seen && edges < 20) begin
+      @(posedge host_clk);
+      edges++;
+    end
+    check(edges <= 9, $sformatf("host_rx_ready high %0d host_clk edges after rst_n", edges));
+    junk = packet[4:packet.size() - 1];
+    host_send(junk);
+    expect_reg(GATES, 256, "GATES after rst_n in mid-packet");
+    expect_reg(RX_ERRORS, 0, "RX_ERRORS after rst_n in mid-packet");
+
+    // rst_n in mid-packet, chip to host: the cut packet is dropped, the next one is whole
+    tx_mode = 0;
+    fork
+      begin
+        wait (rx_state == 3 && rx_count >= 2);
+        tx_hold_low = 1'b1;
+      end
+    join_none
+    ticket = read_issue(NCO_FREQ);
+    wait (tx_hold_low);
+    repeat (4) @(posedge host_clk);
+    #(2.9);
+    rst_n = 1'b0;
+    #1;
+    check(packets_cut == 1, "rst_n did not cut the READ_DATA packet");
+    #(59.0);
+    rst_n = 1'b1;
+    tx_hold_low = 1'b0;
+    read_collect(ticket, data, ok);
+    check(!ok, "a READ cut by rst_n was answered");
+    wait_active();
+    expect_reg(NCO_FREQ, 32'h40000000, "READ after rst_n cut a READ_DATA");
+    expect_reg(RX_ERRORS, 0, "after rst_n");
+    host_gap_max = 0;
+    #(20000);
+  endtask
+
+  // Dwells completing faster than the reader, with long host stalls: overruns dropped whole
+  task automatic run_overrun();
+    bit [31:0] dwells;
+    bit [31:0] status;
+    realtime limit;
+    watchdog_ns = 4.0e6;
+    read_timeout_ns = 1.0e6;
+    load_case("overrun");
+    chip_reset(100.0);
+    wait_active();
+    configure();
+    for (int i = 0; i < expected_end; i++)
+      if (expected[i][71:64] == 0 && expected[i] != ANY_LINE)
+        source_start.push_back(i);
+    check(source_start.size() > 0 && expected[0] != ANY_LINE, "the overrun case needs the model's moments");
+    moment_mode = 2;
+    overrun_counts = 1'b1;
+    count_checks = 1'b0;
+    tx_mode = 2;
+    tx_low_min = 6000;
+    tx_low_max = 14000;
+    tx_high_min = 200;
+    tx_high_max = 1500;
+    play(pulse_count);
+    adc_end();
+    tx_mode = 0;
+    reg_read(DWELLS, dwells);
+    limit = $realtime + processing_ns();
+    while (!(ov_dwells == dwells[15:0] && ov_gate == gates_effective) && $realtime < limit)
+      #(1000);
+    #(20000);
+    note($sformatf("overrun: %0d dwells accepted, %0d dropped, of %0d completed", dwells[15:0], dwells[31:16],
+                   frame_done[pulse_count]));
+    check(dwells[31:16] > frame_dropped[pulse_count], "no dwell was dropped as an overrun");
+    check(dwells[15:0] + dwells[31:16] == frame_done[pulse_count] + frame_dropped[pulse_count],
+          "DWELLS accepted plus dropped differs from the dwells completed");
+    check(ov_dwells == dwells[15:0], $sformatf("%0d dwells arrived, %0d accepted", ov_dwells, dwells[15:0]));
+    check(ov_gate == gates_effective, "the last accepted dwell is incomplete");
+    reg_read(STATUS, status);
+    check(status[DWELL_OVERRUN] == 1'b1, "DWELL_OVERRUN not set");
+    check(status[DWELL_DROPPED] == (frame_dropped[pulse_count] > 0), "DWELL_DROPPED wrong after overruns");
+    reg_write(STATUS, 32'h1);
+    reg_read(STATUS, status);
+    check(status[DWELL_OVERRUN] == 1'b1, "writing 1 to DWELL_DROPPED cleared DWELL_OVERRUN");
+    reg_write(STATUS, 32'h2);
+    reg_read(STATUS, status);
+    check(status[DWELL_OVERRUN] == 1'b0, "writing 1 to DWELL_OVERRUN left it set");
+  endtask
+
+  // Long stalls on host_tx_ready: every packet of every accepted dwell, in order
+  task automatic run_backpressure();
+    bit [31:0] status;
+    watchdog_ns = 3.0e6;
+    read_timeout_ns = 1.0e6;
+    load_case("backpressure");
+    chip_reset(100.0);
+    wait_active();
+    configure();
+    expect_moments(0, expected_end);
+    tx_mode = 2;
+    tx_low_min = 100;
+    tx_low_max = 1500;
+    tx_high_min = 1;
+    tx_high_max = 60;
+    host_gap_max = 4;
+
+    fork
+      begin : reads_in_a_stall
+        // READ_DATAs waiting with MOMENTs go first: at most one MOMENT between them
+        int ticket [3];
+        bit [31:0] data;
+        bit ok;
+        wait (last_moment[79:72] == 8'd1 && last_moment[71:64] == 8'd1);
+        tx_hold_low = 1'b1;
+        #(60000);
+        for (int i = 0; i < 3; i++)
+          ticket[i] = read_issue((i == 1) ? T1_COUNT : ID);
+        #(2000);
+        tx_hold_low = 1'b0;
+        for (int i = 0; i < 3; i++) begin
+          read_collect(ticket[i], data, ok);
+          check(ok, "READ in a stall");
+        end
+        for (int i = 1; i < 3; i++)
+          check(rd_moments_at_answer[ticket[i] % 4096] - rd_moments_at_answer[ticket[i - 1] % 4096] <= 1,
+                $sformatf("%0d MOMENT packets between two waiting READ_DATAs",
+                          rd_moments_at_answer[ticket[i] % 4096] - rd_moments_at_answer[ticket[i - 1] % 4096]));
+        note($sformatf("reads in a stall answered after %0d, %0d, %0d MOMENT packets",
+                       rd_moments_at_answer[ticket[0] % 4096] - rd_moments_at_send[ticket[0] % 4096],
+                       rd_moments_at_answer[ticket[1] % 4096] - rd_moments_at_send[ticket[0] % 4096],
+                       rd_moments_at_answer[ticket[2] % 4096] - rd_moments_at_send[ticket[0] % 4096]));
+      end
+    join_none
+
+    play(pulse_count);
+    wait_moments(processing_ns() + 500000.0);
+    adc_end();
+    tx_mode = 0;
+    reg_read(STATUS, status);
+    check(status[DWELL_OVERRUN] == 1'b0, "DWELL_OVERRUN set by back-pressure alone");
+  endtask
+
+  // Reset values, every RW register, RW0 and W1C, ordering, and writes against a dwell in flight
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [31:0] status;
+    bit [31:0] patterns [5];
+    bit [31:0] masks [7];
+    bit [7:0] writable [7];
+    bit [31:0] value;
+    int ticket [8];
+    bit ok;
+    realtime rise;
+
+    watchdog_ns = 2.0e6;
+    chip_reset(100.0);
+    rise = $realtime;
+    wait_active();
+    reg_read(CYCLES, data);
+    check(real'(data) * core_period <= $realtime - rise && data > 10, $sformatf("CYCLES %0d after %0.0f ns", data,
+                                                                            $realtime - rise));
+    check_reset_values();
+
+    // RW registers, unused bits reading 0
+    patterns = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A, 32'h0001FFFE};
+    writable = '{GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ, PASSES, NOTCH_WIDTH};
+    masks = '{32'h1FF, 32'h1FFFF, 32'h1FFFF, 32'h3FF, 32'hFFFFFFFF, 32'h7, 32'h1};
+    for (int r = 0; r < 7; r++)
+      foreach (patterns[p]) begin
+        value = patterns[p] ^ rand_below(32'hFFFF);
+        reg_write(writable[r], value);
+        expect_reg(writable[r], value & masks[r], "RW register");
+      end
+
+    // CTRL: RX_RESET and PROC_RESET held while 1, BIST_START reads 0 (never written here)
+    reg_write(CTRL, 32'hFFFFFFFB);
+    expect_reg(CTRL, 32'h3, "CTRL written with every bit but BIST_START");
+    reg_read(STATUS, status);
+    check(status[3:2] == 2'b00, $sformatf("STATUS 0x%08h with both resets held", status));
+    reg_write(CTRL, 32'h1);
+    reg_read(STATUS, status);
+    check(status[3:2] == 2'b10, $sformatf("STATUS 0x%08h with RX_RESET held", status));
+    reg_write(CTRL, 32'h2);
+    reg_read(STATUS, status);
+    check(status[3:2] == 2'b01, $sformatf("STATUS 0x%08h with PROC_RESET held", status));
+    reg_write(CTRL, 32'h0);
+    wait_active();
+
+    // W1C and RO bits of STATUS with nothing to clear
+    reg_write(STATUS, 32'hFFFFFFFF);
+    reg_read(STATUS, status);
+    check(status == 32'h0000000C, $sformatf("STATUS 0x%08h after writing all ones", status));
+
+    // RW0: RX_ERRORS
+    host_send(raw_packet(READ, 8'd1, '{GATES}, 8'h10));
+    expect_reg(RX_ERRORS, 1, "one bad packet");
+    reg_write(RX_ERRORS, 32'h00000001);
+    expect_reg(RX_ERRORS, 0, "RX_ERRORS after a write");
+
+    // packets execute in order: writes and reads interleaved without waiting
+    for (int i = 0; i < 4; i++) begin
+      reg_write(T2_COUNT, 1000 + i);
+      ticket[i] = read_issue(T2_COUNT);
+    end
+    for (int i = 0; i < 4; i++) begin
+      read_collect(ticket[i], data, ok);
+      check(ok && data == 1000 + i, $sformatf("READ after WRITE returned %0d, expected %0d", data, 1000 + i));
+    end
+
+    // functional: GATES 0 acts as 1, and writes during a dwell change nothing in it
+    load_case("registers");
+    gates_override = 0;
+    configure();
+    expect_moments(0, expected_end);
+    fork
+      begin : writes_in_flight
+        // PASSES and NOTCH_WIDTH while dwell 0 is processed, receiver settings while dwell 1 fills
+        wait_adc(16, 30);
+        reg_write(PASSES, 32'h1);
+        reg_write(NOTCH_WIDTH, (sc_notch & 1) ^ 1);
+        wait_adc(18, 20);
+        reg_write(GATES, 32'd2);
+        reg_write(T1_COUNT, sc_t1 + 100);
+        reg_write(T2_COUNT, sc_t2 - 100);
+        reg_write(TOLERANCE, 32'd0);
+        reg_write(NCO_FREQ, sc_nco ^ 32'h12345678);
+        wait_adc(28, 20);
+        reg_write(PASSES, sc_passes);
+        reg_write(NOTCH_WIDTH, sc_notch);
+        reg_write(GATES, 32'd0);
+        reg_write(T1_COUNT, sc_t1);
+        reg_write(T2_COUNT, sc_t2);
+        reg_write(TOLERANCE, sc_tolerance);
+        reg_write(NCO_FREQ, sc_nco);
+      end
+    join_none
+    count_checks = 1'b0;
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    predict_framing(pulse_count);
+    reg_read(DWELLS, data);
+    check(data[15:0] == frame_done[pulse_count] && data[31:16] == frame_dropped[pulse_count],
+          $sformatf("DWELLS 0x%08h, expected %0d accepted and %0d dropped", data, frame_done[pulse_count],
+                    frame_dropped[pulse_count]));
+    reg_read(LANE0_BUSY, data);
+    check(data > 1000, $sformatf("LANE0_BUSY %0d after gates ran on lane 0", data));
+    reg_read(LANE1_BUSY, data);
+    check(data > 1000, $sformatf("LANE1_BUSY %0d after gates ran on lane 1", data));
+    reg_read(LANE0_GMAX, data);
+    check(data > 1000 && data < 5000, $sformatf("LANE0_GATE_MAX %0d", data));
+    reg_write(LANE0_GMAX, 32'h0);
+    expect_reg(LANE0_GMAX, 0, "LANE0_GATE_MAX after a write");
+    reg_read(LANE1_GMAX, data);
+    check(data > 1000 && data < 5000, $sformatf("LANE1_GATE_MAX %0d", data));
+    reg_write(LANE1_GMAX, 32'hFFFFFFFF);
+    expect_reg(LANE1_GMAX, 0, "LANE1_GATE_MAX after a write");
+
+    // W1C on a set bit: 0 and the other bit leave it, 1 clears it
+    reg_read(STATUS, status);
+    check(status[DWELL_DROPPED] == (frame_dropped[pulse_count] > 0), "DWELL_DROPPED after the registers case");
+    if (status[DWELL_DROPPED]) begin
+      reg_write(STATUS, 32'h0);
+      reg_write(STATUS, 32'h2);
+      reg_read(STATUS, status);
+      check(status[DWELL_DROPPED] == 1'b1, "DWELL_DROPPED cleared by writing 0 to it");
+      reg_write(STATUS, 32'h1);
+      reg_read(STATUS, status);
+      check(status == 32'h0000000C, $sformatf("STATUS 0x%08h after clearing DWELL_DROPPED", status));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Main
+
+  int run_number = 0;
+  bit run_ended = 1'b0;
+
+
+  initial begin
+    wait (run_number == 1);
+    run_workload();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 2);
+    run_full_gates();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 3);
+    run_clutter();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 4);
+    run_framing();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 5);
+    run_resets();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 6);
+    run_bist();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 7);
+    run_host_errors();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 8);
+    run_overrun();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 9);
+    run_backpressure();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    wait (run_number == 10);
+    run_registers();
+    run_ended = 1'b1;
+  end
+
+  initial begin
+    int seed;
+    bytes_t text;
+    bit [7:0] crc;
+
+    if ($value$plusargs("seed=%d", seed))
+      rng = rng ^ seed;
+    void'($value$plusargs("test=%s", test_name));
+
+    // the link's reference values
+    text = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    crc = 0;
+    foreach (text[i])
+      crc = crc8(crc, text[i]);
+    check(crc == 8'hF4, "bench CRC-8 of \"123456789\"");
+    text = read_packet(ID);
+    check(text.size() == 5 && text[4] == 8'hC3, "bench READ of ID");
+
+    note($sformatf("test %s, core_clk %0.3f ns", test_name, core_period));
+    case (test_name)
+      "workload":     run_number = 1;
+      "full_gates":   run_number = 2;
+      "clutter":      run_number = 3;
+      "framing":      run_number = 4;
+      "resets":       run_number = 5;
+      "bist":         run_number = 6;
+      "host_errors":  run_number = 7;
+      "overrun":      run_number = 8;
+      "backpressure": run_number = 9;
+      "registers":    run_number = 10;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        run_ended = 1'b1;
+      end
+    endcase
+    wait (run_ended);
+
+    // nothing stray afterwards
+    #(5000);
+    check(rd_ticket_queue.size() == 0, "READs left unanswered");
+    finish_run();
+  end
+
+endmodule
