@@ -59,3 +59,5 @@ cts route gds signoff:
 
 clean:
 	rm -rf $(FLOW_WORK)
+
+include flow/own_checks.mk

@@ -183,7 +183,8 @@ module rgb_ctrl #(
                 );
 
                 always @(posedge clk) begin
-                    assert (!(write_hit && read_here));
+                    if (rst_n)
+                        assert (!(write_hit && read_here));
                 end
             end
         end

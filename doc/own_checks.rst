@@ -1,0 +1,201 @@
+Own checks
+==========
+
+The ``signoff`` command judges timing, the power grid's drop, layout, the decks and the testbench, but
+several targets of the chip are outside it: core utilization, supply current density, the current in
+the clock trunks, clock insertion over all registers, and the scan, BIST and four-state simulations of
+the final netlist. We check these with the short scripts in ``scripts/own/``. They read the routed
+database and the files of a whole sign-off run in ``build/signoff/photinia/``, and each prints one
+line starting with ``PASS`` or ``FAIL`` with its figure and exits non-zero on a failure. A missing file,
+a column or section that is not there, or a line that cannot be read is a failure, never a pass.
+
+======================= ============================= ========================= =============================================
+Check                   Script                        Make target               Limit
+======================= ============================= ========================= =============================================
+Utilization             ``utilization.tcl``           ``own-utilization``       50% to 60% (target 56%)
+Supply current density  ``supply_current.py``         ``own-supply-current``    0.4 of the LEF DC limit in every segment
+Clock trunk current     ``clock_trunk.tcl``           ``own-clock-trunk``       0.4 of the LEF DC limit on the trunk
+Clock insertion         ``clock_insertion.tcl``       ``own-clock-insertion``   ADC capture registers at most 0.85 ns
+Scan shift              ``scan_shift.py``             ``own-scan``              every bit of every chain out unchanged
+Memory BIST             ``bist_run.py``               ``own-bist``              pass with BIST_FAIL_ID 15, and a fault named
+Four-state              ``four_state.py``             ``own-four-state``        no control output X or Z after reset
+======================= ============================= ========================= =============================================
+
+Running them
+------------
+
+The Makefile includes ``flow/own_checks.mk``. After a whole sign-off run, ``make own-checks`` runs all
+seven in turn, keeps each log in ``build/ownchecks/``, prints the seven verdicts together and fails if
+one failed. ``make own-bad`` runs every script on its small bad input in ``tests/cases/own/`` and fails
+if any of them passes. The inputs default to the sign-off run's files and can be pointed elsewhere:
+
+==================== ======================================================== ========================================
+Variable             Default                                                  Used by
+==================== ======================================================== ========================================
+``OWN_ODB``          ``build/signoff/photinia/layout/final.odb``, else the    utilization, current density, trunk,
+                     flow's ``6_final.odb``                                   insertion
+``OWN_NETLIST``      ``build/signoff/photinia/layout/final.v``, else the      scan, BIST, four-state
+                     flow's ``6_final.v``
+``OWN_PARASITICS``   ``build/signoff/photinia/parasitics`` (CORNER.spef)      trunk, insertion
+``OWN_IR``           ``build/signoff/photinia/ir`` (NET.current.csv)          current density
+``OWN_CORNERS``      the three sign-off corners                               insertion
+``OWN_POWER_CORNER`` ``typ_1p20V_25C``, with ``OWN_SUPPLY_V`` 1.2                trunk
+==================== ======================================================== ========================================
+
+The netlist checks need a flat netlist, as the sign-off run writes it, and refuse a hierarchical one.
+On a placed database, ``OWN_PARASITICS=placement`` estimates the parasitics from placement. The trunk
+check still fails there, because an unrouted trunk has no wire to judge.
+
+Utilization
+-----------
+
+Utilization counts standard cells and macros over the core area of the routed database. Fill and
+decap cells (LEF class ``CORE SPACER``) and tap cells are left out, antenna diodes and ties count, and
+pads and bond pads lie outside the core. The target is 56%, and the check fails above 60% or below 50%.
+It also prints the square die that would give 56% with the same cells, which is the side of the core
+at 56% plus the pad ring's offset on both sides. The offset is 360 um (``CORE_AREA`` against ``DIE_AREA`` in
+``flow/config.mk``). The rows trim the core's height by a fraction of a row, so the script takes the
+narrowest of the four margins from the database. For example, 0.65 mm2 of cells with the nine SRAMs
+(1.297 mm2) needs a core of sqrt(1.947 / 0.56) = 1.865 mm and a die of 2.585 mm.
+
+Supply current density
+----------------------
+
+The current must stay under half the technology LEF's DC limit at 1.25 times the peak load, so each
+segment may carry at most 0.5 / 1.25 = 0.4 of its limit at the peak. The ``ir`` check of a sign-off run
+solves the grid at the workload's power over the peak window (``peak_start_ns`` to ``peak_end_ns``) and
+writes every resistor of each supply net to ``ir/NET.current.csv``, in amperes, with the columns
+``Node0 Layer``, ``Node0 X location``, ``Node0 Y location``, ``Node1 Layer``, ``Node1 X location``,
+``Node1 Y location`` and ``Current``. The script judges VDD and VSS and fails if either file or any
+column is missing. The limits are ``DCCURRENTDENSITY AVERAGE`` in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef``:
+
+==================== ============ ==================== =============
+Layer                Limit        Layer                Limit
+==================== ============ ==================== =============
+Metal1               1 mA/um      Via1 to Via4         0.4 mA a cut
+Metal2 to Metal5     2 mA/um      TopVia1              1.4 mA a cut
+TopMetal1            15 mA/um     TopVia2              10 mA a cut
+TopMetal2            16 mA/um
+==================== ============ ==================== =============
+
+Each segment is matched to the grid in the database. A metal segment takes the width, across the
+segment, of the ring, strap, rail or via landing that holds both its ends. Where no single shape holds
+both, the narrower of the two ends' shapes is taken. A via segment takes the cut count of the via array
+it lies in. The solver splits an array into several resistors, and we give each an equal share of the
+array's cuts, which is stricter than judging the array's total. For example, a Metal1 rail of 0.44 um
+may carry 0.4 x 0.44 = 0.176 mA, and one of the 14-cut Via1 arrays under a 6 um strap, split into eight
+resistors, may carry 0.4 x 0.4 x 14 / 8 = 0.28 mA in each. Segments inside the pins of cells, SRAMs
+and pads belong to those cells' own design, so they are listed with their largest current and not
+judged. A segment that lies on no wire, via or pin of the net fails the check. The script prints the
+worst ratio for each net and layer, where it is, and the worst for each net.
+
+Clock trunk current
+-------------------
+
+A clock trunk runs from the p2c pin of its pad (``pad_south_core_clk``, ``pad_west_adc_clk``,
+``pad_south_host_clk``) to the first buffer level, so it is the net on that pin. Charging that net once
+a cycle draws I = C V f, where C is the net's wire capacitance from the sign-off SPEF plus the pin
+capacitance of its loads from Liberty. We take the SPEF and Liberty of the typical corner and
+V = 1.2 V, because sign-off takes power and the grid's currents at that corner, so the trunks are held to
+the same supply as the grid. f is the functional clock frequency (120, 100 and 50 MHz). The trunk must meet the
+same 0.4 of the DC limit as the grid, in its narrowest wire and in its smallest via. A minimum Metal2
+wire (0.2 um) and a single Via1 cut both allow 0.4 x 0.4 = 0.16 mA, which ``core_clk`` reaches at
+0.16 mA / (1.2 V x 120 MHz) = 1.11 pF. ``adc_clk`` reaches it at 1.33 pF and ``host_clk`` at 2.67 pF.
+A heavier trunk needs wider wire or double cuts.
+
+Clock insertion and skew
+------------------------
+
+Sign-off holds only the registers on port paths to their skew limit, so this script reports every
+register clock pin and SRAM clock pin of each clock. It runs OpenSTA in one session for each corner, on
+the routed database with that corner's SPEF and the functional mode's SDC files, with propagated
+clocks and the SDC's derates. For each clock it prints the number of registers and macro pins, the
+earliest, latest and mean late arrival, their spread, and the earliest early arrival. The ADC capture
+registers are the first registers behind ``adc_data`` and ``adc_sync``, found through the pads and any
+buffers. ADC data may change 1.0 ns after the clock edge at the pin, so their insertion from the
+``adc_clk`` pin, pad included, must be at most 0.85 ns. The check applies at every corner and binds at
+the slow one.
+
+Scan shift
+----------
+
+The script traces each chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``, through the pads,
+any buffers or inverters, the scan flip-flops' SCD pins and the lockup latch, and fails on a break, a
+fork, a loop, or a scan flip-flop that no chain holds. The length of a chain is its number of
+flip-flops, since the lockup latch passes the bit on within the same cycle. The testbench
+``tests/own/scan_shift_tb.v`` sets ``test_mode`` and ``scan_en``, drives all three clock pins with one
+25 MHz tester clock, changes the scan inputs 10 ns after the rising edge and samples the scan outputs
+5 ns before the next one. Each chain gets its own pseudo-random pattern for twice the longest chain
+plus 64 cycles, and every bit must come out unchanged exactly one chain length later, with no X.
+
+The netlist simulations use Icarus with the kit's Verilog models of the cells, pads and SRAMs. We
+generate a copy of the cell models in the build folder with 10 ps on every register output, because in
+a zero-delay simulation a register deeper in the clock tree sees its neighbour's new value in the same
+time step and scan bits are lost. ``tests/own/bondpad_70x70.v`` stands in for the bond pads, which are
+metal only.
+
+Memory BIST
+-----------
+
+``tests/own/bist_tb.v`` runs the netlist in functional mode with the three clocks at 120, 100 and
+50 MHz, the ADC idle and ``host_tx_ready`` high. It talks to the chip over the host link with the
+packets of :doc:`interface` and checks every packet's CRC. After reading ID and a clear STATUS, it
+starts BIST by a rising edge on ``bist_start`` held for ten core cycles, then polls STATUS every 5 us
+until BIST_DONE. It then starts BIST again by a WRITE of 0x4 to CTRL, checks that STATUS shows
+BIST_BUSY and not BIST_DONE right after, and polls again. Both runs must end with BIST_PASS and
+BIST_FAIL_ID 15. A second build forces bit 5 of the DOUT of the last macro port in test order to 1
+inside the SRAM model (lane 0 port B with one lane, BIST_FAIL_ID 9), and that run must end without
+BIST_PASS and with that port's number. Every run must take at least the 10 operations a word of March
+C- over all ports and at most 1.25 times that plus 1,000 core cycles, so a BIST that skips a memory
+fails. The two builds run at once.
+
+Four-state simulation
+---------------------
+
+``tests/own/four_state_tb.v`` resets the chip for 200 ns in functional mode with the host and ADC idle,
+lets 300 ``host_clk`` cycles pass (720 of ``core_clk``, 600 of ``adc_clk``) and then watches
+``host_rx_ready``, ``host_tx_valid``, ``host_tx_data`` and ``scan_out`` at every edge of every clock for
+100 more ``host_clk`` cycles. None may be X or Z. The script runs the RTL of ``design.json`` and, when
+it exists, the final netlist. It notes failed assertions in the log, which are the RTL's own.
+
+Bad inputs
+----------
+
+================================================ ============================================================
+Input in ``tests/cases/own/``                    Failure
+================================================ ============================================================
+``utilization_bad.def``                          79% of a two-row core, fill left out
+``supply_bad/grid.def``, ``VDD.current.csv``     a 0.44 um rail at 0.68 of its limit, a via and strap at 0.63
+``clock_bad.def``, ``clock_bad.spef``            a 12 pF ``core_clk`` trunk on minimum Metal2 at 4.3 times
+                                                 0.4 of the limit
+``clock_bad.def``, ``.spef``, ``clock_bad.sdc``  ADC capture insertion of 4.3 ns behind a 3 pF trunk
+``photinia_bad.v``                               scan chain 1 with a scan enable tied low, ``host_rx_ready``
+                                                 never high for BIST, ``host_tx_valid`` X and
+                                                 ``host_tx_data`` undriven for the four-state check
+================================================ ============================================================
+
+Runs so far
+-----------
+
+No routed database or whole sign-off run exists yet, so no check has run on final data. The scripts
+were tried on stand-ins: the placed database ``3_place.odb`` of the first two-lane placement (ten SRAMs,
+no clock tree), a netlist written from it with the chains stitched, and current files from a
+``analyze_power_grid`` run of our own on that database with default activity and the solver's default
+sources. These figures show that the scripts run, not what the chip will give.
+
+======================= ======================================================================================
+Check                   On the stand-in
+======================= ======================================================================================
+Utilization             FAIL, 62.7% (912,745 um2 of cells, 10 SRAMs), a 2,749 um die for 56%
+Supply current density  FAIL, Metal1 rails at 0.74 (VDD) and 0.90 (VSS) of the limit, every other layer below
+                        0.36
+Clock trunk current     FAIL, cannot run: the trunk is not routed (14.7 pF estimated on the unbuffered net)
+Clock insertion         FAIL at slow, ADC capture 0.944 ns with no clock tree (typical 0.619, fast 0.417)
+Scan shift              PASS, chains of 3,051, 3,052 and 443 flip-flops
+Memory BIST             PASS, 52,033 core cycles, a stuck bit on lane 1 port B reported as 11
+Four-state              RTL PASS, netlist FAIL: ``scan_out[0]`` and ``scan_out[1]`` are X in functional mode
+======================= ======================================================================================
+
+Chains 0 and 1 of that netlist end on SRAM DOUT registers, which load the unwritten macro's X output
+every cycle. In silicon the pin shows a random level, but by this check it is unknown.

@@ -1,0 +1,109 @@
+# Our own checks of the targets that signoff does not measure, on the
+# routed design and a whole sign-off run's files (doc/own_checks.rst)
+
+OWN_BUILD ?= $(BUILD)/ownchecks
+OWN_SIGNOFF ?= $(BUILD)/signoff/photinia
+OWN_ODB ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.odb) $(FLOW_RESULTS)/6_final.odb)
+OWN_NETLIST ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.v) $(FLOW_RESULTS)/6_final.v)
+OWN_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
+OWN_IR ?= $(OWN_SIGNOFF)/ir
+OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+OWN_POWER_CORNER ?= typ_1p20V_25C
+OWN_SUPPLY_V ?= 1.2
+OWN_FUNC_SDC ?= constraints/photinia_func.sdc constraints/board.sdc constraints/ports_func.sdc \
+                constraints/crossings.sdc
+OWN_THREADS ?= 2
+OWN_CASES := tests/cases/own
+
+OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OWN_TECH_LEF := $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+OWN_LEFS := $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(OWN_KIT)/sg13g2_io/lef/sg13g2_io.lef
+OWN_OPENROAD := openroad -exit -no_init -threads $(OWN_THREADS)
+
+# OWN_PARASITICS=placement estimates parasitics on a placed database, for trials only
+own_spef = $(if $(filter placement,$(OWN_PARASITICS)),placement,$(OWN_PARASITICS)/$(1).spef)
+
+.PHONY: own-checks own-bad own-utilization own-supply-current own-clock-trunk own-clock-insertion \
+        own-scan own-bist own-four-state
+
+# each check as one shell command, for its own target and for own-checks
+own_utilization = OWN_DB=$(OWN_ODB) OWN_LEFS="$(OWN_LEFS)" $(OWN_OPENROAD) scripts/own/utilization.tcl
+
+own_supply_current = openroad -python -exit scripts/own/supply_current.py --db $(OWN_ODB) \
+    --tech-lef $(OWN_TECH_LEF) --lef $(OWN_LEFS) --ir $(OWN_IR) --nets VDD VSS
+
+own_clock_trunk = OWN_DB=$(OWN_ODB) OWN_LEFS="$(OWN_LEFS)" OWN_CORNER=$(OWN_POWER_CORNER) \
+    OWN_SPEF=$(call own_spef,$(OWN_POWER_CORNER)) OWN_SUPPLY_V=$(OWN_SUPPLY_V) \
+    OWN_TECH_LEF=$(OWN_TECH_LEF) $(OWN_OPENROAD) scripts/own/clock_trunk.tcl
+
+# one session for each corner, as sign-off times them
+own_clock_insertion = status=0; for corner in $(OWN_CORNERS); do \
+    OWN_DB=$(OWN_ODB) OWN_LEFS="$(OWN_LEFS)" OWN_CORNER=$$corner OWN_SDC="$(OWN_FUNC_SDC)" \
+    OWN_SPEF=$(call own_spef,$$corner) $(OWN_OPENROAD) scripts/own/clock_insertion.tcl || status=1; \
+    done; test $$status = 0
+
+own_scan = python3 scripts/own/scan_shift.py $(OWN_NETLIST) $(OWN_BUILD)/scan
+
+own_bist = python3 scripts/own/bist_run.py $(OWN_NETLIST) $(OWN_BUILD)/bist
+
+own_four_state = python3 scripts/own/four_state.py $(OWN_BUILD)/four_state $(OWN_NETLIST)
+
+OWN_ALL := utilization supply_current clock_trunk clock_insertion scan bist four_state
+
+own-utilization:
+	$(own_utilization)
+
+own-supply-current:
+	$(own_supply_current)
+
+own-clock-trunk:
+	$(own_clock_trunk)
+
+own-clock-insertion:
+	@$(own_clock_insertion)
+
+own-scan:
+	$(own_scan)
+
+own-bist:
+	$(own_bist)
+
+own-four-state:
+	$(own_four_state)
+
+# every check in turn, each log kept, and the verdicts together at the end
+own-checks:
+	@mkdir -p $(OWN_BUILD); status=0; \
+	$(foreach check,$(OWN_ALL),( $(own_$(check)) ) > $(OWN_BUILD)/$(check).log 2>&1 || status=1;) \
+	for check in $(OWN_ALL); do \
+	    grep -hE "^(PASS|FAIL) " $(OWN_BUILD)/$$check.log || echo "FAIL $$check: no verdict, see $(OWN_BUILD)/$$check.log"; \
+	done; \
+	exit $$status
+
+# Each check must fail on its small bad input. The target fails if one passes.
+own-bad:
+	@mkdir -p $(OWN_BUILD)/bad; status=0; \
+	expect_fail() { \
+	    name=$$1; shift; \
+	    if "$$@" > $(OWN_BUILD)/bad/$$name.log 2>&1; then \
+	        echo "own-bad: $$name passed its bad input" >&2; status=1; \
+	    elif ! grep -qE "^FAIL " $(OWN_BUILD)/bad/$$name.log; then \
+	        echo "own-bad: $$name stopped without a verdict, see $(OWN_BUILD)/bad/$$name.log" >&2; status=1; \
+	    else \
+	        grep -hE "^FAIL " $(OWN_BUILD)/bad/$$name.log | sed "s/^/$$name: /"; \
+	    fi; \
+	}; \
+	expect_fail utilization env OWN_DB=$(OWN_CASES)/utilization_bad.def OWN_LEFS="$(OWN_LEFS)" \
+	    $(OWN_OPENROAD) scripts/own/utilization.tcl; \
+	expect_fail supply-current openroad -python -exit scripts/own/supply_current.py \
+	    --db $(OWN_CASES)/supply_bad/grid.def --tech-lef $(OWN_TECH_LEF) --ir $(OWN_CASES)/supply_bad --nets VDD; \
+	expect_fail clock-trunk env OWN_DB=$(OWN_CASES)/clock_bad.def OWN_LEFS="$(OWN_LEFS)" \
+	    OWN_SPEF=$(OWN_CASES)/clock_bad.spef OWN_TECH_LEF=$(OWN_TECH_LEF) $(OWN_OPENROAD) scripts/own/clock_trunk.tcl; \
+	expect_fail clock-insertion env OWN_DB=$(OWN_CASES)/clock_bad.def OWN_LEFS="$(OWN_LEFS)" \
+	    OWN_SPEF=$(OWN_CASES)/clock_bad.spef OWN_SDC=$(OWN_CASES)/clock_bad.sdc OWN_CORNER=slow_1p08V_125C \
+	    $(OWN_OPENROAD) scripts/own/clock_insertion.tcl; \
+	expect_fail scan python3 scripts/own/scan_shift.py $(OWN_CASES)/photinia_bad.v $(OWN_BUILD)/bad/scan; \
+	expect_fail bist python3 scripts/own/bist_run.py $(OWN_CASES)/photinia_bad.v $(OWN_BUILD)/bad/bist; \
+	expect_fail four-state python3 scripts/own/four_state.py $(OWN_BUILD)/bad/four_state \
+	    $(OWN_CASES)/photinia_bad.v --netlist-only; \
+	exit $$status
