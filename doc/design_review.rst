@@ -117,3 +117,37 @@ S15   ``bist_start`` held high through ``rst_n`` looks like  low      An edge is
 S16   Gate g is centred on sample 100 g - 239.5, so gates    low      The offset is stated for the host.        none (a documented property)
       0 to 2 lie before range zero.
 ===== ====================================================== ======== ========================================= ==========================================
+
+Lane count review
+-----------------
+
+The first synthesis set ``LANES`` to 1 instead of the planned 2, which changes the number of SRAMs, the
+peak load and the floorplan. A reviewer with no part in the change worked it through against the
+requirements. The rule was found applied correctly (one lane is nearest whichever lane count's mean cell
+area sets the target), the requirements accept one to three lanes, one lane keeps up with a 12 ms dwell
+of 256 gates with about 25% to spare, and the lane SRAM east of the spine gives the better density
+balance.
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Failing case                                           Severity Fix                                       Covered by
+===== ====================================================== ======== ========================================= ==========================================
+L1    Pass 1 runs 80 forward terms, not 200, so the lane's   medium   The specification gives the pass costs    bench run ``workload`` (``FIGURE
+      4,147 cycles were below the bench's four-pass floor             and the measured gate times (4,147 alone, gate_cycles``)
+      of 4,160, and the spec quoted 4,400.                            4,218 at chip level).
+L2    The BIST length, the SRAM count, the verification      medium   Updated to one lane with the measured     bench runs ``bist``, ``workload``,
+      page, the floorplan page and the case generator's               figures; the generator defaults to one    ``registers``
+      default still described two lanes.                              lane.
+L3    With one lane the placed design is about 56% in the    low      The die is fixed from the first routed    ``scripts/own/utilization.tcl`` on the
+      1,920 um core, and 58 to 60% once routed.                       run, as the plan says.                    routed run (open, see README)
+L4    ``flow/macro_place.tcl`` stops on three lanes, and its low      The reason is corrected. The floorplan    ``make check-floorplan``
+      comment gave a wrong reason for the east placement.             script serves one or two lanes, and a
+                                                                      third lane needs a floorplan of its own.
+L5    The interface did not say what lane 1's registers read low      Absent lanes' rows stay valid and read 0. bench run ``registers``
+      with one lane.
+L6    The sizing record mis-summed the plan's estimate and   low      Corrected, with the commit named.         ``runs/first_synthesis.rst``
+      did not name the RTL it synthesised.
+===== ====================================================== ======== ========================================= ==========================================
+
+Two rows of the plan review read differently with one lane. R2's peak load is the single lane at four
+passes while samples stream, which the workload run marks, and R11's two lanes on either side of the
+spine become one lane east of it, on the data's way to the estimators.

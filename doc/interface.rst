@@ -120,14 +120,14 @@ Address Name               Access  Reset         Contents
 0x0C    CYCLES             RO      0             core_clk cycles since reset, wrapping
 0x0D    CONFIG             RO      LANES         bits 1:0 the number of clutter-filter lanes
 0x10    LANE0_BUSY         RO      0             core_clk cycles in which lane 0 was busy, wrapping
-0x11    LANE1_BUSY         RO      0             the same for lane 1
+0x11    LANE1_BUSY         RO      0             the same for lane 1 (0 without it)
 0x12    LANE2_BUSY         RO      0             the same for lane 2 (0 without it)
 0x14    LANE0_GATE_MAX     RW0     0             largest gate time of lane 0, bits 15:0, saturating
-0x15    LANE1_GATE_MAX     RW0     0             the same for lane 1
+0x15    LANE1_GATE_MAX     RW0     0             the same for lane 1 (0 without it)
 0x16    LANE2_GATE_MAX     RW0     0             the same for lane 2 (0 without it)
 ======= ================== ======= ============= ===========================================================
 
-RW0 registers are cleared by any write. The reset values are those after ``rst_n``. No other reset
+RW0 registers are cleared by any write. The rows of an absent lane stay valid addresses and read 0. The reset values are those after ``rst_n``. No other reset
 changes a register, except that PROC_RESET and BIST clear nothing here and the counters keep counting.
 
 STATUS:

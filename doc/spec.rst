@@ -259,7 +259,10 @@ Timing of a lane
   adds every later term, and its loop holds only that adder and the load multiplexer, so it closes in one
   cycle and consecutive sums run back to back. The lane pipeline is: read address, SRAM read, DOUT
   register, two multiplier stages, accumulate, round and saturate, write. A forward or inverse transform
-  is 200 + 320 = 520 terms, so a pass costs about 1,100 cycles and four passes about 4,400.
+  is 200 + 320 = 520 terms, so a pass costs about 1,060 cycles with the notch and the pipeline's fill.
+In pass 1 F1 takes only the 80 terms at measured slots (two of the five in every sum), since the others
+are zero, so pass 1 costs about 980 cycles with the window step. Four passes take 4,147 cycles in the
+lane alone, and the chip's workload run measures 4,218, the difference being waits to hand results on.
 
   The sequencer issues no read of an address in the cycle that the same address is written, because the
   two-port macro has no conflict handling; ``lane_sram`` asserts this. A pass's last result must turn into
@@ -364,7 +367,7 @@ idle, the estimators between gates and the compensation FIR between its outputs.
 Memory BIST
 -----------
 
-``mbist`` runs March C- on every port of all ten SRAMs at 120 MHz, one macro port at a time in the order
+``mbist`` runs March C- on every port of all the SRAMs at 120 MHz, one macro port at a time in the order
 ``rgb_sram`` 0 to 7, then lane 0 port A, lane 0 port B, lane 1 port A, and so on. The elements are
 ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``, with all-zero and all-one words and every
 bit enabled. Each read is compared with its expected word two cycles later, at the DOUT register. It
@@ -375,8 +378,8 @@ functional access already on its way to a macro cannot be stopped, the first BIS
 cycles later, and the held resets are released four cycles after the last BIST enable falls. The macros' BIST clock pins are tied to their functional clock nets, and
 the wrappers keep both memory enables low in the cycle before and the cycle after a BIST enable changes.
 BIST ends by releasing the held resets, so the first dwell after it starts fresh. A run takes about
-5,100 cycles for each 512-word port and 2,600 for each 256-word port, about 52,000 cycles (0.43 ms) in all
-with two lanes.
+5,100 cycles for each 512-word port and 2,600 for each 256-word port, 46,200 cycles (0.39 ms) in all with
+one lane.
 
 Test
 ----

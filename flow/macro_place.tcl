@@ -79,8 +79,9 @@ set lane_y [expr {$band_centre + $lane_lift}]
 set west_lane [list [expr {$centre_x - $spine / 2.0 - $lane_width}] $lane_y R0]
 set east_lane [list [expr {$centre_x + $spine / 2.0}] $lane_y R0]
 
-# A single lane goes east of the spine, between the buffer's read bus and
-# the estimators, because the receiver already fills the west half.
+# A single lane goes east of the spine, on the data's way from the read bus
+# to the estimators and host transmit at the east pads. That also balances
+# the halves better than the west side, where the receiver sits.
 if {[llength $lanes] == 1} {
     set lane_slots [list $east_lane]
 } elseif {[llength $lanes] == 2} {

@@ -113,7 +113,7 @@ def overrun_risks(scenario, dwells, done_times, events, lanes):
     return risks
 
 
-def expected_lines(scenario, lanes=2):
+def expected_lines(scenario, lanes=1):
     """Returns (lines, header) of the expected file, without the end marker."""
     dwells, done_times, events = simulate(scenario)
     risks = overrun_risks(scenario, dwells, done_times, events, lanes)
@@ -156,7 +156,7 @@ def params_words(scenario, expected_count):
     return out
 
 
-def generate(path, lanes=2):
+def generate(path, lanes=1):
     base = path[:-4] if path.endswith(".scn") else path
     name = os.path.basename(base)
     with open(path) as handle:
@@ -179,8 +179,8 @@ def generate(path, lanes=2):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("scenarios", nargs="+", help="scenario files (.scn)")
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 3),
-                        help="LANES of the chip, for the overrun and in-flight estimates (default 2)")
+    parser.add_argument("--lanes", type=int, default=1, choices=(1, 2, 3),
+                        help="LANES of the chip, for the overrun and in-flight estimates (default 1)")
     args = parser.parse_args()
     failed = False
     for path in args.scenarios:

@@ -11,7 +11,9 @@ flow anyway::
         DESIGN_JSON=$PWD/design.json VERILOG_TOP_PARAMS="LANES N" synth
     python3 scripts/count_cells.py build/size/lanesN/reports/ihp-sg13g2/photinia/base/synth_stat.txt
 
-The two-lane figures come from the flow's own build (``build/flow``) of the same sources.
+The two-lane figures come from the flow's own build (``build/flow``) of the same sources, the RTL of
+commit 491b6b7 with the estimators and buffer as they stood at 14:40. Those units changed afterwards by
+a few hundred cells, which a 12-point margin between one and two lanes does not notice.
 
 ===== =========== ============= ================= ============== ================ =============
 LANES Logic cells Logic (um2)   Mean cell (um2)   SRAMs (um2)    Cells + SRAMs    Against plan
@@ -28,7 +30,7 @@ of 14.49 um2 that is 463,680 + 1,393,352 = 1,857,032 um2. One lane comes nearest
 cycles against the 5,625 that a 12 ms dwell of 256 gates allows.
 
 The plan's estimate is corrected accordingly. The units outside the lanes came to about 32,000 cells
-rather than 23,300. Synthesised alone, the receiver with its capture is about 14,300 cells (estimate
+rather than the plan's 23,200. Synthesised alone, the receiver with its capture is about 14,300 cells (estimate
 9,400), the estimators about 9,400 (6,000) and the host link about 3,800 (3,000). The design was
 neither padded nor cut to reach the planned size.
 
