@@ -13,8 +13,8 @@ The testbench
 Clocks
   ``core_clk`` takes its period from ``+period_ns`` (8.333 ns by default), ``adc_clk`` runs at 10 ns and
   ``host_clk`` at 20 ns. The three start at unrelated offsets, so their edges never line up in a fixed
-  pattern. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0 and ``bist_start`` is used only by the
-  ``bist`` run.
+  pattern. ``scan_en`` and ``scan_in`` stay 0, ``test_mode`` is raised only in the last step of the
+  ``registers`` run, and ``bist_start`` is used only by the ``bist`` run.
 
 ADC stimulus
   One sample is driven 2.5 ns after every rising edge of ``adc_clk``, inside the 1.0 to 4.5 ns window of
@@ -51,6 +51,14 @@ Dwell counts
   reads DWELLS and STATUS and compares them with that prediction (it skips the comparison when the
   answer comes back after the next sync, which happens only under long host stalls).
 
+Lane count
+  Every run reads CONFIG right after its first reset and takes the number of lanes from bits 1:0, which
+  must be 1 to 3 with bits 31:2 at 0. Checks of LANEn_BUSY and LANEn_GATE_MAX apply to every lane
+  present. The registers of an absent lane must read 0 at reset, after traffic and after a write, and
+  because LANEn_GATE_MAX of an absent lane is still in the register map, writing it counts no error. The
+  BIST bounds and the peak window below follow from the lane count, so the same bench serves a chip of
+  one, two or three lanes.
+
 Watchdog
   Every run has a time limit in simulated time. When it expires the run fails.
 
@@ -58,9 +66,10 @@ Case files
 ----------
 
 The testbench and the model share a scenario format, a stimulus definition and two generated files.
-The scenario ``tests/cases/NAME.scn`` is written by hand. ``python3 model/gen_cases.py
+The scenario ``tests/cases/NAME.scn`` is written by hand. ``python3 model/gen_cases.py --lanes 1
 tests/cases/NAME.scn`` writes ``NAME.params.hex`` and ``NAME.expected.hex`` beside it, and the
-generated files are kept in the repository.
+generated files are kept in the repository. The generator uses ``--lanes`` to judge which dwells could
+overrun or be cut by a reset, so it must match CONFIG.
 
 Scenario
   One directive a line, ``#`` comments, decimal or 0x numbers:
@@ -107,59 +116,67 @@ Expected file
   possibly none. Dwell numbers restart at 0 after proc_reset and BIST. When dwells could complete faster
   than the reader loads them, every dwell becomes an ``E`` line and the header says so.
 
-Two freedoms of the testbench lie outside the files. In an interval flagged with rx_reset or BIST, the
+Three freedoms of the testbench lie outside the files. In an interval flagged with rx_reset or BIST, the
 receiver is held in reset and returns to HUNT, so what it is sent there and how long the interval lasts
 change nothing. Where a run needs the first sync right after the receiver runs again, the testbench ends
-such an interval early, on the first ``adc_clk`` after STATUS.RX_ACTIVE reads 1. Some runs also write a
+such an interval early, on the first ``adc_clk`` after STATUS.RX_ACTIVE reads 1. Some runs write a
 register value that acts as the scenario's (GATES 0x1FF for 256, GATES 0 for 1, PASSES 0 for 1,
-PASSES 7 for 4), to cover those rules of the register map.
+PASSES 7 for 4), to cover those rules of the register map. Finally, the samples of a pulse after gate
+G-1 are never used, so a run may play every interval as exactly 100 G samples, with T1_COUNT and
+T2_COUNT written to match, and still compare with the model. The ``registers`` run does this to make a
+dwell complete while the one before it is still in the lane, which the model's conservative timing
+estimate would otherwise mark as timing dependent.
 
 Runs
 ----
 
-The runs assume the chip's two lanes (LANES = 2): the peak window needs both, the BIST length counts
-four lane ports, and the ``registers`` run expects gates on lane 1. Every run starts with ``rst_n`` low
-for 100 to 200 ns and checks that ``host_rx_ready`` rises within
-eight ``host_clk`` cycles, then writes the scenario's registers and reads each back. The R12 assertions
-are immediate assertions in the RTL (``lane_sram`` for no read and write of one address in one cycle,
-``cf_seq`` for a pass turnaround of at most 8 cycles), so every run that moves gates through a lane
-checks them, and a failed assertion fails the run.
+Every run starts with ``rst_n`` low for 100 to 200 ns, checks that ``host_rx_ready`` rises within eight
+``host_clk`` cycles, reads CONFIG, then writes the scenario's registers and reads each back. The
+scenarios are sized for the first synthesis, which has one lane. The R12 assertions are immediate
+assertions in the RTL (``lane_sram`` for no read and write of one address in one cycle, ``cf_seq`` for a
+pass turnaround of at most 8 cycles), so every run that moves gates through a lane checks them, and a
+failed assertion fails the run. The last column names the cases of :doc:`design_review` that a run
+covers, or the area of :doc:`interface` it is about.
 
-================ ===================================================================== ==============
+================ ===================================================================== ===============
 Run              Checks                                                                Covers
-================ ===================================================================== ==============
-``workload``     Three dwells of 32 gates at four passes, T1 3,400 and T2 5,100 samples R2, R6
-                 (``workload.scn``), compared with the model. The peak window runs
-                 from the first result of dwell 1 to the result five gates before its
-                 end, while dwell 2 streams in. CYCLES and LANEn_BUSY are read at both
-                 ends: both lanes must be busy in at least 95% of the window's cycles,
-                 CYCLES must match the elapsed time, and samples must arrive
-                 throughout. The times of the two reads are printed as
-                 ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``. The largest
-                 LANEn_GATE_MAX is printed as ``FIGURE gate_cycles`` and must lie
-                 between 4,160 (four passes of 1,040 terms) and 5,000. A write then
-                 clears both LANEn_GATE_MAX (RW0).
+================ ===================================================================== ===============
+``workload``     Three dwells of 16 gates at four passes, T1 3,400 and T2 5,100        R2, R6, L1, L2
+                 samples (``workload.scn``), compared with the model. The peak window
+                 runs from the first result of dwell 1 to the result five gates before
+                 its end, while dwell 2 streams in. CYCLES and LANEn_BUSY are read at
+                 both ends: every lane present must be busy in at least 95% of the
+                 window's cycles, an absent lane's counter must stay 0, CYCLES must
+                 match the elapsed time, and samples must arrive throughout. The times
+                 of the two reads are printed as ``FIGURE peak_start_ns`` and ``FIGURE
+                 peak_end_ns``. Each present lane's LANEn_GATE_MAX must be at least
+                 4,040, the terms of four passes at one a cycle (920 in pass 1, whose
+                 F1 takes only the 80 terms at measured slots, and 1,040 in each later
+                 pass), the largest is printed as ``FIGURE gate_cycles`` and must be
+                 at most 5,000, and an absent lane's reads 0. A write then clears
+                 every LANEn_GATE_MAX (RW0) and counts no error.
 ``full_gates``   One dwell of all 256 gates (``full_gates.scn``), written as GATES     256 gates
                  0x1FF and PASSES 0, compared with the model. READs of STATUS run
                  against the MOMENT stream, and on a link that has not stalled a
                  READ_DATA may be passed by at most two MOMENT packets.
-``clutter``      36 gates at four passes (``clutter.scn``): noise-only gates 0 to 7,   R1
+``clutter``      36 gates at four passes (``clutter.scn``): noise-only gates 0 to 7,   R1, S2, S3, S12
                  clutter-only 8 to 17, clutter with weather at velocity 5,120 (18 to
-                 26) and at -20,480, beyond the short interval's Nyquist velocity
-                 (27 to 35). Moments are compared with the model, and their meaning is
-                 checked: the clutter-only gates 14 to 17 have a CLUTTER_RATIO at least
-                 1,701 (20 dB) above the mean of noise gates 3 to 7 and a POWER at
-                 most 512 (6 dB) above theirs, and weather gates 24 to 26 and 33 to 35
-                 have a VELOCITY within 1,024 of the target's and a POWER 20 dB above
-                 the noise.
-``framing``      Three gates, T1 400, T2 600, tolerance 8 (``framing.scn``): a first   R4
+                 26) and at -20,480, beyond the short interval's Nyquist velocity (27
+                 to 35). Moments are compared with the model, and their meaning is
+                 checked: the clutter-only gates 14 to 17 have a CLUTTER_RATIO at
+                 least 1,701 (20 dB) above the mean of noise gates 3 to 7 and a POWER
+                 at most 512 (6 dB) above theirs, and weather gates 24 to 26 and 33 to
+                 35 have a VELOCITY within 1,024 of the target's and a POWER 20 dB
+                 above the noise.
+``framing``      Three gates, T1 411, T2 617, tolerance 7 (``framing.scn``): a first   R4
                  sync that opens a T2 interval, a dwell with every interval at the
                  tolerance edge, a missing sync, an extra sync, a bad last interval,
-                 an interval one sample outside the tolerance, and rx_reset in
-                 mid-dwell. DWELLS and STATUS are checked in every interval, the five
-                 surviving dwells are compared with the model, and DWELL_DROPPED is
-                 tested as W1C (a 0 and the other bit leave it, a 1 clears it, the next
-                 drop sets it again).
+                 intervals one sample outside the tolerance above and below T1 and T2,
+                 and rx_reset in mid-dwell. T1, T2 and the tolerance mix ones and
+                 zeros, so that a wrong bit in either bound moves an edge. DWELLS and
+                 STATUS are checked in every interval, the five surviving dwells are
+                 compared with the model, and DWELL_DROPPED is tested as W1C (a 0 and
+                 the other bit leave it, a 1 clears it, the next drop sets it again).
 ``resets``       Each reset alone in mid-traffic (``resets.scn``), with random         resets
                  back-pressure on ``host_tx_ready``. RX_RESET during the processing of
                  a dwell: RX_ACTIVE reads 0 and PROC_ACTIVE 1, MOMENT packets keep
@@ -171,55 +188,91 @@ Run              Checks                                                         
                  held across a dwell's completion: dropped as an overrun, and
                  DWELL_OVERRUN clears alone. ``rst_n`` while a MOMENT is on the link
                  and a host WRITE is half sent: the MOMENT is cut, the WRITE has no
-                 effect, a READ offered from the end of the reset is taken on the first
-                 edge that ``host_rx_ready`` is high, CYCLES counts from the release,
-                 every register reads its reset value, and dwell 0 comes out again
-                 after the first sync. PASSES is written as 7.
-``bist``         BIST by a CTRL write during pulse 3 of a dwell, and by the            R3
-                 ``bist_start`` pin during pulse 1 of another (``bist.scn``).
+                 effect, a READ offered from the end of the reset is taken on the
+                 first edge that ``host_rx_ready`` is high, CYCLES counts from the
+                 release, every register (CONFIG included) reads its reset value, and
+                 dwell 0 comes out again after the first sync. PASSES is written as 7.
+``bist``         ``bist_start`` held high through ``rst_n`` starts nothing, and        R3, S8, S15, L2
+                 neither does its fall. BIST by a CTRL write during pulse 3 of a
+                 dwell, and by the pin during pulse 1 of another (``bist.scn``).
                  STATUS is polled throughout: BIST_BUSY with RX_ACTIVE and PROC_ACTIVE
-                 0, then BIST_DONE, BIST_PASS and BIST_FAIL_ID 15. A BIST must take at
-                 least 51,200 cycles (March C- on eight 512-word and four 256-word
-                 ports) and at most 70,000. A CTRL start and a pin start while the
-                 second BIST runs must not restart it. The dwell in flight is dropped,
-                 the dwell being processed is abandoned, CYCLES and DWELLS keep their
-                 counts, a sync follows on the first ``adc_clk`` after RX_ACTIVE reads
-                 1, and the next dwell is compared with the model, numbered 0.
-``host_errors``  Packets truncated by START, of wrong LEN (0, 2, 4 and 6), of unknown  R8
-                 TYPE (0x00, 0x03, 0x81, 0x82), with a bad CHECK, with a bad escape,
-                 of unknown address (nine READs and two WRITEs), writing read-only
-                 registers, longer than their LEN, and bytes after an error: each must
-                 get no answer within 3 us, raise RX_ERRORS by exactly one and change
-                 no register, and the next good packet must work. Bytes between
-                 packets are ignored and not counted. WRITE data and READ_DATA with
-                 0x7E and 0x7D, and CHECK bytes that need escaping in both directions,
-                 read back correctly. RX_ERRORS is cleared by a write. ``rst_n`` in
-                 the middle of a WRITE leaves the register alone, and the rest of the
-                 packet is ignored and not counted. ``rst_n`` in the middle of a
-                 READ_DATA cuts it, and the next READ is answered whole.
-``overrun``      T1 equal to T2 (650 samples), six gates at two passes, seven dwells   overrun
-                 (``overrun.scn``), with ``host_tx_ready`` held low for 120 to 280 us
-                 at a time. Some dwells must overrun: DWELL_OVERRUN is set, accepted
-                 plus dropped equals the dwells completed, every accepted dwell arrives
-                 whole, numbered in turn and in gate order, and equals a later dwell of
+                 0, then BIST_DONE, BIST_PASS and BIST_FAIL_ID 15. Each BIST must last
+                 from the March C- count for the lane count to a tenth more (see
+                 below). A CTRL start and a pin start while the second BIST runs must
+                 not restart it. The dwell in flight is dropped, the dwell being
+                 processed is abandoned, CYCLES and DWELLS keep their counts, a sync
+                 follows on the first ``adc_clk`` after RX_ACTIVE reads 1, and the
+                 next dwell is compared with the model, numbered 0.
+``host_errors``  Packets truncated by START (after a payload byte, right after 0x7D,   R8, S7
+                 and an idle START before a packet), of wrong LEN (0, 2, 4 and 6), of
+                 unknown TYPE (0x00, 0x03, 0x81, 0x82), with a bad CHECK, with a bad
+                 escape, of unknown address (nine READs and two WRITEs, 0x0E among
+                 them), writing each read-only register (CONFIG included), longer than
+                 their LEN, and bytes after an error: each must get no answer within 3
+                 us, raise RX_ERRORS by exactly one and change no register, and the
+                 next good packet must work. Bytes between packets are ignored and not
+                 counted. WRITE data and READ_DATA with 0x7E and 0x7D, and CHECK bytes
+                 that need escaping in both directions, read back correctly. RX_ERRORS
+                 is cleared by a write. ``rst_n`` in the middle of a WRITE leaves the
+                 register alone, and the rest of the packet is ignored and not
+                 counted. ``rst_n`` in the middle of a READ_DATA cuts it, and the next
+                 READ is answered whole.
+``overrun``      T1 equal to T2 (650 samples), four gates at two passes, seven dwells  overrun, S6
+                 (``overrun.scn``). ``host_tx_ready`` is held low for 400 us from the
+                 first MOMENT, which makes an overrun certain, and then for 120 to 280
+                 us at a time. DWELL_OVERRUN must be set, accepted plus dropped must
+                 equal the dwells completed, and every accepted dwell must arrive
+                 whole, numbered in turn and in gate order, and equal a later dwell of
                  the model. DWELL_OVERRUN is tested as W1C.
 ``backpressure`` Three dwells of eight gates (``backpressure.scn``) read out through   back-pressure
                  stalls of 2 to 30 us on ``host_tx_ready`` and random gaps on the host
                  input, compared with the model: no packet lost, corrupted or out of
                  order, and no overrun. Three READs sent while the link is held shut
                  must come back with at most one MOMENT packet between each pair.
-``registers``    Reset values of the whole map, CYCLES from reset, five patterns in    registers
-                 every RW register with unused bits reading 0, CTRL's RX_RESET and
-                 PROC_RESET seen in STATUS, STATUS unchanged by writing all ones with
-                 nothing to clear, RX_ERRORS cleared by a write, WRITEs and READs of
-                 one register queued back to back. A short scenario
-                 (``registers.scn``, GATES written as 0) runs three dwells of one gate,
-                 which alternate between the lanes, while PASSES and NOTCH_WIDTH change
-                 during processing and GATES, T1_COUNT, T2_COUNT, TOLERANCE and
-                 NCO_FREQ during filling (restored before the dwell ends): no dwell in
-                 flight may change. LANEn_BUSY and LANEn_GATE_MAX, then their RW0
-                 clearing, and DWELL_DROPPED as W1C after a dropped dwell.
-================ ===================================================================== ==============
+``registers``    Reset values of the whole map (CONFIG included), CYCLES from reset,   registers, S10,
+                 five patterns in every RW register with unused bits reading 0, CTRL's L2, L5
+                 RX_RESET and PROC_RESET seen in STATUS, STATUS unchanged by writing
+                 all ones with nothing to clear, RX_ERRORS cleared by a write, and
+                 WRITEs and READs of one register queued back to back. Three dwells of
+                 one gate (``registers.scn``, GATES written as 0) run while PASSES and
+                 NOTCH_WIDTH change during processing and GATES, T1_COUNT, T2_COUNT,
+                 TOLERANCE and NCO_FREQ during filling, each restored before the dwell
+                 ends: no dwell in flight may change. Then LANEn_BUSY and
+                 LANEn_GATE_MAX of every lane, their RW0 clearing, and DWELL_DROPPED
+                 as W1C after a dropped dwell. Two dwells of two gates
+                 (``overlap.scn``) are played with 200-sample intervals, so the second
+                 completes while the first is still in the lane (which the run checks
+                 from the packets out so far), and NOTCH_WIDTH is written to 0 while
+                 the second fills. Each dwell must match the model at the width it had
+                 at its bank swap (``overlap_notch0.scn`` for the second). A TOLERANCE
+                 above T1_COUNT and T2_COUNT (``wide_tolerance.scn``) gives lower
+                 bounds of 0, and a dwell of short intervals must be accepted. Last,
+                 in test mode the reset synchronizers pass ``rst_n`` through, so
+                 CTRL's resets must leave RX_ACTIVE and PROC_ACTIVE at 1.
+================ ===================================================================== ===============
+
+Peak window with one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power and drop checks need a window in which every lane runs four-pass gates while samples stream.
+One lane takes 4,147 cycles a gate at four passes on its own, and the workload run measures 4,218
+with the waits to hand results on, so a dwell of G gates needs a little under 4,400 G core cycles. A dwell lasts 8 (T1 + T2) ADC samples, or 20 T1
+samples when T2 is 1.5 T1, and each sample is 1.2 core cycles, so the lane keeps up when T1 is above
+about 185 G. The model's own estimate counts 5,000 cycles a gate and marks dwells as timing dependent
+below 208 G. The workload uses 16 gates and T1 3,400 (212 G): a dwell lasts 680 us (81,600 cycles)
+and its processing about 70,000 cycles, so the lane is busy through the whole of dwell 1's processing
+while dwell 2 streams in. The window, from dwell 1's first result to that of its gate 11, spans about
+46,000 cycles (387 us), and the lane reads busy in all of them.
+
+BIST duration
+~~~~~~~~~~~~~
+
+March C- makes 10 accesses a word on each macro port, one port at a time. The eight buffer ports have
+512 words and each lane adds two ports of 256 words, so a BIST takes at least
+10 (8 x 512 + 2 LANES x 256) cycles: 46,080 with one lane, 51,200 with two. The testbench measures from
+the start (the pin's edge, or the CTRL write's last byte) to the STATUS read that first shows BIST_DONE,
+which can only add time, and accepts up to a tenth above the minimum for the steps between elements
+and ports. The runs measure about 46,250 cycles with one lane.
 
 Running
 -------
@@ -227,11 +280,30 @@ Running
 From the repository root, after any change to a scenario, regenerate its case files and then run the
 bench through the sign-off tool::
 
-    python3 model/gen_cases.py tests/cases/*.scn
-    signoff run signoff/photinia.toml --only design,bench
+    python3 model/gen_cases.py --lanes 1 tests/cases/*.scn
+    signoff run signoff/photinia.toml --only lock,design,bench
 
-``design.json`` lists the ten runs. Together they simulate about 17 ms and take about 21 s in the
-sign-off run. The longest are ``full_gates`` (one dwell of 256 gates, about 5.5 ms) and ``workload``.
+``design.json`` lists the ten runs. With one lane they simulate about 17 ms together, in about 18 s of
+Verilator time on a quiet machine (27 s when the machine was busy):
+
+================ ============== ============
+Run              Simulated      Verilator
+================ ============== ============
+``workload``     2.6 ms         2.7 s
+``full_gates``   6.3 ms         6.5 s
+``clutter``      2.0 ms         2.0 s
+``framing``      0.75 ms        0.7 s
+``resets``       1.2 ms         1.2 s
+``bist``         1.5 ms         1.5 s
+``host_errors``  0.19 ms        0.2 s
+``overrun``      0.80 ms        0.9 s
+``backpressure`` 1.6 ms         1.6 s
+``registers``    0.42 ms        0.4 s
+================ ============== ============
+
+Mutants and coverage are measured with ``--only mutants`` and ``--only coverage``. The last measurement
+caught 28 of 30 mutants drawn over all modules and 17 of 20 in control logic, and reached 99.6% of the
+RTL's lines and 99.1% of its branches.
 
 Not covered
 -----------
@@ -240,9 +312,26 @@ Some rules cannot be reached from the ports in a run of reasonable length, or ca
 
 * a STATUS write that clears a bit in the same cycle as the event that sets it, and an RW0 write in
   the same cycle as an update,
-* RX_ERRORS saturating at 65,535,
-* a BIST that finds an error (the behavioural SRAM models have none),
-* scan shift, which the netlist simulations cover.
+* RX_ERRORS saturating at 65,535, DWELLS wrapping and LANEn_GATE_MAX saturating,
+* a BIST that finds an error (the behavioural SRAMs have none),
+* scan shift, which the netlist simulations cover,
+* with one lane, the scheduler's and the estimators' turn to the next lane, which the coverage report
+  lists as unreached branches.
+
+The compensation FIR's saturation is not reached by the shared stimulus, whose targets cover whole
+gates. With the model's receiver, the largest gate part found from full-scale targets of whole gates is
+32,274. Only a waveform that changes sign sample by sample, following the filters' impulse response,
+drives the FIR into saturation.
 
 PROC_RESET is released as close before a dwell's completion as the host link allows (about 50 samples)
 rather than in the exact cycle before it.
+
+Five mutants survive, and we found no sequence at the ports that shows them. Two remove the reset of a
+valid flag in the mixer and the CIC, whose stale value could only matter before the first sync after a
+reset, while the framer is in HUNT. One stops a lane's clock gate from seeing its test enable, which
+changes only the cycles that are gated. One removes the reset of the chip to host transmitter's sending
+flag, and rst_n cutting a READ_DATA at every byte, with the link open, shut or random, showed no
+difference. The last writes a lane's second input region's NOTCH_WIDTH on every load. A waiting gate
+in that region starts in the cycle its neighbour frees the other region, before the next load, so
+even the overlap phase of the ``registers`` run, in which the width changes between two overlapping
+dwells, does not show it.

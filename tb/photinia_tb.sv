@@ -25,6 +25,7 @@ module photinia_tb;
   localparam bit [7:0] DWELLS      = 8'h0A;
   localparam bit [7:0] RX_ERRORS   = 8'h0B;
   localparam bit [7:0] CYCLES      = 8'h0C;
+  localparam bit [7:0] CONFIG      = 8'h0D;
   localparam bit [7:0] LANE0_BUSY  = 8'h10;
   localparam bit [7:0] LANE1_BUSY  = 8'h11;
   localparam bit [7:0] LANE2_BUSY  = 8'h12;
@@ -33,6 +34,9 @@ module photinia_tb;
   localparam bit [7:0] LANE2_GMAX  = 8'h16;
 
   localparam bit [31:0] CHIP_ID = 32'h52535001;
+
+  // one term a cycle: F1 needs only the 80 terms at measured slots in pass 1, 200 in later passes
+  localparam int FOUR_PASS_TERMS = (80 + 320 + 200 + 320) + 3 * (200 + 320 + 200 + 320);
 
   // STATUS bits
   localparam int DWELL_DROPPED = 0;
@@ -48,8 +52,8 @@ module photinia_tb;
   localparam bit [79:0] ANY_LINE = {20{4'hE}};
 
   // March C- on every port, one port at a time: 10 accesses a word
-  localparam int BIST_MIN_CYCLES = 10 * (8 * 512 + 4 * 256);
-  localparam int BIST_MAX_CYCLES = 70000;
+  localparam int BUFFER_PORT_WORDS = 512;
+  localparam int LANE_PORT_WORDS = 256;
 
   typedef bit [7:0] bytes_t [$];
 
@@ -1091,6 +1095,32 @@ module photinia_tb;
     check(ok, $sformatf("RX_ACTIVE and PROC_ACTIVE not both 1 (STATUS 0x%08h)", status));
   endtask
 
+  // lane count from CONFIG, read at the start of every run
+  int lanes = 0;
+
+  task automatic read_config();
+    bit [31:0] data;
+    reg_read(CONFIG, data);
+    check(data[31:2] == 0 && data[1:0] != 0, $sformatf("CONFIG reads 0x%08h", data));
+    lanes = (data[1:0] == 0) ? 1 : data[1:0];
+    note($sformatf("CONFIG: %0d lanes", lanes));
+  endtask
+
+  task automatic start_chip(input real low_ns);
+    chip_reset(low_ns);
+    wait_active();
+    read_config();
+  endtask
+
+  function automatic int bist_min_cycles();
+    return 10 * (8 * BUFFER_PORT_WORDS + 2 * lanes * LANE_PORT_WORDS);
+  endfunction
+
+  // a tenth above the minimum for the steps between elements and ports
+  function automatic int bist_max_cycles();
+    return bist_min_cycles() + bist_min_cycles() / 10;
+  endfunction
+
   int gates_override = -1;
   int passes_override = -1;
 
@@ -1273,9 +1303,9 @@ module photinia_tb;
       note($sformatf("BIST by the pin took at most %0.0f core cycles", cycles));
     else
       note($sformatf("BIST by CTRL took at most %0.0f core cycles", cycles));
-    check(cycles >= BIST_MIN_CYCLES, $sformatf("BIST done after %0.0f cycles, below March C- on every port (%0d)",
-                                               cycles, BIST_MIN_CYCLES));
-    check(cycles <= BIST_MAX_CYCLES, $sformatf("BIST took %0.0f cycles, above %0d", cycles, BIST_MAX_CYCLES));
+    check(cycles >= bist_min_cycles(), $sformatf("BIST done after %0.0f cycles, below March C- on the %0d ports (%0d)",
+                                                 cycles, 8 + 2 * lanes, bist_min_cycles()));
+    check(cycles <= bist_max_cycles(), $sformatf("BIST took %0.0f cycles, above %0d", cycles, bist_max_cycles()));
 
     // an access right after done: the sync on the first adc_clk once the receiver runs
     await_rx_active(k, cut_rx_intervals != 0);
@@ -1410,7 +1440,7 @@ module photinia_tb;
 
   bit window_done = 1'b0;
 
-  // Peak load: both lanes at four passes while the next dwell streams in
+  // Peak load: every lane at four passes while the next dwell streams in
   int        window_ticket [4];
   bit [31:0] first [4];
   bit [31:0] last [4];
@@ -1429,8 +1459,7 @@ module photinia_tb;
     watchdog_ns = 6.0e6;
     window_addresses = '{CYCLES, LANE0_BUSY, LANE1_BUSY, LANE2_BUSY};
     load_case("workload");
-    chip_reset(200.0);
-    wait_active();
+    start_chip(200.0);
     configure();
     expect_moments(0, expected_end);
     window_done = 1'b0;
@@ -1477,11 +1506,15 @@ module photinia_tb;
     check(busy > 0.98 * (end_ns - start_ns) && busy < 1.02 * (end_ns - start_ns),
           $sformatf("CYCLES advanced %0d in %0.0f ns", last[0] - first[0], end_ns - start_ns));
     for (int lane = 0; lane < 3; lane++) begin
+      if (lane >= lanes) begin
+        check(first[lane + 1] == 0 && last[lane + 1] == 0,
+              $sformatf("LANE%0d_BUSY of an absent lane reads %0d and %0d", lane, first[lane + 1], last[lane + 1]));
+        continue;
+      end
       busy = real'(last[lane + 1] - first[lane + 1]) / real'(last[0] - first[0]);
       note($sformatf("lane %0d busy %0.1f%% of %0d cycles in the peak window", lane, 100.0 * busy,
                      last[0] - first[0]));
-      if (lane < 2 || last[lane + 1] != first[lane + 1])
-        check(busy >= 0.95 && busy <= 1.001, $sformatf("lane %0d busy %0.3f of the peak window", lane, busy));
+      check(busy >= 0.95 && busy <= 1.001, $sformatf("lane %0d busy %0.3f of the peak window", lane, busy));
     end
 
     // gate time
@@ -1489,22 +1522,29 @@ module photinia_tb;
     reg_read(LANE1_GMAX, gate_max[1]);
     reg_read(LANE2_GMAX, gate_max[2]);
     gate_cycles = 0;
-    for (int lane = 0; lane < 3; lane++)
+    for (int lane = 0; lane < 3; lane++) begin
+      if (lane >= lanes) begin
+        check(gate_max[lane] == 0, $sformatf("LANE%0d_GATE_MAX of an absent lane reads %0d", lane, gate_max[lane]));
+        continue;
+      end
+      check(gate_max[lane][31:16] == 0, $sformatf("LANE%0d_GATE_MAX bits 31:16 not 0", lane));
+      check(gate_max[lane][15:0] >= FOUR_PASS_TERMS, $sformatf("lane %0d gate time %0d below the %0d terms of four passes",
+                                                               lane, gate_max[lane][15:0], FOUR_PASS_TERMS));
       if (gate_max[lane][15:0] > gate_cycles)
         gate_cycles = gate_max[lane][15:0];
+    end
     figure("gate_cycles", gate_cycles);
-    check(gate_max[0][15:0] >= 4 * 1040 && gate_max[1][15:0] >= 4 * 1040,
-          $sformatf("gate times %0d and %0d below four passes of 1,040 terms", gate_max[0][15:0],
-                    gate_max[1][15:0]));
     check(gate_cycles <= 5000, $sformatf("gate_cycles %0d above 5,000", gate_cycles));
-    check(gate_max[0][31:16] == 0 && gate_max[1][31:16] == 0, "LANEn_GATE_MAX bits 31:16 not 0");
 
     // RW0
     reg_write(LANE0_GMAX, 32'h0000FFFF);
     reg_write(LANE1_GMAX, 32'h00000001);
+    reg_write(LANE2_GMAX, 32'hFFFF0000);
     expect_reg(LANE0_GMAX, 0, "LANE0_GATE_MAX after a write");
     expect_reg(LANE1_GMAX, 0, "LANE1_GATE_MAX after a write");
+    expect_reg(LANE2_GMAX, 0, "LANE2_GATE_MAX after a write");
     expect_reg(DWELLS, 32'd3, "DWELLS after three dwells");
+    expect_reg(RX_ERRORS, 0, "RX_ERRORS after writes of every LANEn_GATE_MAX");
   endtask
 
   // Every gate of a pulse, one pass; GATES above 256 acts as 256 and PASSES 0 as 1
@@ -1512,8 +1552,7 @@ module photinia_tb;
     bit [31:0] data;
     watchdog_ns = 8.0e6;
     load_case("full_gates");
-    chip_reset(150.0);
-    wait_active();
+    start_chip(150.0);
     gates_override = 32'h1FF;
     passes_override = 0;
     configure();
@@ -1548,8 +1587,7 @@ module photinia_tb;
     int value;
     watchdog_ns = 4.0e6;
     load_case("clutter");
-    chip_reset(120.0);
-    wait_active();
+    start_chip(120.0);
     configure();
     expect_moments(0, expected_end);
     store_dwell = 0;
@@ -1608,8 +1646,7 @@ module photinia_tb;
     bit [31:0] status;
     watchdog_ns = 3.0e6;
     load_case("framing");
-    chip_reset(100.0);
-    wait_active();
+    start_chip(100.0);
     configure();
     expect_moments(0, expected_end);
     w1c_pending = 1'b1;
@@ -1638,8 +1675,7 @@ module photinia_tb;
 
     watchdog_ns = 5.0e6;
     load_case("resets");
-    chip_reset(100.0);
-    wait_active();
+    start_chip(100.0);
     passes_override = 7;
     configure();
     tx_mode = 1;
@@ -1755,6 +1791,7 @@ module photinia_tb;
     expect_reg(NOTCH_WIDTH, 1, "reset value");
     expect_reg(DWELLS, 0, "reset value");
     expect_reg(RX_ERRORS, 0, "reset value");
+    expect_reg(CONFIG, lanes, "reset value");
     expect_reg(LANE0_BUSY, 0, "reset value");
     expect_reg(LANE1_BUSY, 0, "reset value");
     expect_reg(LANE2_BUSY, 0, "reset value");
@@ -1769,8 +1806,20 @@ module photinia_tb;
     watchdog_ns = 4.0e6;
     read_timeout_ns = 400000.0;
     load_case("bist");
-    chip_reset(100.0);
-    wait_active();
+
+    // a pin held high through rst_n starts nothing, and neither does its fall
+    bist_start = 1'b1;
+    start_chip(100.0);
+    #(3000);
+    reg_read(STATUS, status);
+    check(status[5:4] == 2'b00 && status[3:2] == 2'b11,
+          $sformatf("STATUS 0x%08h with bist_start high since reset", status));
+    @(posedge core_clk);
+    #1.1;
+    bist_start = 1'b0;
+    #(3000);
+    reg_read(STATUS, status);
+    check(status[5:4] == 2'b00 && status[3:2] == 2'b11, $sformatf("STATUS 0x%08h after bist_start fell", status));
     configure();
     cut_rx_intervals = 1;
     pin_bist_line = -1;
@@ -1837,11 +1886,10 @@ module photinia_tb;
     int ticket;
     int edges;
     bit [7:0] unknown [9];
-    bit [7:0] read_only [6];
+    bit [7:0] read_only [7];
 
     watchdog_ns = 2.0e6;
-    chip_reset(100.0);
-    wait_active();
+    start_chip(100.0);
     expect_reg(RX_ERRORS, 0, "start");
     rx_error_count = 0;
     host_gap_max = 2;
@@ -1859,6 +1907,21 @@ module photinia_tb;
     expect_reg(T1_COUNT, 1234, "packet after a truncated one");
     rx_errors_step("truncated packet");
     expect_reg(GATES, 256, "truncated WRITE");
+
+    // 0x7E right after 0x7D cuts the packet too, counted once
+    packet = write_packet(GATES, 32'h0000007E);
+    while (packet[packet.size() - 1] != ESCAPE)
+      void'(packet.pop_back());
+    host_send(cat(packet, write_packet(T1_COUNT, 32'd4321)));
+    expect_reg(T1_COUNT, 4321, "packet after one cut at an escape");
+    rx_errors_step("packet cut after 0x7D");
+    expect_reg(GATES, 256, "WRITE cut after 0x7D");
+
+    // a START alone before a packet counts as a truncated packet
+    junk = '{START};
+    host_send(cat(junk, write_packet(T1_COUNT, 32'd1235)));
+    expect_reg(T1_COUNT, 1235, "packet after an idle START");
+    rx_errors_step("idle START");
 
     // wrong LEN
     bad_packet(raw_packet(READ, 8'd2, '{GATES, 8'h00}, 0), "READ with LEN 2");
@@ -1892,17 +1955,19 @@ module photinia_tb;
     expect_reg(GATES, 256, "WRITE with a bad escape");
 
     // unknown addresses
-    unknown = '{8'h0D, 8'h0E, 8'h0F, 8'h13, 8'h17, 8'h20, 8'h7D, 8'h7E, 8'hFF};
+    unknown = '{8'h0E, 8'h0F, 8'h13, 8'h17, 8'h18, 8'h20, 8'h7D, 8'h7E, 8'hFF};
     foreach (unknown[i])
       bad_packet(read_packet(unknown[i]), $sformatf("READ of unknown address 0x%02h", unknown[i]));
-    bad_packet(write_packet(8'h0D, 32'h1), "WRITE of unknown address 0x0D");
+    bad_packet(write_packet(8'h0E, 32'h1), "WRITE of unknown address 0x0E");
     bad_packet(write_packet(8'h7E, 32'h1), "WRITE of unknown address 0x7E");
 
     // writes to read-only registers
-    read_only = '{ID, DWELLS, CYCLES, LANE0_BUSY, LANE1_BUSY, LANE2_BUSY};
+    read_only = '{ID, DWELLS, CYCLES, CONFIG, LANE0_BUSY, LANE1_BUSY, LANE2_BUSY};
     foreach (read_only[i])
-      bad_packet(write_packet(read_only[i], 32'h00000000), $sformatf("WRITE of read-only 0x%02h", read_only[i]));
+      bad_packet(write_packet(read_only[i], 32'hAAAAAAA8 | (~lanes & 3)), $sformatf("WRITE of read-only 0x%02h",
+                                                                                 read_only[i]));
     expect_reg(DWELLS, 0, "DWELLS after a WRITE");
+    expect_reg(CONFIG, lanes, "CONFIG after a WRITE");
     expect_reg(LANE0_BUSY, 0, "LANE0_BUSY after a WRITE");
 
     // after an error, bytes until the next START are ignored
@@ -2004,6 +2069,8 @@ module photinia_tb;
   endtask
 
   // Dwells completing faster than the reader, with long host stalls: overruns dropped whole
+  bit first_stall_done = 1'b0;
+
   task automatic run_overrun();
     bit [31:0] dwells;
     bit [31:0] status;
@@ -2011,8 +2078,7 @@ module photinia_tb;
     watchdog_ns = 4.0e6;
     read_timeout_ns = 1.0e6;
     load_case("overrun");
-    chip_reset(100.0);
-    wait_active();
+    start_chip(100.0);
     configure();
     for (int i = 0; i < expected_end; i++)
       if (expected[i][71:64] == 0 && expected[i] != ANY_LINE)
@@ -2021,13 +2087,24 @@ module photinia_tb;
     moment_mode = 2;
     overrun_counts = 1'b1;
     count_checks = 1'b0;
-    tx_mode = 2;
     tx_low_min = 6000;
     tx_low_max = 14000;
     tx_high_min = 200;
     tx_high_max = 1500;
+    fork
+      begin : first_stall
+        // the link shut for four dwells from the first MOMENT makes the overrun certain, then random stalls
+        wait (moments_done > 0);
+        tx_hold_low = 1'b1;
+        #(400000);
+        tx_hold_low = 1'b0;
+        tx_mode = 2;
+        first_stall_done = 1'b1;
+      end
+    join_none
     play(pulse_count);
     adc_end();
+    wait (first_stall_done);
     tx_mode = 0;
     reg_read(DWELLS, dwells);
     limit = $realtime + processing_ns();
@@ -2058,8 +2135,7 @@ module photinia_tb;
     watchdog_ns = 3.0e6;
     read_timeout_ns = 1.0e6;
     load_case("backpressure");
-    chip_reset(100.0);
-    wait_active();
+    start_chip(100.0);
     configure();
     expect_moments(0, expected_end);
     tx_mode = 2;
@@ -2124,6 +2200,7 @@ module photinia_tb;
     reg_read(CYCLES, data);
     check(real'(data) * core_period <= $realtime - rise && data > 10, $sformatf("CYCLES %0d after %0.0f ns", data,
                                                                             $realtime - rise));
+    read_config();
     check_reset_values();
 
     // RW registers, unused bits reading 0
@@ -2208,18 +2285,24 @@ module photinia_tb;
     check(data[15:0] == frame_done[pulse_count] && data[31:16] == frame_dropped[pulse_count],
           $sformatf("DWELLS 0x%08h, expected %0d accepted and %0d dropped", data, frame_done[pulse_count],
                     frame_dropped[pulse_count]));
-    reg_read(LANE0_BUSY, data);
-    check(data > 1000, $sformatf("LANE0_BUSY %0d after gates ran on lane 0", data));
-    reg_read(LANE1_BUSY, data);
-    check(data > 1000, $sformatf("LANE1_BUSY %0d after gates ran on lane 1", data));
-    reg_read(LANE0_GMAX, data);
-    check(data > 1000 && data < 5000, $sformatf("LANE0_GATE_MAX %0d", data));
-    reg_write(LANE0_GMAX, 32'h0);
-    expect_reg(LANE0_GMAX, 0, "LANE0_GATE_MAX after a write");
-    reg_read(LANE1_GMAX, data);
-    check(data > 1000 && data < 5000, $sformatf("LANE1_GATE_MAX %0d", data));
-    reg_write(LANE1_GMAX, 32'hFFFFFFFF);
-    expect_reg(LANE1_GMAX, 0, "LANE1_GATE_MAX after a write");
+    // the three gates went to lanes 0, 1 and 2 in turn, as far as there are lanes
+    for (int lane = 0; lane < 3; lane++) begin
+      reg_read(LANE0_BUSY + lane, data);
+      if (lane < lanes)
+        check(data > 1000, $sformatf("LANE%0d_BUSY %0d after gates ran on lane %0d", lane, data, lane));
+      else
+        check(data == 0, $sformatf("LANE%0d_BUSY of an absent lane reads %0d", lane, data));
+      reg_read(LANE0_GMAX + lane, data);
+      if (lane < lanes)
+        check(data > 1000 && data < 5000, $sformatf("LANE%0d_GATE_MAX %0d", lane, data));
+      else
+        check(data == 0, $sformatf("LANE%0d_GATE_MAX of an absent lane reads %0d", lane, data));
+      reg_write(LANE0_GMAX + lane, (lane == 1) ? 32'hFFFFFFFF : 32'h0);
+      expect_reg(LANE0_GMAX + lane, 0, $sformatf("LANE%0d_GATE_MAX after a write", lane));
+      if (lane >= lanes)
+        expect_reg(LANE0_BUSY + lane, 0, $sformatf("LANE%0d_BUSY of an absent lane after a write", lane));
+    end
+    expect_reg(RX_ERRORS, 0, "RX_ERRORS after writes of every LANEn_GATE_MAX");
 
     // W1C on a set bit: 0 and the other bit leave it, 1 clears it
     reg_read(STATUS, status);
@@ -2233,6 +2316,94 @@ module photinia_tb;
       reg_read(STATUS, status);
       check(status == 32'h0000000C, $sformatf("STATUS 0x%08h after clearing DWELL_DROPPED", status));
     end
+
+    run_overlap();
+    run_wide_tolerance();
+
+    // test mode: every reset synchronizer passes rst_n straight through, so CTRL holds no reset
+    test_mode = 1'b1;
+    chip_reset(100.0);
+    expect_reg(ID, CHIP_ID, "READ in test mode");
+    reg_write(CTRL, 32'h3);
+    reg_read(STATUS, status);
+    check(status[3:2] == 2'b11, $sformatf("STATUS 0x%08h with CTRL 0x3 in test mode", status));
+    reg_write(CTRL, 32'h0);
+    test_mode = 1'b0;
+    chip_reset(100.0);
+    wait_active();
+    expect_reg(CTRL, 32'h0, "CTRL after test mode");
+  endtask
+
+  // TOLERANCE above T1_COUNT and T2_COUNT: the lower bounds are 0, so short intervals match
+  task automatic run_wide_tolerance();
+    bit [31:0] data;
+    bit [31:0] dwells_then;
+    load_case("wide_tolerance");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    predict_framing(pulse_count);
+    check(frame_done[pulse_count] == 1, "the wide_tolerance case needs one accepted dwell");
+    reg_read(DWELLS, dwells_then);
+    expect_moments(0, expected_end);
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    reg_read(DWELLS, data);
+    check(data == dwells_then + 1, $sformatf("DWELLS 0x%08h, expected one more accepted than 0x%08h", data, dwells_then));
+  endtask
+
+  // Dwell 1 completes while dwell 0 is still in the lane and takes another NOTCH_WIDTH at its bank swap.
+  // A pulse's samples after gate G-1 change nothing, so the bench plays every interval as 100 G samples,
+  // which leaves the model's moments valid.
+  bit [79:0] second_lines [0:63];
+
+  int moments_then = 0;
+
+  task automatic run_overlap();
+    bit [31:0] dwells_then;
+    bit [31:0] data;
+    string path;
+    load_case("overlap");
+    path = "tests/cases/overlap_notch0.expected.hex";
+    check(file_exists(path), {path, " missing"});
+    for (int i = 0; i < 64; i++)
+      second_lines[i] = END_LINE;
+    $readmemh(path, second_lines);
+    check(expected_end == 2 * gates_effective && second_lines[expected_end] == END_LINE,
+          "the overlap cases need two whole dwells each");
+    for (int i = gates_effective; i < expected_end; i++)
+      expected[i] = second_lines[i];
+    for (int k = 0; k <= pulse_count; k++)
+      pl_interval[k] = 100 * gates_effective;
+    sc_t1 = 100 * gates_effective;
+    sc_t2 = sc_t1;
+    gates_override = -1;
+    configure();
+
+    // PROC_RESET numbers the next dwell 0 again
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    reg_read(DWELLS, dwells_then);
+    moments_then = moments_done;
+    expect_moments(0, expected_end);
+    fork
+      begin : notch_for_dwell_1
+        wait (adc_on);
+        wait_adc(17, 20);
+        reg_write(NOTCH_WIDTH, sc_notch ^ 1);
+        wait_adc(32, 1);
+        check(moments_done - moments_then < gates_effective, "dwell 0 was out before dwell 1 completed");
+      end
+    join_none
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    reg_read(DWELLS, data);
+    check(data[15:0] == dwells_then[15:0] + 2 && data[31:16] == dwells_then[31:16],
+          $sformatf("DWELLS 0x%08h after two overlapping dwells (was 0x%08h)", data, dwells_then));
+    reg_read(STATUS, data);
+    check(data[DWELL_OVERRUN] == 1'b0, "DWELL_OVERRUN set by overlapping dwells");
   endtask
 
   // -------------------------------------------------------------------------
