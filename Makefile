@@ -14,8 +14,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(THREADS)
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place ci-flow check-floorplan report-place signoff-early \
-        cts route gds signoff clean
+.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan report-place \
+        report-clocks signoff-early signoff clean
 
 # flow stages, each leaving its database in build/flow/results
 synth:
@@ -26,6 +26,16 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# routed database, netlist, DEF and SPEF
+final:
+	$(ORFS) finish
 
 # CI: through global placement, then the flow's own checks. A name in
 # the SDC that matches nothing shows as an STA warning in the check's log.
@@ -44,20 +54,100 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(abspath $(CHECK_DB))
 
-# placed design: cell counts, slack by mode at the slow corner, sign-off's early checks
+# cell counts and slack by mode at the slow and fast corners, on the
+# placed design or on REPORT_DB; propagated clocks once the tree is built
+REPORT_DB ?= $(FLOW_RESULTS)/3_place.odb
 report-place:
-	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_modes.tcl RUN_LOG_NAME_STEM=report_modes \
-	    PHOTINIA_ODB=$(FLOW_RESULTS)/3_place.odb
+	for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_modes.tcl RUN_LOG_NAME_STEM=report_modes_$$corner \
+	        PHOTINIA_ODB=$(abspath $(REPORT_DB)) PHOTINIA_CORNER=$$corner || exit 1; \
+	done
+
+# clock tree figures at every corner, on the tree's database or REPORT_DB
+report-clocks: REPORT_DB = $(FLOW_RESULTS)/4_cts.odb
+report-clocks:
+	for corner in slow typ fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_$$corner \
+	        PHOTINIA_ODB=$(abspath $(REPORT_DB)) PHOTINIA_CORNER=$$corner || exit 1; \
+	done
 
 signoff-early:
 	signoff run signoff/photinia.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb \
 	    --out $(BUILD)/signoff-early
 
-# later stages are not written yet
-cts route gds signoff:
-	@echo "make $@: this stage is not implemented yet" >&2; exit 1
+# Chip GDS: the flow's merge of cells, pads and SRAMs, then the kit's seal
+# ring around the die, our Activ, GatPoly and Metal1 to Metal5 fill, and the
+# kit's TopMetal fill
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
+DIE_SIDE := $(shell sed -n 's/^export DIE_AREA = 0 0 \([0-9.]*\) .*/\1/p' flow/config.mk)
+CHIP_GDS := $(FLOW_RESULTS)/photinia.gds
+gds:
+	$(ORFS) gds
+	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
+	    -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_RESULTS)/6_sealed.gds
+	klayout -b -r flow/fill.py -rd input=$(FLOW_RESULTS)/6_sealed.gds -rd output=$(FLOW_RESULTS)/6_filled.gds
+	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ -rd no_metal \
+	    $(FLOW_RESULTS)/6_filled.gds
+
+# A full build from a clean tree, then every sign-off check
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	signoff run signoff/photinia.toml -j $(THREADS)
 
 clean:
 	rm -rf $(FLOW_WORK)
+
+# hand-off views of the routed chip: GDS, LEF, Liberty and SPEF for each
+# corner, the netlist, and the SDC of each mode
+HANDOFF := $(BUILD)/handoff
+HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(CHIP_GDS)
+
+.PHONY: handoff
+handoff:
+	@test -f $(HANDOFF_ODB) || { echo "handoff: $(HANDOFF_ODB) is missing, route the chip first" >&2; exit 1; }
+	@test -f $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is missing" >&2; exit 1; }
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	        PHOTINIA_CORNER=$$corner PHOTINIA_HANDOFF=$(HANDOFF) PHOTINIA_ODB=$(HANDOFF_ODB) || exit 1; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF)/photinia.gds
+	for mode in func bist shift; do \
+	    ports=$$([ $$mode = shift ] && echo ports_shift || echo ports_func); \
+	    cat constraints/photinia_$$mode.sdc constraints/board.sdc constraints/$$ports.sdc \
+	        constraints/crossings.sdc > $(HANDOFF)/photinia_$$mode.sdc; \
+	done
+	ls -l $(HANDOFF)
+
+# CI: the model's self-test, the unit benches, sign-off's checks of the
+# sources, then the flow through global placement with its own checks and
+# sign-off's early checks. The floorplan and scan check needs legal cells,
+# since its keep-out test fails on unlegalised global placement.
+UNIT_BENCHES := $(sort $(wildcard tests/unit/run_*.sh))
+
+.PHONY: ci unit
+unit:
+	mkdir -p $(BUILD)
+	@for bench in $(UNIT_BENCHES); do \
+	    name=$$(basename $$bench .sh); \
+	    UNIT_WORK=$(BUILD)/unit/$$name bash $$bench > $(BUILD)/unit-$$name.log 2>&1 \
+	        && echo "unit: $$name passed" \
+	        || { echo "unit: $$name FAILED, see $(BUILD)/unit-$$name.log" >&2; exit 1; }; \
+	done
+
+ci:
+	mkdir -p $(BUILD)
+	python3 model/test_model.py
+	$(MAKE) unit
+	signoff run signoff/photinia.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff-ci
+	$(MAKE) ci-flow
+	signoff run signoff/photinia.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(THREADS) \
+	    --out $(BUILD)/signoff-early
+	$(MAKE) place
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_place.odb
 
 include flow/own_checks.mk

@@ -39,6 +39,8 @@ export VERILOG_FILES = $(shell python3 $(FLOW_DIR)/design_files.py $(PROJECT_DIR
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 # The twiddle, window and filter tables are case statements, which Yosys
 # reads as ROMs of up to 256 x 30 bits. They map to gates, not storage.
 export SYNTH_MEMORY_MAX_BITS = 8192
@@ -49,8 +51,8 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg
                         sg13g2_IOPadAnalog
 
 # floorplan: die from the utilization target, pad ring, macros, grid
-export DIE_AREA = 0 0 2640 2640
-export CORE_AREA = 360 360 2280 2280
+export DIE_AREA = 0 0 2672 2672
+export CORE_AREA = 360 360 2312 2312
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -60,6 +62,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pad_pins.tcl
 export DONT_BUFFER_PORTS = 1
 
 # placement, with the scan chains stitched once the cells have places
@@ -68,3 +71,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0
+
+# Clock tree: leaves of 8 sinks for the library's fanout limit, levels
+# balanced across the clock gates, and the SRAM clock pins timed like any
+# register, so that each SRAM is clocked with its read registers. The hook
+# buffers sinks with slow edges, reads the constraints again and repairs.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+                  -balance_levels -no_insertion_delay
+export PHOTINIA_CLOCK_SLEW = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export PHOTINIA_SDC = $(FLOW_DIR)/photinia.sdc
+
+# routing: fill cells without decap, whose Metal1 breaks M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,14 +1,33 @@
 include = "signoff/photinia.limits.toml"
 design = "design.json"
 
-# an earlier stage's database, for checks that need no routing: -D stage=3_place
+# an earlier stage's database, for checks that need no routing: -D stage=3_place;
+# another build's results: -D results=build/NAME/results/ihp-sg13g2/photinia/base
 [vars]
 stage = "6_final"
+results = "build/flow/results/ihp-sg13g2/photinia/base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/photinia/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/photinia/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/photinia/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/photinia.gds"
+
+# Drop is fed where the core supply pads meet the core ring: the grid's
+# stubs on either side of each VDD and VSS pad (scripts/supply_sources.tcl).
+[power]
+sources.VDD = [["TopMetal2", 280.00, 1259.99], ["TopMetal2", 280.00, 1459.99], ["TopMetal2", 1251.99, 280.00],
+               ["TopMetal2", 1499.99, 280.00], ["TopMetal2", 2392.00, 632.00], ["TopMetal2", 2392.00, 880.00],
+               ["TopMetal2", 2392.00, 1747.99], ["TopMetal2", 2392.00, 1995.99], ["TopMetal2", 632.00, 2392.00],
+               ["TopMetal2", 880.00, 2392.00], ["TopMetal2", 1747.99, 2392.00], ["TopMetal2", 1995.99, 2392.00]]
+sources.VSS = [["TopMetal2", 300.00, 1131.65], ["TopMetal2", 300.00, 1186.65], ["TopMetal2", 1095.65, 300.00],
+               ["TopMetal2", 1154.65, 300.00], ["TopMetal2", 2372.00, 847.65], ["TopMetal2", 2372.00, 906.65],
+               ["TopMetal2", 2372.00, 1715.65], ["TopMetal2", 2372.00, 1774.65], ["TopMetal2", 847.65, 2372.00],
+               ["TopMetal2", 906.65, 2372.00], ["TopMetal2", 1715.65, 2372.00], ["TopMetal2", 1774.65, 2372.00]]
+
+# The extra rules take over an hour on this die; a release leaves them out
+# above 10,000 cells as well.
+[decks]
+extra_rules = false
 
 # modes: clocks and case analysis, then the board, interfaces and crossings
 [[mode]]

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in mode ``func`` unless
+stated; hold is the worst of slow and fast. Area is the standard-cell area without fill, and
+utilization counts cells and macros over the core. The records beside this page give the tool's own
+lines, the diagnosis and what followed.
+
+=============================== ============ ================ ======== ========= ================ ========== ======================= =======================
+Run                             Stage        WNS (ns)         TNS (ns) Hold (ns) Overflow         DRC        Area                    Record
+=============================== ============ ================ ======== ========= ================ ========== ======================= =======================
+trial synthesis, LANES 1-3      synthesis    n/a              n/a      n/a       n/a              n/a        0.608, 0.725, 0.846 mm2 ``first_synthesis.rst``
+first placement, two lanes      placement    -1.950           -224.2   -0.592    18% (estimate)   n/a        0.822 mm2, 62.9%        ``placement_first.rst``
+second placement, two lanes     placement    -2.239           -301.0   -0.621    18.6% (estimate) n/a        0.820 mm2, 62.7%        ``placement_first.rst``
+first routed chip, one lane     global route -0.044           -0.10    -0.078    0                n/a        0.836 mm2, 58.0%        ``routed_first.rst``
+same, detailed route            route        -1.37 (recovery) -5.54    n/a       n/a              0 (router) 0.836 mm2, 58.0%        ``routed_first.rst``
+same, sign-off layout and decks GDS          n/a              n/a      n/a       n/a              50 (deck)  n/a                     ``routed_first.rst``
+=============================== ============ ================ ======== ========= ================ ========== ======================= =======================
+
+``layout.png`` is the routed chip as OpenROAD drew it at the end of the first routed run, reduced with
+ImageMagick (``convert final_all.webp.png -resize 560x560 -colors 64 layout.png``). ``placed.png`` is the
+first placement, drawn by ``scripts/layout_picture.py``.
