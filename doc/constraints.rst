@@ -82,6 +82,29 @@ and ``scan_out[1]`` count from ``core_clk``. ``scan_in[2]`` counts from ``host_c
 ``scan_out[2]`` from ``adc_clk``, because chain 2 starts with the host registers and ends with the ADC
 registers. The functional data ports keep their own clocks.
 
+After the clock tree
+--------------------
+
+Every port budget counts from the clock's edge at its pin, so the SDC uses plain ``-clock`` delays and
+no reference pin. Once the tree is built, the clock's insertion to a port register is part of that
+port's path. ``flow/cts.tcl`` sets ``clock_tree_built``, reads ``flow/photinia.sdc`` again with the tree
+in place and propagated clocks, and only then repairs setup and hold at the slow and fast corners. The
+crossing queries in ``crossings.sdc`` are evaluated again at that point too, on the netlist with its
+clock buffers.
+
+Two ports rely on this. ADC data may change 1.0 ns after ``adc_clk``, so the capture registers must be
+clocked less than about 0.85 ns after the clock pad at the slow corner. Their small tree beside the
+west pads gives 0.61 ns. The host holds its inputs only 2 ns, while ``host_clk`` reaches the receive
+registers at the north pads about 2 ns after its pad on the south side, so hold repair puts the
+missing delay on the data side, between the input pad and the register.
+
+The flow alone adds ``set_max_transition 0.6`` (in ``flow/photinia.sdc``), which sign-off does not
+read. Routed nets carry more capacitance than the estimates that repair works from, and with the
+library's own limit of 2.5 ns the first routed run lost 0.7 ns of setup to slow edges at the SRAM
+inputs after extraction. For the same reason the flow repairs setup to 0.3 ns and hold to 0.1 ns of
+margin (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``), and after the tree it gives every SRAM input
+whose estimated edge reaches 0.3 ns a buffer of its own in front of the macro (``flow/cts.tcl``).
+
 Asynchronous and static inputs
 ------------------------------
 

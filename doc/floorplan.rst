@@ -1,31 +1,29 @@
 Floorplan
 =========
 
-The chip is a square die of 2640 um with 68 pads in a ring around a core of 1920 um. Ten SRAMs take
-1.39 mm2 of the core. Samples enter on the west edge and results leave on the east edge, and the
+The chip is a square die of 2672 um with 68 pads in a ring around a core of 1952 um. Nine SRAMs take
+1.30 mm2 of the core. Samples enter on the west edge and results leave on the east edge, and the
 macros and logic are placed in that order. All of this is built by the scripts in ``flow/``, which find
 every pad and macro by name or master, so the same scripts serve whatever the RTL instantiates.
 
 Die size
 --------
 
-The die is sized from the utilization target of 56%, counted as standard cells and macros over the
-core area on the routed design. The SRAMs take
+The die is sized from the utilization target of 56%, counted as standard cells (without fill and
+decap) and macros over the core area on the routed design. The SRAMs take
 
 * 8 x RM_IHPSG13_1P_512x64_c2_bm_bist at 784.48 x 191.34 um, 1.201 mm2
-* 2 x RM_IHPSG13_2P_256x32_c2_bm_bist at 702.83 x 136.97 um, 0.193 mm2
+* 1 x RM_IHPSG13_2P_256x32_c2_bm_bist at 702.83 x 136.97 um, 0.096 mm2
 
-which is 1.393 mm2. With a projected final cell area of 0.68 mm2 the core needs
-(0.68 + 1.393) / 0.56 = 3.70 mm2, a square of 1.924 mm. Outside the core each side has 70 um of
-seal-ring offset, a 70 um bond pad, a 180 um pad cell and a 40 um margin for the core ring, so the die
-side is 1.924 + 2 x 0.36 = 2.64 mm. The core area is set to 360 to 2280 um in both directions (the
-lower edge snaps to the row grid at 362.88 um).
+which is 1.297 mm2. The first routed run of the one-lane design had 0.836 mm2 of standard cells, so
+the core needs (0.836 + 1.297) / 0.56 = 3.809 mm2, a square of 1.952 mm. Outside the core each side has
+70 um of seal-ring offset, a 70 um bond pad, a 180 um pad cell and a 40 um margin for the core ring,
+so the die side is 1.952 + 2 x 0.36 = 2.672 mm. The core area is set to 360 to 2312 um in both
+directions (the lower edge snaps to the row grid at 362.88 um). The first routed run, on the earlier
+die of 2.640 mm, came to 58.0%.
 
 The pad ring alone would need less. The west side carries 20 pads of 80 um, which with two 180 um
 corners and the 140 um offsets gives 2.24 mm, so the die is core-limited.
-
-The first placement measures more cell area than the projection (see the run records in ``runs/``).
-The die is fixed at RTL freeze from the first routed run, with the same arithmetic.
 
 Pad ring
 --------
@@ -70,22 +68,23 @@ lanes. Within a bank, SRAMs 0 and 1 form the inner row and SRAMs 2 and 3 the out
 ============ ============== ================= ===============================================
 Row          Orientation    y (um)            Pins face
 ============ ============== ================= ===============================================
-north outer  R0             2086.56           the north channel
-north inner  R0             1814.40           the centre band
+north outer  R0             2116.80           the north channel
+north inner  R0             1844.64           the centre band
 south inner  MX             631.26            the centre band
 south outer  MX             362.88            the south channel
 ============ ============== ================= ===============================================
 
 The outer rows sit flush with the core edge. Between the outer and inner row of each pair is a channel
 of 80 um, where the outer row's read registers and bit-mask drivers sit and which opens into the spine.
-The columns start 50.5 um inside the core on either side: (1920 - 2 x 784.48 - 250) / 2.
+The columns start 66.5 um inside the core on either side: (1952 - 2 x 784.48 - 250) / 2.
 
-The centre band between the inner rows is 1916.46 - 4 x 191.34 - 2 x 80 = 991 um high. It holds the
-ADC capture and receiver at the west pads, lane 0 with its SRAM west of the spine and lane 1 with its
-SRAM east of it, the bus multiplexers at the spine, and the estimators and host transmit logic at the
-east pads. The lane SRAMs stand in R0 with their pins facing down, 20 um above the band's centre line,
-so each lane's logic sits between its SRAM pins and the middle of the die. The lane SRAMs are flush
-with the spine, at x = 492.00 and 1444.80 um.
+The centre band between the inner rows is 1844.64 - (631.26 + 191.34) = 1022 um high. It holds the
+ADC capture and receiver at the west pads, the lane with its SRAM east of the spine, the bus
+multiplexers at the spine, and the estimators and host transmit logic at the east pads. The lane SRAM
+stands in R0 with its pins facing down, 20 um above the band's centre line at x = 1460.64 um and
+y = 1353.24 um, flush with the spine, so the lane's logic sits between its SRAM pins and the middle of
+the die. With one lane the west half of the band is left to the receiver, which fills it. The macro
+script also places a second lane SRAM west of the spine if the design has two.
 
 Every macro has a keep-out of 10 um on all sides, where rows are cut (``flow/tapcell.tcl``). The
 channels are left open for the read registers, which must sit at the macro's pin edge, since the
@@ -98,8 +97,9 @@ Power grid
 (horizontal sides), 12 um wide per net with 3 um spacing, 6 um outside the core, so the ring and its
 offset take 33 um of the 40 um margin. The pads carry the core supplies in buses that run through
 every pad and filler by abutment, and the six VDD and six VSS pads feed those buses from their bond
-pads. The ring is joined to the buses at every pad it faces, so the current reaches the ring along the
-whole edge rather than at the supply pads alone.
+pads. The ring is joined to the buses by a TopMetal2 stub into every signal pad it faces. The supply
+pads themselves get no stub, because their own TopMetal2 obstruction covers the bus, so a supply pad's
+current reaches the ring through the stubs of its neighbours on either side.
 
 Across the core, straps of 6 um on TopMetal1 (vertical) and TopMetal2 (horizontal) run at a pitch of
 75.6 um, which is 20 rows of 3.78 um, so there are 25 in each direction. A TopMetal1 strap across the
@@ -114,19 +114,73 @@ stripes and join the TopMetal1 straps above. No Metal5 strap is laid outside the
 read bus needs the Metal5 tracks over the logic. Signals and clocks route on Metal2 to Metal5, with
 Metal1 for pin access, and nothing above Metal5.
 
+The grid is built with its TopMetal layers as pins, because pdngen joins the ring to the north and
+south pads only then. ``flow/pad_pins.tcl`` then drops those pins again, so that ``VDD`` and ``VSS``
+are pins (and labels in the GDS) only on the bond pads of their twelve supply pads, as the I/O
+supplies already are. For the drop analysis sign-off feeds each supply at the two stubs next to each
+of its pads. ``scripts/supply_sources.tcl`` prints those points from the floorplan database as the
+``[power]`` sources of ``signoff/photinia.toml``, and must be run again whenever the die or the pad
+order changes.
+
 The drop and current-density targets are judged on the routed design with the workload's power.
-No power analysis has been run on this grid yet.
 
 Clocking
 --------
 
 ``core_clk`` enters at the middle of the south side. Its trunk runs up the south spine, where the
 clock, reset and test logic and ``mbist`` sit, to the centre of the die. ``adc_clk`` enters at the
-middle of the west side, beside the ADC data pads and the capture registers, whose clock insertion
-must stay below about 0.85 ns. ``host_clk`` enters on the south side east of ``core_clk`` and serves
-the host receive logic at the north pads and the host transmit logic at the east pads. The clock tree
-is not built yet. The cell library's fanout limit of 8 binds the tree, so its leaf clusters must hold
-8 sinks at most.
+middle of the west side, beside the ADC data pads and the capture registers. ``host_clk`` enters on
+the south side east of ``core_clk`` and serves the host receive logic at the north pads and the host
+transmit logic at the east pads.
+
+The trees are built by TritonCTS after placement (``CTS_ARGS`` in ``flow/config.mk``). The library's
+fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks at most, within 60 um, with a buffer
+every 100 um on the trunks. The tree balances its levels across the clock gates, and the SRAM clock
+pins are timed as ordinary sinks (``-no_insertion_delay``), so that each SRAM is clocked together with
+the registers on its read data. Left to itself the tree builder clocked the SRAMs about 0.9 ns early.
+A few sinks end up directly on a trunk net, where the edge is slow (up to 190 ps at the typical corner
+against the 150 ps allowed). ``flow/cts.tcl`` gives every clock pin whose slew reaches 0.15 ns at the
+slow corner a buffer of its own, then reads the constraints again and repairs setup and hold.
+
+The first routed run measured these figures at the slow corner with placement parasitics:
+
+===================================================== ====================================
+Item                                                  Value
+===================================================== ====================================
+``core_clk`` insertion, min / mean / max              2.73 / 3.40 / 4.19 ns
+``adc_clk`` capture registers after the clock pad      0.61 ns (limit about 0.85 ns)
+``host_clk`` receive registers                        1.96 ns (mean of the clock 1.97 ns)
+SRAM clock against its read registers                 within 0.2 ns for every SRAM
+worst clock pin slew, typical corner                  0.129 ns
+===================================================== ====================================
+
+The lane sits behind its clock gate and is clocked latest, about 1.4 ns after the buffer SRAMs, which
+costs setup on the paths from the lane to the buffer SRAMs. ``make report-clocks`` prints these
+figures for the tree's database at every corner.
+
+Routing and GDS
+---------------
+
+Signals and clocks route on Metal2 to Metal5, with Metal1 for pin access only. The routing tracks are
+laid on the cells' own grid (``flow/tracks.tcl``), and global routing keeps 65% of Metal2, 50% of
+Metal3 and 15% of Metal4 and Metal5 in reserve (``flow/global_route.tcl``), since pin access crowds the
+lower layers. Antennas are repaired with diodes after global and after detailed routing. The rows are
+filled with ``sg13g2_fill_*`` cells only, because the kit's decap cells break M1.b next to routed
+Metal1. Signal ports are pinned on the Metal5 of their bond pads (``flow/pad_pins.tcl``), since no
+signal may lie above Metal5, and the bond pad and the pad cell join that to the bond pad's TopMetal2.
+
+``make gds`` streams the routed database with the kit's cells, pads, bond pads and SRAMs, then adds
+three things to the top cell:
+
+* the kit's seal ring (``sealring.py``), as wide as the die,
+* Activ, GatPoly and Metal1 to Metal5 fill (``flow/fill.py``): Activ and GatPoly only outside every
+  cell's outline and 2 um away from it and from the seal ring, metal as 1 um squares 0.45 um apart
+  and from any drawn metal, wherever they fit,
+* the kit's TopMetal fill (``filler.py`` with its Activ and metal steps left out).
+
+The kit's own Activ and metal fill were tried first. The Activ step runs for hours on this die and
+fills inside cells, and the metal step left the logic of the centre band under the 25% coverage that
+every 800 um window needs on Metal2 to Metal5.
 
 Scan
 ----

@@ -69,7 +69,9 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+# setup margin for what extraction adds to the estimates of every stage
+export SETUP_SLACK_MARGIN = 0.3
 export SKIP_REPORT_METRICS ?= 0
 
 # Clock tree: leaves of 8 sinks for the library's fanout limit, levels
@@ -80,6 +82,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
                   -balance_levels -no_insertion_delay
 export PHOTINIA_CLOCK_SLEW = 0.15
+export PHOTINIA_SRAM_SLEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export PHOTINIA_SDC = $(FLOW_DIR)/photinia.sdc

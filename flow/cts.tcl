@@ -32,6 +32,30 @@ dict for {name pins} $slow {
 }
 puts "clock sinks given their own buffer: $count"
 
+# The SRAM inputs allow 0.6 ns of edge at the slow corner, and the routed
+# wires to them came out up to twice as slow as estimated here. Each SRAM
+# input whose edge reaches PHOTINIA_SRAM_SLEW gets a buffer of its own,
+# placed in front of the macro's pin edge, outside its keep-out.
+set count 0
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] {
+    set inst [sta::sta_to_db_inst $macro]
+    set box [$inst getBBox]
+    set pins_down [expr {[$inst getOrient] eq "R0"}]
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[get_property $pin is_clock] || [get_property $pin slew_max] < $::env(PHOTINIA_SRAM_SLEW)} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        set y [expr {$pins_down ? [$box yMin] - 14 * $dbu : [$box yMax] + 14 * $dbu}]
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name sram_input_buffer_$count -net_name sram_input_net_$count
+    }
+}
+puts "SRAM inputs given their own buffer: $count"
+
 # Port budgets follow the built tree, so the flow's constraints are read
 # again with the tree in place before any repair.
 set ::clock_tree_built 1

@@ -13,15 +13,15 @@ import pya
 MARGIN = 2.0
 SEAL_INSIDE = 36.4
 
-# Metal filler: squares of 1 um (M2Fil.a1), 0.45 um apart and from drawn
-# metal (MFil.b and MFil.c ask 0.42), 1 um from TRANS. Each free polygon
-# gets its own pattern origin, and each tile keeps half a gap from its
-# edges, so that patterns from neighbouring polygons or tiles stay apart.
+# Metal filler: squares of 1 um (M2Fil.a1), 0.43 um apart and from drawn
+# metal (MFil.b and MFil.c ask 0.42), 1 um from TRANS. Bars of 1 x 4.5 um
+# in the channels between wires filled less than squares on shifted grids.
 METALS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
-SQUARE = 1.0
-GAP = 0.45
-CLEARANCE = 0.45
+SHAPES = [(1.0, 1.0)]
+GAP = 0.43
+CLEARANCE = 0.43
 TILE = 100.0
+SHIFTS = [(0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5), (0.25, 0.25), (0.75, 0.75)]
 
 layout = pya.Layout()
 layout.read(input)
@@ -76,14 +76,16 @@ top.fill_region(free, poly.cell_index(), pya.Box(0, 0, microns(7.0), microns(2.5
                 pya.Vector(microns(7.0), 0), pya.Vector(0, microns(2.5)), die.p1, None, pya.Vector(), None, die)
 
 # metal, tile by tile
-pitch = microns(SQUARE + GAP)
 metal_inside = pya.Region(die.enlarged(-microns(SEAL_INSIDE + 1.0), -microns(SEAL_INSIDE + 1.0))) - seal.sized(microns(1.0))
 tiles = int(die.width() / microns(TILE)) + 1
 for layer, name in METALS:
     if "metals" in globals() and name not in metals.split(","):
         continue
-    square = layout.create_cell("photinia_%s_fill" % name.lower())
-    square.shapes(layout.layer(layer, 22)).insert(pya.Box(0, 0, microns(SQUARE), microns(SQUARE)))
+    shapes = []
+    for width, height in SHAPES:
+        cell = layout.create_cell("photinia_%s_fill_%gx%g" % (name.lower(), width, height))
+        cell.shapes(layout.layer(layer, 22)).insert(pya.Box(0, 0, microns(width), microns(height)))
+        shapes.append((cell, microns(width), microns(height)))
     for column in range(tiles):
         for row in range(tiles):
             box = pya.Box(die.left + column * microns(TILE), die.bottom + row * microns(TILE),
@@ -91,12 +93,23 @@ for layer, name in METALS:
             if box.empty():
                 continue
             reach = box.enlarged(microns(2.0), microns(2.0))
-            blocked = (shapes_of(layer, 0, reach) + shapes_of(layer, 2, reach) + shapes_of(layer, 22, reach)).sized(microns(CLEARANCE))
+            blocked = (shapes_of(layer, 0, reach) + shapes_of(layer, 2, reach)).sized(microns(CLEARANCE))
             blocked += shapes_of(layer, 23, reach) + shapes_of(layer, 24, reach) + shapes_of(160, 0, reach)
             blocked += shapes_of(26, 0, reach).sized(microns(1.0))
             room = (metal_inside & pya.Region(box.enlarged(-microns(GAP / 2), -microns(GAP / 2)))) - blocked
-            top.fill_region(room, square.cell_index(), pya.Box(0, 0, microns(SQUARE), microns(SQUARE)),
-                            pya.Vector(pitch, 0), pya.Vector(0, pitch), None, None, pya.Vector(), None, box)
+
+            # Each pass, on a grid shifted by part of a pitch, takes what the
+            # earlier ones left. Every grid stays on the 5 nm drawing grid.
+            for cell, width, height in shapes:
+                step_x = width + microns(GAP)
+                step_y = height + microns(GAP)
+                for shift in SHIFTS:
+                    left = pya.Region()
+                    origin = die.p1 + pya.Vector(5 * round(shift[0] * step_x / 5), 5 * round(shift[1] * step_y / 5))
+                    top.fill_region(room, cell.cell_index(), pya.Box(0, 0, width, height),
+                                    pya.Vector(step_x, 0), pya.Vector(0, step_y), origin, left,
+                                    pya.Vector(microns(GAP), microns(GAP)), None, box)
+                    room = left
     print("%s filled" % name)
 
 options = pya.SaveLayoutOptions()
