@@ -54,7 +54,8 @@
       "+test=host_errors",
       "+test=overrun",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/spec.rst",

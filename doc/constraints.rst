@@ -164,6 +164,6 @@ Sign-off's crossing check finds the same structures in the netlist, and ``signof
 lists them by register name: the Gray pointers (``*.wr_gray*``, ``*.rd_gray*``, and ``*.rd_bin*``,
 since synthesis merges the top bit of the read pointer's Gray and binary counts), the FIFO running
 flags, ``capture.adc_side_ready``, ``bist_start``, the FIFO words (``*.mem*``), and the resets
-(``rst_n``, each ``reset_sync``'s second stage, and the receive-reset holds from ``memory_test.busy``
-and ``registers.rx_reset_request``). In shift mode the reset bypass gets an entry of its own, since
+(``rst_n``, each ``reset_sync``'s second stage, and the rx clear register ``test_control.rx_clear``,
+which resets the ADC side). In shift mode the reset bypass gets an entry of its own, since
 ``rst_n`` then reaches every register directly.

@@ -119,6 +119,8 @@ Address Name               Access  Reset         Contents
 0x0B    RX_ERRORS          RW0     0             dropped host packets, bits 15:0, saturating
 0x0C    CYCLES             RO      0             core_clk cycles since reset, wrapping
 0x0D    CONFIG             RO      LANES         bits 1:0 the number of clutter-filter lanes
+0x0E    NCO_MODE           RW      0             bit 0 RESTART: 0 the NCO phase runs on across syncs, 1 it
+                                                 restarts at every sync (transmitters that restart their IF)
 0x10    LANE0_BUSY         RO      0             core_clk cycles in which lane 0 was busy, wrapping
 0x11    LANE1_BUSY         RO      0             the same for lane 1 (0 without it)
 0x12    LANE2_BUSY         RO      0             the same for lane 2 (0 without it)
@@ -162,16 +164,19 @@ Resets
 
 RX_RESET (CTRL bit 0)
   While it is 1, the ADC capture, the ADC FIFO, the receiver, the framer and the buffer's write side are
-  held in reset, STATUS.RX_ACTIVE reads 0, and samples are discarded. A started dwell is dropped
-  (STATUS.DWELL_DROPPED). The processing side, moment packets and the host link carry on, and the bank
+  held in reset, STATUS.RX_ACTIVE reads 0, and samples are discarded. The receiver's clear rises at the
+  edge after the write and takes effect at the next one, so a sample, sync or buffer write of those two
+  cycles is still handled. A started dwell, or a completed one still waiting for its last gate, is
+  dropped (STATUS.DWELL_DROPPED), and counted once. The processing side, moment packets and the host link carry on, and the bank
   being read is finished. After it is written to 0, RX_ACTIVE becomes 1 within eight ``adc_clk`` cycles
   plus eight ``core_clk`` cycles; from then on the first ``adc_sync`` starts a provisional pulse 0.
 
 PROC_RESET (CTRL bit 1)
   While it is 1, the buffer's read side, the scheduler, the lanes and the estimators are held in reset,
   STATUS.PROC_ACTIVE reads 0, and a dwell that completes is dropped as an overrun (the reader is not
-  available). Gates not yet turned into moments are lost. A moment packet already handed to the link is
-  sent whole. The receiver carries on filling. After it is written to 0 the reader is idle and the next
+  available), from the cycle in which the processing clear rises. Gates not yet turned into moments are
+  lost. A moment packet already handed to the link, or taken by it in the cycle the clear takes effect,
+  is sent whole. The receiver carries on filling. After it is written to 0 the reader is idle and the next
   completed dwell is accepted, numbered 0, and processed from its first gate.
 
 BIST
@@ -182,8 +187,8 @@ BIST
 Where requests meet
 -------------------
 
-* A register write against a dwell in flight: GATES, T1_COUNT, T2_COUNT, TOLERANCE and NCO_FREQ are taken
-  by the receiver at the next provisional pulse 0, PASSES and NOTCH_WIDTH by the buffer at the next bank
+* A register write against a dwell in flight: GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ and
+  NCO_MODE are taken by the receiver at the next provisional pulse 0, PASSES and NOTCH_WIDTH by the buffer at the next bank
   swap for every gate of that dwell. A dwell in flight is never changed.
 * A READ against moment packets: packets leave in the order they are written into the chip to host FIFO.
   Between packets, a waiting READ_DATA goes before a waiting MOMENT, so a READ_DATA waits for at most the
@@ -193,13 +198,16 @@ Where requests meet
 * A WRITE of STATUS with a bit to clear in the same cycle as a new event that sets it: the bit stays set.
 * A WRITE to RW0 registers in the same cycle as an update: the register reads 0 afterwards, and the
   update is lost.
-* BIST against traffic: BIST starts at once. The rx and proc resets take effect in the same cycle. Memories
+* BIST against traffic: BIST starts at once. The rx and proc clears rise at the next edge and take effect at the one after. Memories
   are rewritten, so the dwell in flight is dropped and the one being processed is abandoned. A start
   (pin or CTRL) while BIST runs is ignored.
 * A bank swap against a slow reader: the completed dwell is dropped whole as an overrun, and the reader
   finishes its own dwell undisturbed.
-* RX_RESET or BIST taking effect in the cycle in which the sync that ends PULSE 15 is handled: the order
-  is free, so that dwell may be accepted or dropped.
+* RX_RESET or BIST taking effect between the sync that ends PULSE 15 and the writing of that pulse's
+  last gate: the order is free, so that dwell may be accepted or dropped, and it is counted once either
+  way.
+* A dwell completing while the processing clear is high, including its first cycle, is dropped as an
+  overrun, and the banks do not swap.
 * A dwell completing in the cycle in which PROC_RESET is released: the order is free, so the dwell may be
   accepted or dropped as an overrun.
 * A register write executed in the cycle in which the receiver takes its copy at PROVISIONAL, or the

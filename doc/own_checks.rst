@@ -3,8 +3,8 @@ Own checks
 
 The ``signoff`` command judges timing, the power grid's drop, layout, the decks and the testbench, but
 several targets of the chip are outside it: core utilization, supply current density, the current in
-the clock trunks, clock insertion over all registers, and the scan, BIST and four-state simulations of
-the final netlist. We check these with the short scripts in ``scripts/own/``. They read the routed
+the clock trunks, clock insertion over all registers, the scan, BIST and four-state simulations of
+the final netlist, and the reset domains of its registers. We check these with the short scripts in ``scripts/own/``. They read the routed
 database and the files of a whole sign-off run in ``build/signoff/photinia/``, and each prints one
 line starting with ``PASS`` or ``FAIL`` with its figure and exits non-zero on a failure. A missing file,
 a column or section that is not there, or a line that cannot be read is a failure, never a pass.
@@ -19,13 +19,15 @@ Clock insertion         ``clock_insertion.tcl``       ``own-clock-insertion``   
 Scan shift              ``scan_shift.py``             ``own-scan``              every bit of every chain out unchanged
 Memory BIST             ``bist_run.py``               ``own-bist``              pass with BIST_FAIL_ID 15, and a fault named
 Four-state              ``four_state.py``             ``own-four-state``        no control output X or Z after reset
+Reset domains           ``reset_domains.py``          ``own-reset-domains``     core_clk registers cleared or set by the chip
+                                                                                reset alone
 ======================= ============================= ========================= =============================================
 
 Running them
 ------------
 
 The Makefile includes ``flow/own_checks.mk``. After a whole sign-off run, ``make own-checks`` runs all
-seven in turn, keeps each log in ``build/ownchecks/``, prints the seven verdicts together and fails if
+eight in turn, keeps each log in ``build/ownchecks/``, prints the eight verdicts together and fails if
 one failed. ``make own-bad`` runs every script on its small bad input in ``tests/cases/own/`` and fails
 if any of them passes. The inputs default to the sign-off run's files and can be pointed elsewhere:
 
@@ -34,7 +36,7 @@ Variable             Default                                                  Us
 ==================== ======================================================== ========================================
 ``OWN_ODB``          ``build/signoff/photinia/layout/final.odb``, else the    utilization, current density, trunk,
                      flow's ``6_final.odb``                                   insertion
-``OWN_NETLIST``      ``build/signoff/photinia/layout/final.v``, else the      scan, BIST, four-state
+``OWN_NETLIST``      ``build/signoff/photinia/layout/final.v``, else the      scan, BIST, four-state, reset domains
                      flow's ``6_final.v``
 ``OWN_PARASITICS``   ``build/signoff/photinia/parasitics`` (CORNER.spef)      trunk, insertion
 ``OWN_IR``           ``build/signoff/photinia/ir`` (NET.current.csv)          current density
@@ -43,6 +45,7 @@ Variable             Default                                                  Us
 ==================== ======================================================== ========================================
 
 The netlist checks need a flat netlist, as the sign-off run writes it, and refuse a hierarchical one.
+The reset domain check also reads the flow's synthesized netlist ``1_2_yosys.v``.
 On a placed database, ``OWN_PARASITICS=placement`` estimates the parasitics from placement. The trunk
 check still fails there, because an unrouted trunk has no wire to judge.
 
@@ -159,6 +162,36 @@ lets 300 ``host_clk`` cycles pass (720 of ``core_clk``, 600 of ``adc_clk``) and 
 100 more ``host_clk`` cycles. None may be X or Z. The script runs the RTL of ``design.json`` and, when
 it exists, the final netlist. It notes failed assertions in the log, which are the RTL's own.
 
+Because ``scan_out`` is watched too, every scan chain must end on a register whose value after reset is
+defined. The stitch ends chains 0 and 1 on configuration registers (``core.registers.cfg_*``), which keep
+their reset value until the host writes them, and chain 2 on the ADC side's ready flag
+(``core.capture.adc_side_ready``). SRAM read registers and registers without reset would show X here.
+
+Reset domains
+-------------
+
+Inside the ``core_clk`` domain only the chip reset may reach an asynchronous clear or set pin. That is
+``rst_n`` through the core reset synchronizer ``core.test_control.core_reset``, or ``rst_n`` itself in
+test mode. The rx and proc resets are synchronous clears, timed as data.
+
+The script reads the netlist and the Liberty files of the cells, pads and SRAMs. A register is a cell
+with an ``ff`` or ``latch`` group, its clock pin comes from ``clocked_on`` or ``enable``, and its
+asynchronous pins from ``clear`` and ``preset`` (``RESET_B`` and ``SET_B`` on the kit's flip-flops). The
+clock pin is traced back through buffers, inverters, pads and clock gates to a clock port. Each
+asynchronous pin is traced back through every combinational cell to its sources, which are ports,
+registers, ties and other cells. A ``core_clk`` register passes when its only sources are ``rst_n``,
+``test_mode``, the two registers of the core reset synchronizer and ties. The ``adc_clk`` and
+``host_clk`` registers are counted and their sources listed, but not judged, because their own
+synchronizers apply.
+
+The check fails on a ``core_clk`` register with any other source, on a register whose clock reaches no
+clock port, when it finds no ``core_clk`` register, and when a netlist or Liberty file cannot be read. It
+counts the failing registers by module, with the two commonest sources for each, gives an example from
+each of the five largest modules, and lists every failing register in ``build/ownchecks/reset_domains.txt``. Cells without Liberty, such as the bond
+pads and the pad ring's fillers, are named in a note, and a reset that reaches one fails. The
+synthesized netlist is judged with
+``make own-reset-domains OWN_NETLIST=build/flow/results/ihp-sg13g2/photinia/base/1_2_yosys.v``.
+
 Bad inputs
 ----------
 
@@ -173,7 +206,14 @@ Input in ``tests/cases/own/``                    Failure
 ``photinia_bad.v``                               scan chain 1 with a scan enable tied low, ``host_rx_ready``
                                                  never high for BIST, ``host_tx_valid`` X and
                                                  ``host_tx_data`` undriven for the four-state check
+``reset_domains_bad.v``                          four ``core_clk`` registers on other resets: a proc reset
+                                                 synchronizer that CTRL can hold, the register it clears,
+                                                 and a FIFO pointer on the ``host_clk`` reset
 ================================================ ============================================================
+
+``reset_domains_good.v`` is the same small chip without those registers. Its ``core_clk`` registers are
+behind a clock gate, inverters and buffers, one is set through ``SET_B`` and one has its reset tied, and
+the reset domain check passes on it.
 
 Runs so far
 -----------
@@ -199,3 +239,69 @@ Four-state              RTL PASS, netlist FAIL: ``scan_out[0]`` and ``scan_out[1
 
 Chains 0 and 1 of that netlist end on SRAM DOUT registers, which load the unwritten macro's X output
 every cycle. In silicon the pin shows a random level, but by this check it is unknown.
+
+The chains now end on registers with a defined value after reset. We stitched a copy of the one-lane
+global placement (``3_3_place_gp.odb``, nine SRAMs) again with the new stitch and wrote its netlist. On
+that netlist the four-state check passes, where the same placement with the old chain ends fails:
+
+================== =============================================== ==========================================
+Stitch             Chain ends                                      Four-state, netlist only
+================== =============================================== ==========================================
+Old                ``sram.dout[3]`` of SRAM 2, ``sram.dout[0]``    FAIL, 880 of 880 samples unknown
+                   of SRAM 3, ``sample_fifo.mem[5][10]``           (``scan_out[0]`` and ``scan_out[1]``)
+New                ``cfg_nco_freq[28]``, ``cfg_t1[11]``,           PASS, 880 samples, none unknown
+                   ``adc_side_ready``
+================== =============================================== ==========================================
+
+The scan shift check passes on the new netlist with chains of 2,544, 2,544 and 445 flip-flops. No
+configuration register lies west of the median, so chain 0 takes the one nearest the split from
+chain 1 and gives back its own register nearest the split. Its last hop is 1.1 mm long, against 0.46 mm
+on chain 1 and 0.26 mm on chain 2. We timed both stitches at the slow corner with parasitics estimated
+from placement, before repair buffers the long nets. The new last hops meet with at least 6.6 ns to
+spare. The 8.333 ns bound to ``scan_out`` fails on both, because the nets to the pads are not yet
+buffered, and nothing after repair has been timed:
+
+============ =============== =============== ===============
+Stitch       ``scan_out[0]`` ``scan_out[1]`` ``scan_out[2]``
+============ =============== =============== ===============
+Old          -2.17 ns        -0.05 ns        -3.80 ns
+New          -1.45 ns        -1.38 ns        -2.95 ns
+============ =============== =============== ===============
+
+The reset domain check ran on the synthesized netlist of the same build (``1_2_yosys.v``) and on a
+netlist written from ``1_synth.odb``, with the same result. It fails, as expected while the rx and proc
+resets are still asynchronous: 2,898 of the 5,088 ``core_clk`` registers can be cleared by other
+sources. 1,030 are on the chip reset and 1,160 have their reset tied. The 157 ``adc_clk`` and 288
+``host_clk`` registers are not judged.
+
+==================================================== ================ =====================================
+Source of the asynchronous clear                     core_clk         Where
+                                                     registers
+==================================================== ================ =====================================
+``core.test_control.proc_reset``                     1,531            lanes, autocorrelation, moments,
+                                                                      buffer read side, scheduler
+``core.test_control.rx_reset``                       1,304            mixer, oscillator, decimator,
+                                                                      compensation, framer, capture,
+                                                                      buffer write side
+CTRL.RX_RESET, CTRL.PROC_RESET and BIST busy         4                the rx and proc synchronizers
+``packet_fifo.wr_reset``, ``command_fifo.rd_reset``  37               core sides of the two host FIFOs
+``core.test_control.host_reset``                     4                those FIFOs' reset synchronizers
+``sample_fifo.rd_reset``                             16               core side of the ADC FIFO
+``adc_reset`` and ``rx_reset``                       2                the ADC FIFO's read reset
+                                                                      synchronizer
+==================================================== ================ =====================================
+
+The check accepts a reset synchronizer stage whose own clear comes from the chip reset, so the host
+FIFOs, whose core sides reset from ``host_reset`` (itself on ``rst_n``), pass. The ADC FIFO keeps its
+combined asynchronous reset across its two clocks, driven from the rx clear through
+``rx_fifo_reset``, as Clocks and resets in :doc:`spec` states. Its registers, its running flag and that
+synchronizer are counted apart and not judged.
+
+On the synthesized netlist of the RTL with synchronous rx and proc clears (flow synthesis in a scratch
+folder, same day), the check passes::
+
+    core_clk: 20 registers of the ADC FIFO and its running flag keep the FIFO's combined asynchronous reset, by rule
+    core_clk: 5100 registers, 3918 on the chip reset, 1160 with their asynchronous pins tied, 0 on other sources
+
+Before the exception for ``rx_fifo_reset`` was added it failed on that synchronizer's two registers,
+and the small bad netlist still fails on 3 of its 10 registers.

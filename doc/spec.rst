@@ -62,7 +62,15 @@ at most one sample a cycle, so at 120 MHz the FIFO never fills. Let n be the sam
 sample with ``adc_sync`` high, so that the sync sample has n = 0.
 
 NCO and mixer
-  The phase is ``phase(n) = (n * NCO_FREQ) mod 2^32``. The table index is ``p = phase[31:22]`` (10 bits),
+  The NCO runs on without a break across syncs, so that fixed clutter keeps its phase from pulse to pulse
+  when an interval does not hold a whole number of IF cycles (600 us of a 30.0005 MHz IF is 18,000.3
+  cycles, which would turn clutter by 108 degrees a pulse if the phase restarted at every sync). The
+  phase of sample k is ``phase(k) = (phase(k-1) + F(k-1)) mod 2^32``, where F(k-1) is the receiver's copy
+  of NCO_FREQ in force when sample k-1 was taken, so the step into a sync sample still uses the old copy.
+  The phase is 0 at the sync sample that takes the framer out of HUNT (the first sync after ``rst_n``, an
+  rx reset or BIST). A transmitter that restarts its IF at every trigger needs the old behaviour instead,
+  so NCO_MODE.RESTART, copied with NCO_FREQ, sets the phase of a sync sample to 0 whenever the copy in
+  force before that sync is 1. The table index is ``p = phase[31:22]`` (10 bits),
   split into the quadrant ``q = p[9:8]`` and ``i = p[7:0]``. The quarter-wave table holds
   ``S[i] = floor(32767 * sin(2 pi (2i + 1) / 2048) + 0.5)`` for i = 0 to 255. Then ``sin(p)`` is
   ``S[i]``, ``S[255-i]``, ``-S[i]``, ``-S[255-i]`` for q = 0, 1, 2, 3, and ``cos(p) = sin((p + 256) mod
@@ -72,7 +80,8 @@ NCO and mixer
 
 CIC decimator
   Fourth order, decimation by 25, with 35-bit registers that wrap. All integrator and comb registers are
-  cleared when the sync sample arrives, before it is added. For each sample, in this order and all from
+  cleared when the sync sample arrives, before it is added, so the decimation phase restarts at every
+  sync and an interval one sample off nominal moves no gate. For each sample, in this order and all from
   the values before the update: ``i4 += i3``, ``i3 += i2``, ``i2 += i1``, ``i1 += x``. (The cascade is
   registered, so ``i4`` sees ``x`` three samples late.) After the update for a sample with n mod 25 = 24,
   the combs run once: ``d1 = i4 - z1``, ``d2 = d1 - z2``, ``d3 = d2 - z3``, ``d4 = d3 - z4``, then
@@ -121,8 +130,8 @@ PULSE p              anything else                                      PROVISIO
 The two tests are independent, so with T1_COUNT equal to T2_COUNT every interval of the right length
 matches whatever the pulse. A dwell is *started* once it reaches PULSE 1. Dropping a started dwell sets the DWELL_DROPPED
 status bit and counts in DWELLS. ``rx_reset`` (and BIST, which holds it) returns the framer to HUNT, and
-if a dwell was started it is dropped in the same way. GATES, T1_COUNT, T2_COUNT, TOLERANCE and NCO_FREQ
-are copied into the receiver at every sync that enters PROVISIONAL, so a register write takes effect at
+if a dwell was started it is dropped in the same way. GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ
+and NCO_MODE are copied into the receiver at every sync that enters PROVISIONAL, so a register write takes effect at
 the next dwell start and never changes a dwell in flight.
 
 Every gate of the current pulse is written to the buffer as it is formed, into the fill bank at pulse
@@ -350,14 +359,39 @@ Reset domains:
 =============== ============================================ =========================================
 Reset           Source                                       Resets
 =============== ============================================ =========================================
-core            ``rst_n``                                    every core_clk register
-adc             ``rst_n`` or rx reset                        ADC capture registers, ADC FIFO write side
-host            ``rst_n``                                    host_clk registers
-rx              ``rst_n``, CTRL.RX_RESET or BIST             ADC FIFO read side, receiver, framer,
-                                                             buffer write side
-proc            ``rst_n``, CTRL.PROC_RESET or BIST           buffer read side, scheduler, lanes,
-                                                             estimators
+core            ``rst_n``                                    every core_clk register, asynchronously
+adc             ``rst_n`` or the rx clear                    ADC capture registers and the whole ADC
+                                                             FIFO, asynchronously
+host            ``rst_n``                                    host_clk registers, asynchronously
+rx clear        CTRL.RX_RESET or BIST                        control state of the receiver, framer
+                                                             and buffer write side, synchronously
+proc clear      CTRL.PROC_RESET or BIST                      control state of the buffer read side,
+                                                             scheduler, lanes and estimators,
+                                                             synchronously
 =============== ============================================ =========================================
+
+Inside ``core_clk`` only the chip reset is asynchronous. The rx and proc resets clear part of a clock
+domain whose neighbours keep running, so they are synchronous clears, timed as ordinary data. Had they
+been asynchronous, their assertion would reach thousands of registers at an untimed moment, and a
+neighbour outside the reset (the buffer's write side behind the framer, the host packet logic behind the
+estimators) could sample a half-changed word or go metastable. Recovery and removal checks cover only
+the release, so timing analysis would not see it.
+
+Each unit has its own clear register, loaded from the request (the CTRL bit or BIST busy) at the same
+edge, so each fanout stays local. While its clear is high a unit's control state (valid bits, state
+machines, counters, pointers and sticky bits) takes its reset value at every edge. Data and pipeline
+registers, the CIC and CFIR registers and the accumulators are left alone, because the cleared valid
+bits qualify them, and the library has no flip-flop with a synchronous reset, so clearing them would
+cost a gate each (about 26,000 um2). The clock gates of a cleared unit are enabled while its clear is
+high. A request raised at edge e sets the clear at edge e+1, and the unit is in its reset state from
+edge e+2.
+
+The ADC FIFO is the exception. Its two sides run on different clocks, so it keeps a combined
+asynchronous reset through a ``reset_sync`` on each side, driven from the rx clear register, and the rx
+clear is released only once the request has gone and the ADC side has been seen in reset
+(``adc_running`` low). The registers that take samples from the FIFO are cleared synchronously in the
+same cycle. Wherever a clear enters an asynchronous reset it is blocked in test mode, because it is a
+scan register and would otherwise reset scan flip-flops during shift.
 
 What each reset does at the ports is specified in :doc:`interface`.
 
@@ -373,12 +407,14 @@ Memory BIST
 bit enabled. Each read is compared with its expected word two cycles later, at the DOUT register. It
 starts on a rising edge of ``bist_start`` or a write of CTRL.BIST_START, holds the rx and proc resets while
 it runs, and reports in STATUS. A rising edge is a change from a low level seen after reset, so a pin
-held high through reset starts nothing. The resets take effect in the cycle BIST starts. Because a
-functional access already on its way to a macro cannot be stopped, the first BIST enable rises four
-cycles later, and the held resets are released four cycles after the last BIST enable falls. The macros' BIST clock pins are tied to their functional clock nets, and
+held high through reset starts nothing. BIST raises the rx and proc clears at the edge after it starts,
+and they take effect at the next. Because a functional access already on its way to a macro cannot be
+stopped, BIST first waits two cycles, and a macro's BIST enable pin changes four cycles after BIST
+starts, so the last functional access lands before the wrapper's guard cycle. The held resets are
+released four cycles after the last BIST enable falls. The macros' BIST clock pins are tied to their functional clock nets, and
 the wrappers keep both memory enables low in the cycle before and the cycle after a BIST enable changes.
 BIST ends by releasing the held resets, so the first dwell after it starts fresh. A run takes about
-5,100 cycles for each 512-word port and 2,600 for each 256-word port, 46,200 cycles (0.39 ms) in all with
+5,100 cycles for each 512-word port and 2,600 for each 256-word port, 46,202 cycles (0.39 ms) in all with
 one lane.
 
 Test
@@ -394,15 +430,21 @@ Unit interfaces
 ---------------
 
 All signals are on ``core_clk`` unless stated. Valid/ready pairs transfer on a rising edge where both
-are high. Resets are active low.
+are high. Resets are active low. Every core_clk unit takes ``rst_n`` (the core reset) and, in the rx
+and proc groups, a synchronous ``clear`` from its own clear register in ``test_ctrl``.
 
 ``adc_capture``: ``adc_clk``, ``adc_rst_n``, ``adc_data[13:0]``, ``adc_sync`` in; ``core_clk``,
-``rx_rst_n`` in; ``sample_valid``, ``sample_data[13:0]``, ``sample_sync`` out, at most one sample a cycle
-with no back-pressure; ``adc_running`` out (the ADC side is out of reset, synchronized to core_clk).
+``core_rst_n``, ``fifo_rst_n`` (the ADC FIFO's read-side reset) and ``clear`` in; ``sample_valid``,
+``sample_data[13:0]``, ``sample_sync`` out, at most one sample a cycle with no back-pressure;
+``adc_running`` out (the ADC side is out of reset, synchronized to core_clk).
+
+``rx_pulse`` to ``rx_nco``: ``hunting`` (the framer is in HUNT) and ``nco_restart`` (the copy of
+NCO_MODE.RESTART), besides the copy of NCO_FREQ.
 
 ``rx_pulse`` to ``rgb_ctrl``: ``wr_valid``, ``wr_pulse[3:0]``, ``wr_gate[7:0]``, ``wr_data[31:0]``;
 ``dwell_done`` (one-cycle pulse) with ``dwell_gates[8:0]``. ``rx_pulse`` to ``cfg_regs``:
-``dwell_started`` (level, PULSE 1 to 15) and ``dwell_dropped`` (one-cycle pulse on a dropped started dwell).
+``dwell_dropped`` (one-cycle pulse on a dropped started dwell, also at the edge where the rx clear takes
+effect on a started dwell or on a completed one still waiting for its last gate).
 
 ``rgb_ctrl`` to the lanes (load bus): ``ld_valid``, ``ld_lane[1:0]``, ``ld_pulse[3:0]``, ``ld_data[31:0]``,
 ``ld_first``, ``ld_last``, ``ld_gate[7:0]``, ``ld_dwell[7:0]``, ``ld_passes[2:0]``, ``ld_notch``; ``ld_ready`` from the addressed lane. ``lane_sched`` gives

@@ -20,7 +20,9 @@ ADC stimulus
   One sample is driven 2.5 ns after every rising edge of ``adc_clk``, inside the 1.0 to 4.5 ns window of
   :doc:`interface`. The samples follow the stimulus definition below exactly, so the model sees the
   same numbers. Before a scenario starts, and after its last sync once the run no longer needs it, the
-  ADC sends zeros without a sync.
+  ADC sends zeros without a sync. The model starts every scenario with the framer in HUNT, so that the
+  NCO phase is 0 at the first sync. When a sync has been sent since the last ``rst_n``, the testbench
+  therefore writes RX_RESET to 1 and back to 0 before the next scenario starts.
 
 Host driver
   Packets are framed, escaped and given their CRC-8 as :doc:`interface` specifies. One process sends
@@ -43,7 +45,10 @@ Moment comparison
   ``E`` line (see below) takes any number of packets of one dwell, starting at gate 0 and in gate order,
   and exact comparison resumes at the first packet equal to the next exact line. The overrun run instead
   matches each accepted dwell with a later dwell of the model, by its gate 0, and then compares its
-  remaining gates with that dwell. A MOMENT where none is expected fails the run.
+  remaining gates with that dwell. Where only the counts matter, the ``reset_timing`` run counts the dwells
+  that arrive whole and numbered in turn, and where a proc reset decides a dwell's fate, it compares each
+  dwell that arrives with the model's line for that completion, numbered 0. A MOMENT where none is
+  expected fails the run.
 
 Dwell counts
   The testbench applies the framing table of :doc:`spec` to the scenario's pulse lines itself, so it
@@ -80,6 +85,9 @@ Scenario
   ``gates G``                                  GATES for the whole run (1 to 256)
   ``t1 N``, ``t2 N``, ``tolerance N``          T1_COUNT, T2_COUNT, TOLERANCE
   ``nco N``                                    NCO_FREQ, also the carrier of the stimulus
+  ``nco_restart N``                            NCO_MODE.RESTART, 0 or 1
+  ``tx_restart N``                             1 if the stimulus's transmitter restarts its IF at every
+                                               sync (0 by default)
   ``passes N``, ``notch N``                    PASSES, NOTCH_WIDTH
   ``seed N``                                   noise seed, nonzero
   ``noise N``                                  noise amplitude, 0 to 1024
@@ -89,24 +97,30 @@ Scenario
   ``pulse INTERVAL SLOTS FLAGS``               one line per sync, in order: INTERVAL samples follow the
                                                sync, SLOTS is the Doppler time the interval advances (2
                                                for T1, 3 for T2), FLAGS bit 0 pulses rx_reset, bit 1
-                                               proc_reset and bit 2 starts BIST inside the interval
+                                               proc_reset and bit 2 starts BIST inside the interval, and
+                                               bit 3 writes NCO_FREQ right after the sync
   ============================================ ==========================================================
 
   The last pulse line is followed by one more sync and then by samples until processing has finished.
+  The NCO_FREQ writes of bit 3 alternate, starting with the scenario's NCO XOR 0x0ABCDEF1 and then the
+  scenario's NCO again, so each flagged interval hands the receiver a new value at the next provisional
+  pulse 0. The stimulus's IF stays at the scenario's NCO.
 
 Stimulus
-  Pulse k starts with its sync. Its Doppler time S_k is the sum of SLOTS over lines 0 to k-1. For the
-  sample n after the sync, in 32-bit wrapping arithmetic, the carrier phase is ``c = n * NCO``. A target
-  with ``100 GLO <= n < 100 GHI`` adds ``(AMP * cos10(p)) >>> 15`` with ``p = (c + PHASE + DELTA * S_k)
-  >> 22``, where ``cos10`` is the NCO's cosine of :doc:`spec`. The noise is a xorshift32 state set at
-  each sync to ``seed XOR (k * 0x9E3779B9)`` (1 if that is 0), stepped before every sample (``s ^= s <<
-  13``, ``s ^= s >> 17``, ``s ^= s << 5``), giving ``(signed8(s >> 24) * NOISE) >>> 7``. The sample is
-  the sum clamped to -8192 to 8191, with ``adc_sync`` high at n = 0 only.
+  Pulse k starts with its sync. Its Doppler time S_k is the sum of SLOTS over lines 0 to k-1, and its
+  sample time T_k the sum of INTERVAL over the same lines. The transmitter's IF runs on from the first
+  sync, so for the sample n after the sync, in 32-bit wrapping arithmetic, the carrier phase is ``c = (T_k
+  + n) * NCO``. With ``tx_restart 1`` it restarts at every sync instead, and ``c = n * NCO``. A target with ``100 GLO <= n < 100 GHI`` adds ``(AMP * cos10(p)) >>> 15`` with ``p = (c +
+  PHASE + DELTA * S_k) >> 22``, where ``cos10`` is the NCO's cosine of :doc:`spec`. The noise is a
+  xorshift32 state set at each sync to ``seed XOR (k * 0x9E3779B9)`` (1 if that is 0), stepped before
+  every sample (``s ^= s << 13``, ``s ^= s >> 17``, ``s ^= s << 5``), giving ``(signed8(s >> 24) * NOISE)
+  >>> 7``. The sample is the sum clamped to -8192 to 8191, with ``adc_sync`` high at n = 0 only.
 
 Parameter file
   One 32-bit hex word a line: the magic 0x50525350, gates, t1, t2, tolerance, nco, passes, notch, seed,
-  noise, the target count, five words per target (low, high, amplitude, delta, phase), the pulse count,
-  three words per pulse (interval, slots, flags), and the number of expected lines.
+  noise, the mode word (bit 0 nco_restart, bit 1 tx_restart), the target count, five words per target
+  (low, high, amplitude, delta, phase), the pulse count, three words per pulse (interval, slots, flags),
+  and the number of expected lines.
 
 Expected file
   One line per MOMENT packet, in order, of 20 hex digits: the ten payload bytes (DWELL, GATE, POWER,
@@ -116,27 +130,35 @@ Expected file
   possibly none. Dwell numbers restart at 0 after proc_reset and BIST. When dwells could complete faster
   than the reader loads them, every dwell becomes an ``E`` line and the header says so.
 
-Three freedoms of the testbench lie outside the files. In an interval flagged with rx_reset or BIST, the
-receiver is held in reset and returns to HUNT, so what it is sent there and how long the interval lasts
-change nothing. Where a run needs the first sync right after the receiver runs again, the testbench ends
-such an interval early, on the first ``adc_clk`` after STATUS.RX_ACTIVE reads 1. Some runs write a
+Four freedoms of the testbench lie outside the files. In an interval flagged with rx_reset or BIST, the
+receiver is held in reset and returns to HUNT, and its NCO starts again from 0 at the next sync, so what
+it is sent there and how long the interval lasts change nothing. Where a run needs the first sync right
+after the receiver runs again, the testbench ends such an interval early, on the first ``adc_clk`` after
+STATUS.RX_ACTIVE reads 1. T_k still counts the interval at its length in the scenario. Some runs write a
 register value that acts as the scenario's (GATES 0x1FF for 256, GATES 0 for 1, PASSES 0 for 1,
 PASSES 7 for 4), to cover those rules of the register map. Finally, the samples of a pulse after gate
 G-1 are never used, so a run may play every interval as exactly 100 G samples, with T1_COUNT and
-T2_COUNT written to match, and still compare with the model. The ``registers`` run does this to make a
-dwell complete while the one before it is still in the lane, which the model's conservative timing
-estimate would otherwise mark as timing dependent.
+T2_COUNT written to match, and still compare with the model, as long as the NCO turns by whole cycles
+over the samples left out. With NCO 0x40000000 that holds for any multiple of four samples, and the run
+checks it line by line. The ``registers`` run does this to make a dwell complete while the one before it
+is still in the lane, which the model's conservative timing estimate would otherwise mark as timing
+dependent. Last, the ``reset_timing`` run places its resets itself, against syncs and completions rather
+than by flags, writes PROC_RESET in every rx-reset interval of ``rx_short.scn`` so that each dwell after
+it is numbered 0, and does not compare a dwell whose sync followed a STATUS READ that did not yet show
+RX_ACTIVE.
 
 Runs
 ----
 
 Every run starts with ``rst_n`` low for 100 to 200 ns, checks that ``host_rx_ready`` rises within eight
-``host_clk`` cycles, reads CONFIG, then writes the scenario's registers and reads each back. The
+``host_clk`` cycles, reads CONFIG, then writes the scenario's registers (NCO_MODE included) and reads
+each back. The
 scenarios are sized for the first synthesis, which has one lane. The R12 assertions are immediate
 assertions in the RTL (``lane_sram`` for no read and write of one address in one cycle, ``cf_seq`` for a
 pass turnaround of at most 8 cycles), so every run that moves gates through a lane checks them, and a
 failed assertion fails the run. The last column names the cases of :doc:`design_review` that a run
-covers, or the area of :doc:`interface` it is about.
+covers, or the area of :doc:`interface` it is about. C2 to C11 are findings of the review of partial
+resets and the NCO, whose resolutions are now part of :doc:`spec` and :doc:`interface`.
 
 ================ ===================================================================== ===============
 Run              Checks                                                                Covers
@@ -159,7 +181,8 @@ Run              Checks                                                         
                  0x1FF and PASSES 0, compared with the model. READs of STATUS run
                  against the MOMENT stream, and on a link that has not stalled a
                  READ_DATA may be passed by at most two MOMENT packets.
-``clutter``      36 gates at four passes (``clutter.scn``): noise-only gates 0 to 7,   R1, S2, S3, S12
+``clutter``      36 gates at four passes (``clutter.scn``): noise-only gates 0 to 7,   R1, S2, S3, S12,
+                                                                                       C4, C5, C6
                  clutter-only 8 to 17, clutter with weather at velocity 5,120 (18 to
                  26) and at -20,480, beyond the short interval's Nyquist velocity (27
                  to 35). Moments are compared with the model, and their meaning is
@@ -167,7 +190,24 @@ Run              Checks                                                         
                  least 1,701 (20 dB) above the mean of noise gates 3 to 7 and a POWER
                  at most 512 (6 dB) above theirs, and weather gates 24 to 26 and 33 to
                  35 have a VELOCITY within 1,024 of the target's and a POWER 20 dB
-                 above the noise.
+                 above the noise. Then 24 gates at two passes with NCO 0x3A5E2C17
+                 (``sync_offset.scn``): after a provisional restart, a dwell whose
+                 intervals are one sample off T1 and T2 or at the tolerance edges,
+                 none of them a whole number of IF cycles. Moments are compared with
+                 the model, the clutter-only gates 12 to 15 must lose at least 40 dB
+                 (a CLUTTER_RATIO of 3,402, where the model gives 5,488 or more, and
+                 820 if the NCO restarted at every sync) and have a POWER at most 6 dB
+                 above noise gates 3 to 5, and weather gates 22 and 23 must have a
+                 VELOCITY within 1,024 of 6,144. The same dwell for a transmitter
+                 that restarts its IF at every sync, with NCO_MODE.RESTART set to
+                 match (``sync_restart.scn``), must meet the same bounds (the model
+                 gives 5,439 or more, and 820 for either crossed pair). Last, four
+                 dwells of four gates with NCO 0x3A5E2C17 (``nco_write.scn``):
+                 NCO_FREQ is written in pulse 15 of dwell 0, back in pulse 15 of
+                 dwell 1, and again in pulse 7 of dwell 2. Every dwell is compared
+                 with the model, in which a dwell keeps the copy taken at its
+                 provisional pulse 0, and the NCO's step into a sync sample uses the
+                 copy in force before that sync.
 ``framing``      Three gates, T1 411, T2 617, tolerance 7 (``framing.scn``): a first   R4
                  sync that opens a T2 interval, a dwell with every interval at the
                  tolerance edge, a missing sync, an extra sync, a bad last interval,
@@ -185,13 +225,17 @@ Run              Checks                                                         
                  processing: the dwell is abandoned, the next one is accepted and
                  numbered 0. PROC_RESET released about 50 samples before the sync that
                  completes a dwell: that dwell is accepted and numbered 0. PROC_RESET
-                 held across a dwell's completion: dropped as an overrun, and
-                 DWELL_OVERRUN clears alone. ``rst_n`` while a MOMENT is on the link
-                 and a host WRITE is half sent: the MOMENT is cut, the WRITE has no
-                 effect, a READ offered from the end of the reset is taken on the
-                 first edge that ``host_rx_ready`` is high, CYCLES counts from the
-                 release, every register (CONFIG included) reads its reset value, and
-                 dwell 0 comes out again after the first sync. PASSES is written as 7.
+                 from the last gate of pulse 7 of a dwell to its pulse 12, while the
+                 dwell before is processed (``proc_reset_fill.scn``, noise in every
+                 pulse): the dwell fills one bank and is accepted whole, numbered 0
+                 and compared exactly. PROC_RESET held across a dwell's completion:
+                 dropped as an overrun, and DWELL_OVERRUN clears alone. ``rst_n``
+                 while a MOMENT is on the link and a host WRITE is half sent: the
+                 MOMENT is cut, the WRITE has no effect, a READ offered from the end
+                 of the reset is taken on the first edge that ``host_rx_ready`` is
+                 high, CYCLES counts from the release, every register (CONFIG
+                 included) reads its reset value, and dwell 0 comes out again after
+                 the first sync. PASSES is written as 7.
 ``bist``         ``bist_start`` held high through ``rst_n`` starts nothing, and        R3, S8, S15, L2
                  neither does its fall. BIST by a CTRL write during pulse 3 of a
                  dwell, and by the pin during pulse 1 of another (``bist.scn``).
@@ -206,17 +250,19 @@ Run              Checks                                                         
 ``host_errors``  Packets truncated by START (after a payload byte, right after 0x7D,   R8, S7
                  and an idle START before a packet), of wrong LEN (0, 2, 4 and 6), of
                  unknown TYPE (0x00, 0x03, 0x81, 0x82), with a bad CHECK, with a bad
-                 escape, of unknown address (nine READs and two WRITEs, 0x0E among
+                 escape, of unknown address (nine READs and two WRITEs, 0x0F among
                  them), writing each read-only register (CONFIG included), longer than
                  their LEN, and bytes after an error: each must get no answer within 3
                  us, raise RX_ERRORS by exactly one and change no register, and the
                  next good packet must work. Bytes between packets are ignored and not
                  counted. WRITE data and READ_DATA with 0x7E and 0x7D, and CHECK bytes
-                 that need escaping in both directions, read back correctly. RX_ERRORS
-                 is cleared by a write. ``rst_n`` in the middle of a WRITE leaves the
-                 register alone, and the rest of the packet is ignored and not
-                 counted. ``rst_n`` in the middle of a READ_DATA cuts it, and the next
-                 READ is answered whole.
+                 that need escaping in both directions, read back correctly. NCO_MODE
+                 at 0x0E, next to the first unknown address, reads 1 after all ones
+                 are written and 0 after 0, and counts no error. RX_ERRORS is cleared
+                 by a write. ``rst_n`` in the middle of a WRITE leaves the register
+                 alone, and the rest of the packet is ignored and not counted.
+                 ``rst_n`` in the middle of a READ_DATA cuts it, and the next READ is
+                 answered whole.
 ``overrun``      T1 equal to T2 (650 samples), four gates at two passes, seven dwells  overrun, S6
                  (``overrun.scn``). ``host_tx_ready`` is held low for 400 us from the
                  first MOMENT, which makes an overrun certain, and then for 120 to 280
@@ -229,26 +275,62 @@ Run              Checks                                                         
                  input, compared with the model: no packet lost, corrupted or out of
                  order, and no overrun. Three READs sent while the link is held shut
                  must come back with at most one MOMENT packet between each pair.
-``registers``    Reset values of the whole map (CONFIG included), CYCLES from reset,   registers, S10,
-                 five patterns in every RW register with unused bits reading 0, CTRL's L2, L5
-                 RX_RESET and PROC_RESET seen in STATUS, STATUS unchanged by writing
-                 all ones with nothing to clear, RX_ERRORS cleared by a write, and
-                 WRITEs and READs of one register queued back to back. Three dwells of
-                 one gate (``registers.scn``, GATES written as 0) run while PASSES and
-                 NOTCH_WIDTH change during processing and GATES, T1_COUNT, T2_COUNT,
-                 TOLERANCE and NCO_FREQ during filling, each restored before the dwell
-                 ends: no dwell in flight may change. Then LANEn_BUSY and
-                 LANEn_GATE_MAX of every lane, their RW0 clearing, and DWELL_DROPPED
-                 as W1C after a dropped dwell. Two dwells of two gates
-                 (``overlap.scn``) are played with 200-sample intervals, so the second
-                 completes while the first is still in the lane (which the run checks
-                 from the packets out so far), and NOTCH_WIDTH is written to 0 while
-                 the second fills. Each dwell must match the model at the width it had
-                 at its bank swap (``overlap_notch0.scn`` for the second). A TOLERANCE
-                 above T1_COUNT and T2_COUNT (``wide_tolerance.scn``) gives lower
-                 bounds of 0, and a dwell of short intervals must be accepted. Last,
-                 in test mode the reset synchronizers pass ``rst_n`` through, so
-                 CTRL's resets must leave RX_ACTIVE and PROC_ACTIVE at 1.
+``registers``    Reset values of the whole map (CONFIG and NCO_MODE included), CYCLES  registers, S10,
+                 from reset, five patterns in every RW register with unused bits       L2, L5, C12
+                 reading 0, CTRL's RX_RESET and PROC_RESET seen in STATUS, STATUS
+                 unchanged by writing all ones with nothing to clear, RX_ERRORS
+                 cleared by a write, and WRITEs and READs of one register queued back
+                 to back. Three dwells of one gate (``registers.scn``, GATES written
+                 as 0) run while PASSES and NOTCH_WIDTH change during processing and
+                 GATES, T1_COUNT, T2_COUNT, TOLERANCE and NCO_FREQ during filling,
+                 each restored before the dwell ends: no dwell in flight may change.
+                 Then LANEn_BUSY and LANEn_GATE_MAX of every lane, their RW0 clearing,
+                 and DWELL_DROPPED as W1C after a dropped dwell. Two dwells of two
+                 gates (``overlap.scn``) are played with 200-sample intervals, so the
+                 second completes while the first is still in the lane (which the run
+                 checks from the packets out so far), and NOTCH_WIDTH is written to 0
+                 while the second fills. Each dwell must match the model at the width
+                 it had at its bank swap (``overlap_notch0.scn`` for the second). A
+                 TOLERANCE above T1_COUNT and T2_COUNT (``wide_tolerance.scn``) gives
+                 lower bounds of 0, and a dwell of short intervals must be accepted.
+                 Last, in test mode the clears are kept out of the ADC side's
+                 asynchronous resets, but the synchronous clears of the core still
+                 act. STATUS must show RX_ACTIVE and PROC_ACTIVE after reset,
+                 PROC_ACTIVE alone at 0 with CTRL 2, both at 0 with CTRL 3, and
+                 PROC_ACTIVE at 1 again with CTRL 0. RX_ACTIVE is not checked after an
+                 rx reset in test mode, because :doc:`spec` does not say whether the
+                 rx clear, which waits for the ADC side to be seen in reset, is
+                 released there.
+``reset_timing`` Partial resets against the ADC stream, each timed by the host_clk     C2, C7, C9,
+                 cycle in which its WRITE starts, with dwells of one gate. The run     C10, C11
+                 first counts the READs that the chip takes while host_tx_ready is
+                 held low. Three one-cycle RX_RESETs in pulse 2 of a dwell
+                 (``rx_short.scn``, NCO 0x3A5E2C17): CTRL 1 and CTRL 0 are queued
+                 behind all those READs but two, so they run in consecutive cycles
+                 when the link opens 10, 30 and 50 samples after the sync, and the
+                 dwell after each must match the model, whose NCO restarts at the next
+                 sync. Two more rx resets are each followed by a sync on the first
+                 adc_clk after the TYPE byte of the first or second READ_DATA of a row
+                 of STATUS READs sent right after CTRL 0. If that READ shows
+                 RX_ACTIVE, the sync must open the provisional pulse 0 and the dwell
+                 after it must match the model, otherwise it is not compared. Then
+                 RX_RESET is written against 20 syncs that end pulse 15 with the last
+                 gate still due (a T2 interval of exactly 100 G) and 20 that end a bad
+                 interval in pulse 6 (``rx_offsets.scn``), from 240 ns before to 190
+                 ns after the sync, in 10 ns steps around the sync's arrival and
+                 around the last gate's write. Each dwell must be counted once,
+                 accepted or dropped, and each bad interval once as dropped,
+                 DWELL_DROPPED must be set exactly when a drop was counted, both
+                 outcomes must occur at the pulse 15 syncs, and every accepted dwell
+                 must arrive whole. Last, PROC_RESET around 36 completions
+                 (``proc_offsets.scn``): twelve held for one WRITE's length across
+                 both ends of the window in which a completion becomes an overrun, and
+                 24 of one cycle, queued as above, in three passes of 10 ns steps at
+                 different core_clk phases. Each completion must be counted once,
+                 DWELL_OVERRUN must be set exactly for an overrun, an overrun must
+                 send no MOMENT, and an accepted dwell must either send nothing
+                 (abandoned) or arrive whole, numbered 0 and equal to the model's. The
+                 held and the one-cycle PROC_RESETs must each give all three outcomes.
 ================ ===================================================================== ===============
 
 Peak window with one lane
@@ -283,22 +365,23 @@ bench through the sign-off tool::
     python3 model/gen_cases.py --lanes 1 tests/cases/*.scn
     signoff run signoff/photinia.toml --only lock,design,bench
 
-``design.json`` lists the ten runs. With one lane they simulate about 17 ms together, in about 18 s of
-Verilator time on a quiet machine (27 s when the machine was busy):
+``design.json`` lists the eleven runs. With one lane they simulate about 22 ms together, in about 19 s of
+Verilator time on a quiet machine:
 
 ================ ============== ============
 Run              Simulated      Verilator
 ================ ============== ============
-``workload``     2.6 ms         2.7 s
-``full_gates``   6.3 ms         6.5 s
-``clutter``      2.0 ms         2.0 s
-``framing``      0.75 ms        0.7 s
-``resets``       1.2 ms         1.2 s
-``bist``         1.5 ms         1.5 s
+``workload``     2.6 ms         2.3 s
+``full_gates``   6.3 ms         5.5 s
+``clutter``      4.4 ms         3.8 s
+``framing``      0.75 ms        0.6 s
+``resets``       1.6 ms         1.4 s
+``bist``         1.5 ms         1.3 s
 ``host_errors``  0.19 ms        0.2 s
-``overrun``      0.80 ms        0.9 s
-``backpressure`` 1.6 ms         1.6 s
+``overrun``      0.80 ms        0.7 s
+``backpressure`` 1.8 ms         1.5 s
 ``registers``    0.42 ms        0.4 s
+``reset_timing`` 1.9 ms         1.6 s
 ================ ============== ============
 
 Mutants and coverage are measured with ``--only mutants`` and ``--only coverage``. The last measurement
@@ -325,6 +408,24 @@ drives the FIR into saturation.
 
 PROC_RESET is released as close before a dwell's completion as the host link allows (about 50 samples)
 rather than in the exact cycle before it.
+
+The ports do not show in which core_clk cycle a completion meets the processing clear, so the
+``reset_timing`` run checks only that every outcome is a legal one and that the sweeps reach all of
+them. A reader that ignores the clear in its first cycle (finding C2) accepts the dwell that completes
+there and then abandons it, which from the ports looks like a completion one cycle earlier. That
+mutant passes, because it only moves the edge of the overrun window by one cycle. The one-cycle
+PROC_RESET of that run lasts 8.3 ns against steps of 10 ns, so a single pass can miss the cycle in
+which a completion meets it. Three passes at different core_clk phases are made for that reason, and in
+the last measurement every pass met it at least once.
+
+The one-cycle RX_RESET is arranged through the command queue, but its length cannot be seen at the ports.
+The hazards of finding C9 lie in the order of untimed reset paths, which an RTL simulation without
+delays does not show, so releasing the rx clear without waiting for ``adc_running`` passes every run.
+
+A READ of STATUS runs at least 110 ns or so before the earliest sync the testbench can offer once the
+READ_DATA starts to arrive (the sync reaches the pins 150 ns after the READ's last byte). An RX_ACTIVE
+that rises up to that much before syncs are taken, as finding C10 describes (about 7 ``adc_clk`` and 3
+``core_clk`` cycles), is not seen. RX_ACTIVE taken from the rx clear alone passes.
 
 Five mutants survive, and we found no sequence at the ports that shows them. Two remove the reset of a
 valid flag in the mixer and the CIC, whose stale value could only matter before the first sync after a

@@ -81,8 +81,8 @@ export SKIP_REPORT_METRICS ?= 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
                   -balance_levels -no_insertion_delay
-export PHOTINIA_CLOCK_SLEW = 0.15
-export PHOTINIA_SRAM_SLEW = 0.3
+export PHOTINIA_CLOCK_SLEW = 0.1
+export PHOTINIA_SRAM_SLEW = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export PHOTINIA_SDC = $(FLOW_DIR)/photinia.sdc

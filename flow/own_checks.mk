@@ -19,12 +19,16 @@ OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_TECH_LEF := $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 OWN_LEFS := $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(OWN_KIT)/sg13g2_io/lef/sg13g2_io.lef
 OWN_OPENROAD := openroad -exit -no_init -threads $(OWN_THREADS)
+OWN_LIBERTY := $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+               $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+                   $(OWN_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
 # OWN_PARASITICS=placement estimates parasitics on a placed database, for trials only
 own_spef = $(if $(filter placement,$(OWN_PARASITICS)),placement,$(OWN_PARASITICS)/$(1).spef)
 
 .PHONY: own-checks own-bad own-utilization own-supply-current own-clock-trunk own-clock-insertion \
-        own-scan own-bist own-four-state
+        own-scan own-bist own-four-state own-reset-domains
 
 # each check as one shell command, for its own target and for own-checks
 own_utilization = OWN_DB=$(OWN_ODB) OWN_LEFS="$(OWN_LEFS)" $(OWN_OPENROAD) scripts/own/utilization.tcl
@@ -48,7 +52,10 @@ own_bist = python3 scripts/own/bist_run.py $(OWN_NETLIST) $(OWN_BUILD)/bist
 
 own_four_state = python3 scripts/own/four_state.py $(OWN_BUILD)/four_state $(OWN_NETLIST)
 
-OWN_ALL := utilization supply_current clock_trunk clock_insertion scan bist four_state
+own_reset_domains = python3 scripts/own/reset_domains.py $(OWN_NETLIST) $(OWN_LIBERTY) \
+    --list $(OWN_BUILD)/reset_domains.txt
+
+OWN_ALL := utilization supply_current clock_trunk clock_insertion scan bist four_state reset_domains
 
 own-utilization:
 	$(own_utilization)
@@ -70,6 +77,10 @@ own-bist:
 
 own-four-state:
 	$(own_four_state)
+
+own-reset-domains:
+	@mkdir -p $(OWN_BUILD)
+	$(own_reset_domains)
 
 # every check in turn, each log kept, and the verdicts together at the end
 own-checks:
@@ -106,4 +117,5 @@ own-bad:
 	expect_fail bist python3 scripts/own/bist_run.py $(OWN_CASES)/photinia_bad.v $(OWN_BUILD)/bad/bist; \
 	expect_fail four-state python3 scripts/own/four_state.py $(OWN_BUILD)/bad/four_state \
 	    $(OWN_CASES)/photinia_bad.v --netlist-only; \
+	expect_fail reset-domains python3 scripts/own/reset_domains.py $(OWN_CASES)/reset_domains_bad.v $(OWN_LIBERTY); \
 	exit $$status

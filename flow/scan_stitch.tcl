@@ -52,20 +52,74 @@ proc snake {insts width} {
     return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
 }
 
-# A chain must not end on a synchronizer's first stage, where shift data
-# would meet the synchronizer's own timing exception.
-proc settle_end {chain} {
-    set last [lindex $chain end]
-    if {![string match {*.meta$*} [$last getName]]} {
-        return $chain
-    }
-    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-        if {![string match {*.meta$*} [[lindex $chain $index] getName]]} {
-            set other [lindex $chain $index]
-            return [lreplace [lreplace $chain $index $index $last] end end $other]
+# A chain ends on a register whose value after reset is defined, because
+# scan_out is a chip output in functional mode too. SRAM read registers
+# and registers without reset stay unknown there. Configuration registers
+# keep what rst_n cleared until the host writes them, and the ADC side's
+# ready flag follows the FIFO's reset. A synchronizer's first stage never
+# ends a chain, where shift data would meet its timing exception.
+set chain_ends {core_clk core.registers.cfg_* adc_clk core.capture.adc_side_ready*}
+
+proc reset_tied {inst} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]
+                && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                return 0
+            }
         }
     }
-    error "chain holds only synchronizer stages"
+    return 1
+}
+
+proc end_candidates {insts pattern} {
+    set found {}
+    foreach inst $insts {
+        set name [$inst getName]
+        if {[string match $pattern $name] && ![string match {*.meta$*} $name] && ![reset_tied $inst]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Move the candidate nearest the chain's last register to the end.
+proc end_on {chain pattern} {
+    lassign [[lindex $chain end] getLocation] x y
+    set best ""
+    foreach inst [end_candidates $chain $pattern] {
+        lassign [$inst getLocation] candidate_x candidate_y
+        set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $inst
+            set nearest $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no register matching $pattern to end a chain"
+    }
+    set index [lsearch -exact $chain $best]
+    return [concat [lreplace $chain $index $index] [list $best]]
+}
+
+proc nearest_x {insts x} {
+    set best ""
+    foreach inst $insts {
+        set distance [expr {abs([lindex [$inst getLocation] 0] - $x)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $inst
+            set nearest $distance
+        }
+    }
+    return $best
 }
 
 proc output_net {inst pin} {
@@ -146,12 +200,28 @@ foreach inst $core {
         lappend east $inst
     }
 }
-stitch 0 pad_south_scan_in_0 pad_south_scan_out_0 [settle_end [snake $west $strip]]
-stitch 1 pad_south_scan_in_1 pad_south_scan_out_1 [settle_end [snake $east $strip]]
+
+# A half without a chain end swaps its register nearest the split for the
+# other half's candidate nearest the split, so the halves stay equal.
+set core_end [dict get $chain_ends core_clk]
+foreach {half other} {west east east west} {
+    if {[llength [end_candidates [set $half] $core_end]] == 0} {
+        set given [nearest_x [end_candidates [set $other] $core_end] $median]
+        set taken [nearest_x [set $half] $median]
+        if {$given ne ""} {
+            set index [lsearch -exact [set $half] $taken]
+            set $half [lreplace [set $half] $index $index $given]
+            set index [lsearch -exact [set $other] $given]
+            set $other [lreplace [set $other] $index $index $taken]
+        }
+    }
+}
+stitch 0 pad_south_scan_in_0 pad_south_scan_out_0 [end_on [snake $west $strip] $core_end]
+stitch 1 pad_south_scan_in_1 pad_south_scan_out_1 [end_on [snake $east $strip] $core_end]
 
 # chain 2: host_clk, lockup latch, adc_clk
 set host [snake [dict get $by_clock host_clk] $strip]
-set adc [settle_end [snake [dict get $by_clock adc_clk] $strip]]
+set adc [end_on [snake [dict get $by_clock adc_clk] $strip] [dict get $chain_ends adc_clk]]
 set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_host_adc]
 lassign [[lindex $host end] getLocation] x y
 $latch setLocation $x $y

@@ -14,11 +14,13 @@ class RxConfig:
     t2: int = 90000
     tolerance: int = 32
     nco: int = 0x40000000
+    nco_restart: int = 0
 
     def taken(self):
         gates = self.gates & 0x1FF
         return RxConfig(gates=1 if gates == 0 else min(gates, 256), t1=self.t1 & 0x1FFFF,
-                        t2=self.t2 & 0x1FFFF, tolerance=self.tolerance & 0x3FF, nco=self.nco & 0xFFFFFFFF)
+                        t2=self.t2 & 0x1FFFF, tolerance=self.tolerance & 0x3FF, nco=self.nco & 0xFFFFFFFF,
+                        nco_restart=self.nco_restart & 1)
 
 
 class Framer:

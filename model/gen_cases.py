@@ -19,6 +19,10 @@ ANY_LINE = "E" * 20
 RX_RESET = 1
 PROC_RESET = 2
 BIST = 4
+NCO_WRITE = 8
+# NCO_FREQ written during a flagged interval alternates between the
+# scenario's value and this one
+NCO_ALTERNATE = 0x0ABCDEF1
 # BIST with three lanes: 8 ports of 512 words and 6 of 256, plus margin
 BIST_SAMPLES = 48000
 CORE_PER_SAMPLE = 1.2
@@ -38,7 +42,8 @@ def simulate(scenario):
     completed dwell.  events: (interval index, time) of every proc_reset or
     BIST.
     """
-    registers = RxConfig(scenario.gates, scenario.t1, scenario.t2, scenario.tolerance, scenario.nco)
+    registers = RxConfig(scenario.gates, scenario.t1, scenario.t2, scenario.tolerance, scenario.nco,
+                         scenario.nco_restart)
     passes = lane.clamp_passes(scenario.passes)
     notch = scenario.notch & 1
     framer = Framer(registers)
@@ -49,6 +54,8 @@ def simulate(scenario):
     time = 0
     doppler = 0
     current = None
+    # NCO phase at the current sync, None while the framer hunts
+    nco_phase = None
     pulses = scenario.pulses
     for k in range(len(pulses) + 1):
         interval = None
@@ -59,11 +66,17 @@ def simulate(scenario):
                 # the pulse's gates are written while its interval runs
                 config = framer.config
                 count = min(interval, 100 * config.gates)
-                samples = pulse_samples(scenario, k - 1, doppler, count)
-                for g, (i, q) in enumerate(receiver.pulse_gates(samples, config.nco, config.gates)):
+                # a transmitter that restarts its IF at every trigger starts each pulse at 0
+                carrier = 0 if scenario.tx_restart else scenario.nco * time
+                samples = pulse_samples(scenario, k - 1, doppler, count, carrier_start=carrier)
+                gates = receiver.pulse_gates(samples, config.nco, config.gates, phase_start=nco_phase)
+                for g, (i, q) in enumerate(gates):
                     memory.write(current, g, pack_iq(i, q))
+            if nco_phase is not None:
+                nco_phase = (nco_phase + interval * framer.config.nco) & 0xFFFFFFFF
             if previous.flags & (RX_RESET | BIST):
                 framer.rx_reset()
+                nco_phase = None
             if previous.flags & (PROC_RESET | BIST):
                 events.append((k - 1, time))
                 memory.proc_reset()
@@ -74,6 +87,12 @@ def simulate(scenario):
                 memory.clobber()
             time += interval
             doppler += previous.slots
+        if k > 0 and pulses[k - 1].flags & NCO_WRITE:
+            registers.nco ^= NCO_ALTERNATE
+        # the phase restarts at the sync leaving HUNT, and at every sync
+        # while the copy of NCO_MODE.RESTART in force before it is 1
+        if (nco_phase is None or framer.config.nco_restart) and k < len(pulses):
+            nco_phase = 0
         current, happened = framer.sync(interval)
         for event in happened:
             if event[0] != "done":
@@ -146,7 +165,7 @@ def expected_lines(scenario, lanes=1):
 def params_words(scenario, expected_count):
     s = scenario
     out = [MAGIC, s.gates, s.t1, s.t2, s.tolerance, s.nco, s.passes, s.notch, s.seed, s.noise,
-           len(s.targets)]
+           s.nco_restart | s.tx_restart << 1, len(s.targets)]
     for t in s.targets:
         out += [t.low, t.high, t.amplitude, t.delta, t.phase]
     out.append(len(s.pulses))

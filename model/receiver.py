@@ -25,17 +25,17 @@ SINE10 = [sine10(p) for p in range(1024)]
 COSINE10 = [SINE10[(p + 256) & 1023] for p in range(1024)]
 
 
-def pulse_gates(samples, nco_freq, gates, cic_out=None):
+def pulse_gates(samples, nco_freq, gates, cic_out=None, phase_start=0):
     """Gate samples (y_I, y_Q) of one pulse.
 
-    samples[0] is the sync sample.  Only gates whose last sample is present
-    are formed, at most `gates` of them.
+    samples[0] is the sync sample, mixed at NCO phase `phase_start`.  Only
+    gates whose last sample is present are formed, at most `gates` of them.
     """
     count = min(len(samples) // SAMPLES_PER_GATE, gates)
     nco_freq &= 0xFFFFFFFF
     cos = COSINE10
     sin = SINE10
-    phase = 0
+    phase = phase_start & 0xFFFFFFFF
     # integrators grow without wrapping here and are reduced mod 2^35 in the
     # comb, which gives the same residues as 35-bit wrapping registers
     a1 = a2 = a3 = a4 = 0

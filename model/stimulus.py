@@ -34,6 +34,8 @@ class Scenario:
     notch: int = 1
     seed: int = 1
     noise: int = 0
+    nco_restart: int = 0
+    tx_restart: int = 0
     targets: list = field(default_factory=list)
     pulses: list = field(default_factory=list)
 
@@ -42,7 +44,8 @@ class ScenarioError(ValueError):
     pass
 
 
-SCALARS = ("gates", "t1", "t2", "tolerance", "nco", "passes", "notch", "seed", "noise")
+SCALARS = ("gates", "t1", "t2", "tolerance", "nco", "passes", "notch", "seed", "noise", "nco_restart",
+           "tx_restart")
 
 
 def parse_scenario(text, name="scenario"):
@@ -85,6 +88,7 @@ def check_scenario(s, name):
         need(0 <= getattr(s, key) <= MASK32, f"{key} is not a 32-bit value")
     need(s.seed != 0, "seed must be nonzero")
     need(0 <= s.noise <= 1024, f"noise {s.noise} outside 0..1024")
+    need(s.nco_restart in (0, 1) and s.tx_restart in (0, 1), "nco_restart and tx_restart are 0 or 1")
     need(len(s.targets) <= 4, "more than 4 targets")
     for t in s.targets:
         need(0 <= t.low <= t.high <= 256, f"target gates {t.low}..{t.high} out of order or range")
@@ -94,11 +98,15 @@ def check_scenario(s, name):
     for p in s.pulses:
         need(1 <= p.interval <= MASK32, f"pulse interval {p.interval} must be 1 or more")
         need(0 <= p.slots <= 255, f"pulse slots {p.slots} outside 0..255")
-        need(0 <= p.flags <= 7, f"pulse flags {p.flags} outside 0..7")
+        need(0 <= p.flags <= 15, f"pulse flags {p.flags} outside 0..15")
 
 
-def pulse_samples(scenario, k, doppler_time, count):
-    """The first `count` ADC samples of pulse k (n = 0 is the sync sample)."""
+def pulse_samples(scenario, k, doppler_time, count, carrier_start=0):
+    """The first `count` ADC samples of pulse k (n = 0 is the sync sample).
+
+    The transmitter's IF runs on without a break, so its phase at the sync
+    sample is `carrier_start`, the phase it has reached since the stream began.
+    """
     nco = scenario.nco & MASK32
     state = (scenario.seed ^ (k * GOLDEN)) & MASK32 or 1
     amplitude = scenario.noise
@@ -106,7 +114,7 @@ def pulse_samples(scenario, k, doppler_time, count):
                for t in scenario.targets if t.amplitude]
     cos = COSINE10
     out = []
-    carrier = 0
+    carrier = carrier_start & MASK32
     for n in range(count):
         state ^= (state << 13) & MASK32
         state ^= state >> 17

@@ -263,6 +263,36 @@ def test_receiver_stream():
     assert [len([s for s in seen if s[0] == k]) for k in range(4)] == [4, 8, 1, 7]
 
 
+def clutter_phases(nco_restart, tx_restart, intervals, nco=0x3A5E2C17):
+    """Phase of a fixed target in gate 3 over successive pulses."""
+    scenario = Scenario(gates=4, nco=nco, noise=0, targets=[Target(0, 4, 4000, 0, 0x1000_0000)])
+    phases = []
+    time_samples = 0
+    nco_phase = 0
+    for k, interval in enumerate(intervals):
+        if nco_restart:
+            nco_phase = 0
+        carrier = 0 if tx_restart else nco * time_samples
+        samples = pulse_samples(scenario, k, 0, 400, carrier_start=carrier)
+        i, q = receiver.pulse_gates(samples, nco, 4, phase_start=nco_phase)[3]
+        phases.append(math.atan2(q, i))
+        nco_phase = (nco_phase + interval * nco) & 0xFFFFFFFF
+        time_samples += interval
+    spread = max(abs(math.remainder(a - phases[0], 2 * math.pi)) for a in phases)
+    return math.degrees(spread)
+
+
+def test_nco_phase_continuity():
+    # intervals one sample off a nominal 500 / 750, which hold a fractional
+    # number of NCO cycles; fixed clutter must keep its phase when the NCO
+    # and the transmitter's IF agree on whether they run on or restart
+    intervals = [499, 751] * 4
+    assert clutter_phases(0, 0, intervals) < 1.0
+    assert clutter_phases(1, 1, intervals) < 1.0
+    assert clutter_phases(1, 0, intervals) > 30.0
+    assert clutter_phases(0, 1, intervals) > 30.0
+
+
 def test_framer():
     registers = RxConfig(gates=4, t1=1000, t2=1500, tolerance=2)
     framer = Framer(registers)

@@ -14,6 +14,7 @@ module ac_est #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             clear,
     input  wire             scan_en,
 
     input  wire             ld_valid,
@@ -127,12 +128,9 @@ module ac_est #(
     wire active = ld_valid | (op_target != TO_NONE) | (sq_target != TO_NONE) |
                   est_valid | (state != IDLE) | acc_valid | acc_release;
 
-    // The clock also runs while reset is low, so every register behind the
-    // gate takes its reset value even when reset was low from power-up and
-    // made no edge, as simulations start.
     clock_gate estimator_gate (
         .clk(clk),
-        .enable(active | ~rst_n),
+        .enable(active | clear),
         .test_enable(scan_en),
         .gated_clk(gclk)
     );
@@ -161,23 +159,31 @@ module ac_est #(
     wire pair_first = (pulse == 4'd1) | (pulse == 4'd2);
 
     always @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             state <= IDLE;
+        else if (clear)
+            state <= IDLE;
+        else if (take)
+            state <= SQUARE;
+        else if (issue) begin
+            if (state == IM_MINUS || (state == SQUARE && pulse == 4'd0))
+                state <= IDLE;
+            else
+                state <= state + 3'd1;
+        end
+    end
+
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
             current <= 32'd0;
             previous <= 32'd0;
             pulse <= 4'd0;
             last <= 1'b0;
         end else if (take) begin
-            state <= SQUARE;
             previous <= current;
             current <= est_data;
             pulse <= est_pulse;
             last <= est_last;
-        end else if (issue) begin
-            if (state == IM_MINUS || (state == SQUARE && pulse == 4'd0))
-                state <= IDLE;
-            else
-                state <= state + 3'd1;
         end
     end
 
@@ -198,48 +204,55 @@ module ac_est #(
     wire [16:0] raw0 = load_transfer ? {ld_data[31], ld_data[31:16]} : (state == SQUARE) ? c : lag0;
     wire [16:0] raw1 = load_transfer ? {ld_data[15], ld_data[15:0]} : (state == SQUARE) ? d : lag1;
 
+    // The end marks raise acc_valid and push a queue entry, so they are
+    // cleared with the targets.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             op_target <= TO_NONE;
+            op_end <= 1'b0;
+        end else if (clear) begin
+            op_target <= TO_NONE;
+            op_end <= 1'b0;
+        end else if (load_transfer) begin
+            op_target <= TO_PU;
+            op_end <= ld_last;
+        end else if (issue) begin
+            op_end <= 1'b0;
+            case (state)
+                SQUARE:   op_target <= TO_R0;
+                RE_PLUS,
+                RE_MINUS: op_target <= to_r1 ? TO_R1_RE : TO_R2_RE;
+                IM_PLUS:  op_target <= to_r1 ? TO_R1_IM : TO_R2_IM;
+                default: begin
+                    op_target <= to_r1 ? TO_R1_IM : TO_R2_IM;
+                    op_end <= last;
+                end
+            endcase
+        end else begin
+            op_target <= TO_NONE;
+            op_end <= 1'b0;
+        end
+    end
+
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
             op_clear <= 1'b0;
             op_sub <= 1'b0;
-            op_end <= 1'b0;
             op0 <= 17'd0;
             op1 <= 17'd0;
         end else begin
-            op_target <= TO_NONE;
             op_clear <= 1'b0;
             op_sub <= 1'b0;
-            op_end <= 1'b0;
             if (load_transfer) begin
-                op_target <= TO_PU;
                 op_clear <= ld_first;
-                op_end <= ld_last;
                 op0 <= raw0;
                 op1 <= raw1;
             end else if (issue) begin
                 case (state)
-                    SQUARE: begin
-                        op_target <= TO_R0;
-                        op_clear <= (pulse == 4'd0);
-                    end
-                    RE_PLUS: begin
-                        op_target <= to_r1 ? TO_R1_RE : TO_R2_RE;
-                        op_clear <= pair_first;
-                    end
-                    RE_MINUS: begin
-                        op_target <= to_r1 ? TO_R1_RE : TO_R2_RE;
-                        op_sub <= 1'b1;
-                    end
-                    IM_PLUS: begin
-                        op_target <= to_r1 ? TO_R1_IM : TO_R2_IM;
-                        op_clear <= pair_first;
-                    end
-                    default: begin
-                        op_target <= to_r1 ? TO_R1_IM : TO_R2_IM;
-                        op_sub <= 1'b1;
-                        op_end <= last;
-                    end
+                    SQUARE:   op_clear <= (pulse == 4'd0);
+                    RE_PLUS,
+                    IM_PLUS:  op_clear <= pair_first;
+                    default:  op_sub <= 1'b1;
                 endcase
                 op0 <= raw0;
                 op1 <= raw1;
@@ -251,16 +264,25 @@ module ac_est #(
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             sq_target <= TO_NONE;
+            sq_end <= 1'b0;
+        end else if (clear) begin
+            sq_target <= TO_NONE;
+            sq_end <= 1'b0;
+        end else begin
+            sq_target <= op_target;
+            sq_end <= op_end;
+        end
+    end
+
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
             sq_clear <= 1'b0;
             sq_sub <= 1'b0;
-            sq_end <= 1'b0;
             sq0 <= 33'd0;
             sq1 <= 33'd0;
         end else begin
-            sq_target <= op_target;
             sq_clear <= op_clear;
             sq_sub <= op_sub;
-            sq_end <= op_end;
             if (op_target != TO_NONE) begin
                 sq0 <= square(op0);
                 sq1 <= square(op1);
@@ -315,14 +337,6 @@ module ac_est #(
             r1_im4 <= 38'd0;
             r2_re4 <= 38'd0;
             r2_im4 <= 38'd0;
-            queue_write <= {LANES{1'b0}};
-            queue_read <= {LANES{1'b0}};
-            result_lane <= 2'd0;
-            hold <= 1'b0;
-            acc_valid <= 1'b0;
-            pu_out <= 36'd0;
-            acc_gate <= 8'd0;
-            acc_dwell <= 8'd0;
         end else begin
             case (sq_target)
                 TO_PU:    pu_sum <= sum[35:0];
@@ -333,19 +347,32 @@ module ac_est #(
                 TO_R2_IM: r2_im4 <= sum;
                 default:  ;
             endcase
+        end
+    end
 
+    // The queue entry leaves with the last pulse, because the lane may
+    // load its next gate before the sums are handed on.
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_write <= {LANES{1'b0}};
+            queue_read <= {LANES{1'b0}};
+            result_lane <= 2'd0;
+            hold <= 1'b0;
+            acc_valid <= 1'b0;
+        end else if (clear) begin
+            queue_write <= {LANES{1'b0}};
+            queue_read <= {LANES{1'b0}};
+            result_lane <= 2'd0;
+            hold <= 1'b0;
+            acc_valid <= 1'b0;
+        end else begin
             if (push)
                 queue_write[meta_lane] <= ~queue_write[meta_lane];
 
-            // The queue entry leaves with the last pulse, because the lane may
-            // load its next gate before the sums are handed on.
             if (pop) begin
                 queue_read[result_lane] <= ~queue_read[result_lane];
                 result_lane <= (result_lane == LANES - 1) ? 2'd0 : result_lane + 2'd1;
                 hold <= 1'b1;
-                pu_out <= queue_pu[pop_slot];
-                acc_gate <= queue_gate[pop_slot];
-                acc_dwell <= queue_dwell[pop_slot];
             end
 
             if (sq_end && sq_target != TO_PU)
@@ -355,6 +382,18 @@ module ac_est #(
                 acc_valid <= 1'b0;
             if (acc_release)
                 hold <= 1'b0;
+        end
+    end
+
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            pu_out <= 36'd0;
+            acc_gate <= 8'd0;
+            acc_dwell <= 8'd0;
+        end else if (pop) begin
+            pu_out <= queue_pu[pop_slot];
+            acc_gate <= queue_gate[pop_slot];
+            acc_dwell <= queue_dwell[pop_slot];
         end
     end
 

@@ -9,7 +9,9 @@ module adc_capture (
     input  wire        adc_sync,
 
     input  wire        core_clk,
-    input  wire        rx_rst_n,
+    input  wire        core_rst_n,
+    input  wire        fifo_rst_n,
+    input  wire        clear,
     input  wire        test_mode,
     input  wire        test_rst_n,
 
@@ -54,7 +56,7 @@ module adc_capture (
         .wr_ready(fifo_wr_ready),
         .wr_free(),
         .rd_clk(core_clk),
-        .rd_rst_n(rx_rst_n),
+        .rd_rst_n(fifo_rst_n),
         .rd_valid(fifo_rd_valid),
         .rd_data(fifo_rd_data),
         .rd_ready(1'b1)
@@ -79,23 +81,30 @@ module adc_capture (
 
     sync_cell running_sync (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(fifo_rst_n),
         .d(adc_side_ready),
         .q(adc_running)
     );
 
     // sample out
-    always @(posedge core_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    // The FIFO's read side is reset asynchronously while the clear is up, so
+    // nothing is taken from it then.
+    wire take = fifo_rd_valid & ~clear;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
             sample_valid <= 1'b0;
+        else
+            sample_valid <= take;
+    end
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             sample_data <= 14'd0;
             sample_sync <= 1'b0;
-        end else begin
-            sample_valid <= fifo_rd_valid;
-            if (fifo_rd_valid) begin
-                sample_data <= fifo_rd_data[13:0];
-                sample_sync <= fifo_rd_data[14];
-            end
+        end else if (take) begin
+            sample_data <= fifo_rd_data[13:0];
+            sample_sync <= fifo_rd_data[14];
         end
     end
 

@@ -10,7 +10,7 @@
 module cf_lane (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        mem_rst_n,
+    input  wire        clear,
     input  wire        scan_en,
 
     // load port
@@ -54,8 +54,8 @@ module cf_lane (
     // the clock runs on for two cycles after it.
     reg [1:0] bist_hold;
 
-    always @(posedge clk or negedge mem_rst_n) begin
-        if (!mem_rst_n)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             bist_hold <= 2'b00;
         else
             bist_hold <= {bist_hold[0], bist_en_a | bist_en_b};
@@ -69,7 +69,7 @@ module cf_lane (
 
     clock_gate lane_gate (
         .clk(clk),
-        .enable(lane_enable | ~rst_n | ~mem_rst_n),
+        .enable(lane_enable | clear),
         .test_enable(scan_en),
         .gated_clk(lane_clk)
     );
@@ -109,18 +109,16 @@ module cf_lane (
             load_region <= 1'b0;
             run_region <= 1'b0;
             loading <= 1'b0;
-            last_pass_0 <= 2'd0;
-            last_pass_1 <= 2'd0;
-            notch_width <= 2'b00;
+        end else if (clear) begin
+            in_use <= 2'b00;
+            ready <= 2'b00;
+            load_region <= 1'b0;
+            run_region <= 1'b0;
+            loading <= 1'b0;
         end else begin
             if (load_fire & ld_first) begin
                 loading <= 1'b1;
                 in_use[load_region] <= 1'b1;
-                notch_width[load_region] <= ld_notch;
-                if (load_region)
-                    last_pass_1 <= ld_last_pass;
-                else
-                    last_pass_0 <= ld_last_pass;
             end
             if (load_fire & ld_last) begin
                 loading <= 1'b0;
@@ -136,17 +134,36 @@ module cf_lane (
         end
     end
 
+    always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_pass_0 <= 2'd0;
+            last_pass_1 <= 2'd0;
+            notch_width <= 2'b00;
+        end else if (load_fire & ld_first) begin
+            notch_width[load_region] <= ld_notch;
+            if (load_region)
+                last_pass_1 <= ld_last_pass;
+            else
+                last_pass_0 <= ld_last_pass;
+        end
+    end
+
     // port A write register
     reg [7:0]  wr_addr;
     reg [31:0] wr_data;
 
     always @(posedge lane_clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             wr_en <= 1'b0;
+        else
+            wr_en <= (cw_valid | notch_wr_valid | load_fire) & ~clear;
+    end
+
+    always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
             wr_addr <= 8'd0;
             wr_data <= 32'd0;
         end else begin
-            wr_en <= cw_valid | notch_wr_valid | load_fire;
             if (cw_valid) begin
                 wr_addr <= cw_addr;
                 wr_data <= cmac_result;
@@ -175,6 +192,9 @@ module cf_lane (
         if (!rst_n) begin
             busy <= 1'b0;
             gate_count <= 16'd0;
+        end else if (clear) begin
+            busy <= 1'b0;
+            gate_count <= 16'd0;
         end else if (gate_begin) begin
             busy <= 1'b1;
             gate_count <= 16'd1;
@@ -191,11 +211,11 @@ module cf_lane (
     wire [31:0] a_dout;
     wire [31:0] b_dout;
 
-    // The store stays out of the processing reset, which BIST holds while it
-    // tests the macro through this wrapper.
+    // The store takes no clear, since BIST holds the processing clear while
+    // it tests the macro through this wrapper.
     lane_sram store (
         .clk(lane_clk),
-        .rst_n(mem_rst_n),
+        .rst_n(rst_n),
         .a_men(wr_en),
         .a_wen(wr_en),
         .a_ren(1'b0),
@@ -231,6 +251,7 @@ module cf_lane (
     cf_seq seq (
         .clk(lane_clk),
         .rst_n(rst_n),
+        .clear(clear),
         .start(start),
         .start_region(run_region),
         .start_last_pass(run_region ? last_pass_1 : last_pass_0),
@@ -270,6 +291,7 @@ module cf_lane (
     cf_notch notch (
         .clk(lane_clk),
         .rst_n(rst_n),
+        .clear(clear),
         .width(notch_take_width),
         .data(b_dout),
         .take_left(notch_left),

@@ -10,6 +10,7 @@
 module cf_notch (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
 
     input  wire        width,
     input  wire [31:0] data,
@@ -30,22 +31,29 @@ module cf_notch (
     reg [1:0]  step;
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            step <= 2'd0;
+        else if (clear)
+            step <= 2'd0;
+        else if (take_right)
+            step <= width ? 2'd2 : 2'd0;
+        else if (step == 2'd2)
+            step <= 2'd3;
+        else
+            step <= 2'd0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             left <= 32'd0;
             right <= 32'd0;
             centre_q <= 6'd0;
-            step <= 2'd0;
         end else begin
             if (take_left)
                 left <= data;
             if (take_right) begin
                 right <= data;
                 centre_q <= centre;
-                step <= width ? 2'd2 : 2'd0;
-            end else if (step == 2'd2) begin
-                step <= 2'd3;
-            end else begin
-                step <= 2'd0;
             end
         end
     end

@@ -12,6 +12,7 @@
 module cf_seq (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
 
     // gate start from the input regions
     input  wire        start,
@@ -385,11 +386,27 @@ module cf_seq (
     // counters and phases
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= IDLE;
-            pass <= 2'd0;
             last_pass <= 2'd0;
             notch_q <= 1'b0;
             region <= 1'b0;
+        end else if ((phase == IDLE) & start) begin
+            last_pass <= start_last_pass;
+            notch_q <= start_notch;
+            region <= start_region;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= IDLE;
+            pass <= 2'd0;
+            count_dft <= 3'd0;
+            count_out <= 3'd0;
+            count_term <= 4'd0;
+            out_done <= 1'b0;
+        end else if (clear) begin
+            phase <= IDLE;
+            pass <= 2'd0;
             count_dft <= 3'd0;
             count_out <= 3'd0;
             count_term <= 4'd0;
@@ -398,9 +415,6 @@ module cf_seq (
             if (start) begin
                 phase <= WIN;
                 pass <= 2'd0;
-                last_pass <= start_last_pass;
-                notch_q <= start_notch;
-                region <= start_region;
             end
             count_dft <= 3'd0;
             count_out <= 3'd0;
@@ -469,15 +483,34 @@ module cf_seq (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_en <= 1'b0;
+            write_pipe <= 6'd0;
+            left_pipe <= 3'd0;
+            right_pipe <= 3'd0;
+            result_pipe <= 3'd0;
+        end else if (clear) begin
+            rd_en <= 1'b0;
+            write_pipe <= 6'd0;
+            left_pipe <= 3'd0;
+            right_pipe <= 3'd0;
+            result_pipe <= 3'd0;
+        end else begin
+            rd_en <= issue;
+            write_pipe <= {write_pipe[5:1], issue_term & last};
+            left_pipe <= {left_pipe[2:1], issue & take_left};
+            right_pipe <= {right_pipe[2:1], issue & take_right};
+
+            // a rewind drops the results still in flight
+            result_pipe <= {result_pipe[2:1] & {2{!rewind}}, issue & take_result & !rewind};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             rd_addr <= 8'd0;
             p1_code <= 7'd0;
             p2_code <= 7'd0;
             coef <= 32'd0;
             first_pipe <= 5'd0;
-            write_pipe <= 6'd0;
-            left_pipe <= 3'd0;
-            right_pipe <= 3'd0;
-            result_pipe <= 3'd0;
             for (k = 1; k <= 6; k = k + 1) begin
                 mode_pipe[k] <= 2'd0;
                 addr_pipe[k] <= 8'd0;
@@ -485,14 +518,12 @@ module cf_seq (
             for (k = 1; k <= 3; k = k + 1)
                 tag_pipe[k] <= 6'd0;
         end else begin
-            rd_en <= issue;
             rd_addr <= addr;
             p1_code <= code;
             p2_code <= p1_code;
             coef <= twiddle(p2_code);
 
             first_pipe <= {first_pipe[3:0], issue_term & first};
-            write_pipe <= {write_pipe[5:1], issue_term & last};
             mode_pipe[1] <= mode;
             addr_pipe[1] <= write_addr;
             for (k = 2; k <= 6; k = k + 1) begin
@@ -500,14 +531,9 @@ module cf_seq (
                 addr_pipe[k] <= addr_pipe[k-1];
             end
 
-            left_pipe <= {left_pipe[2:1], issue & take_left};
-            right_pipe <= {right_pipe[2:1], issue & take_right};
             tag_pipe[1] <= tag;
             tag_pipe[2] <= tag_pipe[1];
             tag_pipe[3] <= tag_pipe[2];
-
-            // a rewind drops the results still in flight
-            result_pipe <= {result_pipe[2:1] & {2{!rewind}}, issue & take_result & !rewind};
         end
     end
 
@@ -525,16 +551,23 @@ module cf_seq (
 
     // result register
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             out_valid <= 1'b0;
+        else if (clear)
+            out_valid <= 1'b0;
+        else if (result_arrives & out_free)
+            out_valid <= 1'b1;
+        else if (out_ready)
+            out_valid <= 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_pulse <= 4'd0;
             out_data <= 32'd0;
         end else if (result_arrives & out_free) begin
-            out_valid <= 1'b1;
             out_pulse <= result_tag;
             out_data <= rd_data;
-        end else if (out_ready) begin
-            out_valid <= 1'b0;
         end
     end
 
@@ -547,6 +580,9 @@ module cf_seq (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            turn_open <= 1'b0;
+            turn_cycles <= 4'd0;
+        end else if (clear) begin
             turn_open <= 1'b0;
             turn_cycles <= 4'd0;
         end else if (i2_last_read) begin

@@ -20,7 +20,6 @@ module cfg_regs #(
     output reg  [31:0]           rsp_data,
     input  wire                  rsp_ready,
 
-    input  wire                  dwell_started,
     input  wire                  dwell_dropped,
     input  wire                  dwell_accepted,
     input  wire                  dwell_overrun,
@@ -45,6 +44,7 @@ module cfg_regs #(
     output reg  [16:0]           cfg_t2,
     output reg  [9:0]            cfg_tolerance,
     output reg  [31:0]           cfg_nco_freq,
+    output reg                   cfg_nco_restart,
     output reg  [2:0]            cfg_passes,
     output reg                   cfg_notch
 );
@@ -63,6 +63,7 @@ module cfg_regs #(
     localparam [7:0] ADDR_RX_ERRORS = 8'h0B;
     localparam [7:0] ADDR_CYCLES = 8'h0C;
     localparam [7:0] ADDR_CONFIG = 8'h0D;
+    localparam [7:0] ADDR_NCO_MODE = 8'h0E;
 
     localparam [31:0] CHIP_ID = 32'h52535001;
 
@@ -75,7 +76,7 @@ module cfg_regs #(
     wire lane_row = (cmd_addr[7:3] == 5'b00010) & (cmd_addr[1:0] != 2'b11);
     wire lane_busy_row = lane_row & ~cmd_addr[2];
 
-    wire in_map = (cmd_addr <= ADDR_CONFIG) | lane_row;
+    wire in_map = (cmd_addr <= ADDR_NCO_MODE) | lane_row;
     wire read_only = (cmd_addr == ADDR_ID) | (cmd_addr == ADDR_DWELLS) | (cmd_addr == ADDR_CYCLES) | (cmd_addr == ADDR_CONFIG) | lane_busy_row;
     wire writable = in_map & ~read_only;
 
@@ -103,6 +104,7 @@ module cfg_regs #(
             cfg_t2 <= 17'd90000;
             cfg_tolerance <= 10'd32;
             cfg_nco_freq <= 32'h40000000;
+            cfg_nco_restart <= 1'b0;
             cfg_passes <= 3'd4;
             cfg_notch <= 1'b1;
         end else if (do_write) begin
@@ -116,6 +118,7 @@ module cfg_regs #(
                 ADDR_T2_COUNT: cfg_t2 <= cmd_data[16:0];
                 ADDR_TOLERANCE: cfg_tolerance <= cmd_data[9:0];
                 ADDR_NCO_FREQ: cfg_nco_freq <= cmd_data;
+                ADDR_NCO_MODE: cfg_nco_restart <= cmd_data[0];
                 ADDR_PASSES: cfg_passes <= cmd_data[2:0];
                 ADDR_NOTCH_WIDTH: cfg_notch <= cmd_data[0];
                 default: ;
@@ -160,30 +163,6 @@ module cfg_regs #(
             bist_start <= pin_rise | (write_ctrl & cmd_data[2]);
     end
 
-    // rx reset against a started dwell
-    // The receiver is reset in the cycle after the hold rises, so the dwell
-    // state is taken from the cycle before. A drop that rx_pulse reported in
-    // that cycle is already counted.
-    wire rx_hold = ctrl_rx_reset | bist_busy;
-    reg  rx_hold_last;
-    reg  started_last;
-    reg  dropped_last;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rx_hold_last <= 1'b0;
-            started_last <= 1'b0;
-            dropped_last <= 1'b0;
-        end else begin
-            rx_hold_last <= rx_hold;
-            started_last <= dwell_started;
-            dropped_last <= dwell_dropped;
-        end
-    end
-
-    wire reset_drop = rx_hold & ~rx_hold_last & started_last & ~dropped_last;
-    wire drop_event = dwell_dropped | reset_drop;
-
     // STATUS sticky bits, a new event wins over the clear
     reg status_dropped;
     reg status_overrun;
@@ -193,7 +172,7 @@ module cfg_regs #(
             status_dropped <= 1'b0;
             status_overrun <= 1'b0;
         end else begin
-            status_dropped <= drop_event | (status_dropped & ~(write_status & cmd_data[0]));
+            status_dropped <= dwell_dropped | (status_dropped & ~(write_status & cmd_data[0]));
             status_overrun <= dwell_overrun | (status_overrun & ~(write_status & cmd_data[1]));
         end
     end
@@ -211,7 +190,7 @@ module cfg_regs #(
             dwells_dropped <= 16'd0;
         end else begin
             dwells_accepted <= dwells_accepted + {15'd0, dwell_accepted};
-            dwells_dropped <= dwells_dropped + {15'd0, drop_event} + {15'd0, dwell_overrun};
+            dwells_dropped <= dwells_dropped + {15'd0, dwell_dropped} + {15'd0, dwell_overrun};
         end
     end
 
@@ -294,6 +273,7 @@ module cfg_regs #(
             ADDR_RX_ERRORS: read_value = {16'd0, rx_errors};
             ADDR_CYCLES: read_value = cycles;
             ADDR_CONFIG: read_value = LANES;
+            ADDR_NCO_MODE: read_value = {31'd0, cfg_nco_restart};
             8'h10: read_value = lane_busy_count[0];
             8'h11: read_value = lane_busy_count[1];
             8'h12: read_value = lane_busy_count[2];

@@ -9,6 +9,7 @@ module lane_sched #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                clear,
 
     input  wire [LANES-1:0]    lane_free,
     input  wire                gate_taken,
@@ -35,6 +36,9 @@ module lane_sched #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            load_lane <= 2'd0;
+            result_lane <= 2'd0;
+        end else if (clear) begin
             load_lane <= 2'd0;
             result_lane <= 2'd0;
         end else begin

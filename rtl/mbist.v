@@ -38,9 +38,15 @@ module mbist #(
     localparam [2:0] RUN = 3'd2;
     localparam [2:0] CLOSE = 3'd3;
     localparam [2:0] SHUT = 3'd4;
+    localparam [2:0] WAIT = 3'd5;
 
     // cycles of idle bus around each enable change
     localparam [2:0] SETTLE = 3'd3;
+
+    // The rx and proc clears take effect two edges after busy rises, and a
+    // functional access can reach a macro at that edge, so the first port
+    // opens two cycles later than the bus settling alone would need.
+    localparam [2:0] CLEAR_WAIT = 3'd1;
 
     reg [2:0] phase;
     reg [2:0] settle;
@@ -80,14 +86,21 @@ module mbist #(
             busy <= 1'b1;
             done <= 1'b0;
             pass <= 1'b0;
-            phase <= OPEN;
-            settle <= SETTLE;
+            phase <= WAIT;
+            settle <= CLEAR_WAIT;
             port <= 4'd0;
             element <= 3'd0;
             step <= 1'b0;
             addr <= 9'd0;
         end else begin
             case (phase)
+                WAIT: begin
+                    settle <= settle - 3'd1;
+                    if (settled) begin
+                        phase <= OPEN;
+                        settle <= SETTLE;
+                    end
+                end
                 OPEN: begin
                     settle <= settle - 3'd1;
                     if (settled)

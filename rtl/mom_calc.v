@@ -10,6 +10,7 @@
 module mom_calc (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
     input  wire        scan_en,
 
     input  wire        acc_valid,
@@ -225,12 +226,12 @@ module mom_calc (
     assign mom_valid = (state == DONE);
     assign mom_width = {5'd0, root};
 
-    // clock gate: still between gates, running in reset as in ac_est
+    // clock gate: still between gates
     wire gclk;
 
     clock_gate moment_gate (
         .clk(clk),
-        .enable(acc_valid | (state != IDLE) | ~rst_n),
+        .enable(acc_valid | (state != IDLE) | clear),
         .test_enable(scan_en),
         .gated_clk(gclk)
     );
@@ -275,12 +276,102 @@ module mom_calc (
     wire        root_fits = (root_rem >= {2'b00, root_try});
     wire [14:0] root_left = root_rem - {2'b00, root_try};
 
+    // one more halving before the CORDIC
+    wire scale_down = too_wide(work_re, sticky_re) | too_wide(work_im, sticky_im);
+
+    // sequence
+    // The L() input selects are registered copies of the state, so they are
+    // cleared with it.
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             r1_pass <= 1'b0;
             scaling <= 1'b0;
             count <= 5'd0;
+            log_of_pu <= 1'b1;
+            log_of_r0 <= 1'b0;
+        end else if (clear) begin
+            state <= IDLE;
+            r1_pass <= 1'b0;
+            scaling <= 1'b0;
+            count <= 5'd0;
+            log_of_pu <= 1'b1;
+            log_of_r0 <= 1'b0;
+        end else begin
+            log_of_pu <= ((state == IDLE) & ~acc_valid) | ((state == DONE) & mom_ready);
+            log_of_r0 <= (state == IDLE) & acc_valid;
+            case (state)
+                IDLE: begin
+                    if (acc_valid) begin
+                        r1_pass <= 1'b0;
+                        state <= LOG_R0;
+                    end
+                end
+
+                LOG_R0: state <= POWER;
+                POWER: state <= NORM;
+
+                NORM: begin
+                    if (!scale_down)
+                        state <= START;
+                end
+
+                START: begin
+                    count <= 5'd0;
+                    state <= TURN;
+                end
+
+                TURN: begin
+                    count <= count + 5'd1;
+                    if (count == 5'd15) begin
+                        count <= 5'd0;
+                        if (r1_pass) begin
+                            scaling <= 1'b0;
+                            state <= MULTIPLY;
+                        end else begin
+                            r1_pass <= 1'b1;
+                            state <= NORM;
+                        end
+                    end
+                end
+
+                MULTIPLY: begin
+                    count <= count + 5'd1;
+                    if (count == 5'd23) begin
+                        count <= 5'd0;
+                        if (scaling)
+                            state <= ROOT;
+                        else
+                            state <= LOG_R1;
+                    end
+                end
+
+                LOG_R1: state <= WIDTH;
+
+                WIDTH: begin
+                    scaling <= 1'b1;
+                    state <= MULTIPLY;
+                end
+
+                ROOT: begin
+                    count <= count + 5'd1;
+                    if (count == 5'd10)
+                        state <= DONE;
+                end
+
+                DONE: begin
+                    if (mom_ready)
+                        state <= IDLE;
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    // datapath
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
             shift <= 4'd0;
             sticky_re <= 1'b0;
             sticky_im <= 1'b0;
@@ -300,13 +391,8 @@ module mom_calc (
             mom_clutter <= 16'd0;
             mom_velocity <= 16'd0;
             log_out <= 16'd0;
-            log_of_pu <= 1'b1;
-            log_of_r0 <= 1'b0;
         end else begin
-            // input selects, registered copies of state == IDLE and LOG_R0
             log_out <= log_value(log_in);
-            log_of_pu <= ((state == IDLE) & ~acc_valid) | ((state == DONE) & mom_ready);
-            log_of_r0 <= (state == IDLE) & acc_valid;
             case (state)
                 IDLE: begin
                     if (acc_valid) begin
@@ -314,35 +400,27 @@ module mom_calc (
                         work_im <= acc_r2_im[35:0];
                         mom_gate <= acc_gate;
                         mom_dwell <= acc_dwell;
-                        r1_pass <= 1'b0;
                         shift <= 4'd0;
                         sticky_re <= 1'b0;
                         sticky_im <= 1'b0;
-                        state <= LOG_R0;
                     end
                 end
 
-                LOG_R0: begin
-                    mom_clutter <= log_out;
-                    state <= POWER;
-                end
+                LOG_R0: mom_clutter <= log_out;
 
                 POWER: begin
                     mom_power <= log_out;
                     mom_clutter <= mom_clutter - log_out;
-                    state <= NORM;
                 end
 
                 // scale to 21 bits
                 NORM: begin
-                    if (too_wide(work_re, sticky_re) | too_wide(work_im, sticky_im)) begin
+                    if (scale_down) begin
                         work_re <= {work_re[35], work_re[35:1]};
                         work_im <= {work_im[35], work_im[35:1]};
                         sticky_re <= sticky_re | work_re[0];
                         sticky_im <= sticky_im | work_im[0];
                         shift <= shift + 4'd1;
-                    end else begin
-                        state <= START;
                     end
                 end
 
@@ -352,22 +430,16 @@ module mom_calc (
                     x <= work_re[35] ? -work_re[23:0] : work_re[23:0];
                     y <= work_re[35] ? -work_im[23:0] : work_im[23:0];
                     z <= work_re[35] ? 16'd32768 : 16'd0;
-                    count <= 5'd0;
-                    state <= TURN;
                 end
 
                 TURN: begin
                     x <= x_next;
                     y <= y_next;
                     z <= z_next;
-                    count <= count + 5'd1;
                     if (count == 5'd15) begin
-                        count <= 5'd0;
                         if (r1_pass) begin
                             mom_velocity <= velocity;
                             product <= {16'd0, x_next};
-                            scaling <= 1'b0;
-                            state <= MULTIPLY;
                         end else begin
                             angle2 <= z_next;
                             work_re <= acc_r1_re[35:0];
@@ -375,55 +447,28 @@ module mom_calc (
                             shift <= 4'd0;
                             sticky_re <= 1'b0;
                             sticky_im <= 1'b0;
-                            r1_pass <= 1'b1;
-                            state <= NORM;
                         end
                     end
                 end
 
                 MULTIPLY: begin
                     product <= {partial, product[23:1]};
-                    count <= count + 5'd1;
-                    if (count == 5'd23) begin
-                        count <= 5'd0;
-                        if (scaling) begin
-                            remainder <= 13'd0;
-                            root <= 11'd0;
-                            state <= ROOT;
-                        end else begin
-                            state <= LOG_R1;
-                        end
+                    if (count == 5'd23 && scaling) begin
+                        remainder <= 13'd0;
+                        root <= 11'd0;
                     end
                 end
 
-                LOG_R1: begin
-                    state <= WIDTH;
-                end
-
                 // width operand
-                WIDTH: begin
-                    product <= width_diff[17] ? 40'd0 : {24'd0, width_diff[15:0]};
-                    scaling <= 1'b1;
-                    state <= MULTIPLY;
-                end
+                WIDTH: product <= width_diff[17] ? 40'd0 : {24'd0, width_diff[15:0]};
 
                 ROOT: begin
                     remainder <= root_fits ? root_left[12:0] : root_rem[12:0];
                     root <= {root[9:0], root_fits};
                     product <= {product[37:0], 2'b00};
-                    count <= count + 5'd1;
-                    if (count == 5'd10)
-                        state <= DONE;
                 end
 
-                DONE: begin
-                    if (mom_ready)
-                        state <= IDLE;
-                end
-
-                default: begin
-                    state <= IDLE;
-                end
+                default: ;
             endcase
         end
     end

@@ -29,21 +29,34 @@ module photinia_core #(
     // Scan chains are stitched by the flow, which drives these outputs.
     assign scan_out = 3'b000;
 
-    // resets and test control
-    wire core_rst_n;
-    wire host_rst_n;
-    wire adc_rst_n;
-    wire rx_rst_n;
-    wire proc_rst_n;
-    wire rx_active;
-    wire proc_active;
-    wire gate_test_enable;
-    wire rx_reset_request;
-    wire proc_reset_request;
-    wire adc_running;
-    wire bist_busy;
+    // resets, clears and test control
+    wire             core_rst_n;
+    wire             host_rst_n;
+    wire             adc_rst_n;
+    wire             rx_fifo_rst_n;
+    wire             rx_clear_capture;
+    wire             rx_clear_nco;
+    wire             rx_clear_mixer;
+    wire             rx_clear_cic;
+    wire             rx_clear_cfir;
+    wire             rx_clear_pulse;
+    wire             rx_clear_buffer;
+    wire             proc_clear_buffer;
+    wire             proc_clear_scheduler;
+    wire [LANES-1:0] proc_clear_lane;
+    wire             proc_clear_autocorrelation;
+    wire             proc_clear_moments;
+    wire             rx_active;
+    wire             proc_active;
+    wire             gate_test_enable;
+    wire             rx_reset_request;
+    wire             proc_reset_request;
+    wire             adc_running;
+    wire             bist_busy;
 
-    test_ctrl test_control (
+    test_ctrl #(
+        .LANES(LANES)
+    ) test_control (
         .core_clk(core_clk),
         .host_clk(host_clk),
         .adc_clk(adc_clk),
@@ -57,8 +70,19 @@ module photinia_core #(
         .core_rst_n(core_rst_n),
         .host_rst_n(host_rst_n),
         .adc_rst_n(adc_rst_n),
-        .rx_rst_n(rx_rst_n),
-        .proc_rst_n(proc_rst_n),
+        .rx_fifo_rst_n(rx_fifo_rst_n),
+        .rx_clear_capture(rx_clear_capture),
+        .rx_clear_nco(rx_clear_nco),
+        .rx_clear_mixer(rx_clear_mixer),
+        .rx_clear_cic(rx_clear_cic),
+        .rx_clear_cfir(rx_clear_cfir),
+        .rx_clear_pulse(rx_clear_pulse),
+        .rx_clear_buffer(rx_clear_buffer),
+        .proc_clear_buffer(proc_clear_buffer),
+        .proc_clear_scheduler(proc_clear_scheduler),
+        .proc_clear_lane(proc_clear_lane),
+        .proc_clear_autocorrelation(proc_clear_autocorrelation),
+        .proc_clear_moments(proc_clear_moments),
         .rx_active(rx_active),
         .proc_active(proc_active),
         .clock_gate_test_enable(gate_test_enable)
@@ -70,6 +94,7 @@ module photinia_core #(
     wire [16:0] cfg_t2;
     wire [9:0]  cfg_tolerance;
     wire [31:0] cfg_nco_freq;
+    wire        cfg_nco_restart;
     wire [2:0]  cfg_passes;
     wire        cfg_notch;
 
@@ -84,7 +109,9 @@ module photinia_core #(
         .adc_data(adc_data),
         .adc_sync(adc_sync),
         .core_clk(core_clk),
-        .rx_rst_n(rx_rst_n),
+        .core_rst_n(core_rst_n),
+        .fifo_rst_n(rx_fifo_rst_n),
+        .clear(rx_clear_capture),
         .test_mode(test_mode),
         .test_rst_n(rst_n),
         .sample_valid(sample_valid),
@@ -95,6 +122,8 @@ module photinia_core #(
 
     // receiver
     wire [31:0] nco_freq;
+    wire        nco_restart;
+    wire        hunting;
     wire        nco_valid;
     wire        nco_sync;
     wire [13:0] nco_data;
@@ -103,8 +132,11 @@ module photinia_core #(
 
     rx_nco oscillator (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(rx_clear_nco),
         .freq(nco_freq),
+        .restart(nco_restart),
+        .hunting(hunting),
         .in_valid(sample_valid),
         .in_sync(sample_sync),
         .in_data(sample_data),
@@ -121,7 +153,8 @@ module photinia_core #(
 
     rx_mixer mixer (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(rx_clear_mixer),
         .in_valid(nco_valid),
         .in_sync(nco_sync),
         .in_data(nco_data),
@@ -138,7 +171,8 @@ module photinia_core #(
 
     rx_cic decimator (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(rx_clear_cic),
         .in_valid(mix_valid),
         .in_sync(mix_sync),
         .in_data(mix_data),
@@ -153,7 +187,8 @@ module photinia_core #(
 
     rx_cfir compensation (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(rx_clear_cfir),
         .scan_en(gate_test_enable),
         .in_valid(cic_valid),
         .in_first(cic_first),
@@ -169,20 +204,23 @@ module photinia_core #(
     wire [31:0] wr_data;
     wire        dwell_done;
     wire [8:0]  dwell_gates;
-    wire        dwell_started;
     wire        dwell_dropped;
 
     rx_pulse framer (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(rx_clear_pulse),
         .cfg_gates(cfg_gates),
         .cfg_t1(cfg_t1),
         .cfg_t2(cfg_t2),
         .cfg_tolerance(cfg_tolerance),
         .cfg_nco_freq(cfg_nco_freq),
+        .cfg_nco_restart(cfg_nco_restart),
         .sample_valid(sample_valid),
         .sample_sync(sample_sync),
         .nco_freq(nco_freq),
+        .nco_restart(nco_restart),
+        .hunting(hunting),
         .gate_due(gate_due),
         .gate_valid(gate_valid),
         .gate_data(gate_data),
@@ -192,7 +230,6 @@ module photinia_core #(
         .wr_data(wr_data),
         .dwell_done(dwell_done),
         .dwell_gates(dwell_gates),
-        .dwell_started(dwell_started),
         .dwell_dropped(dwell_dropped)
     );
 
@@ -231,8 +268,8 @@ module photinia_core #(
     ) buffer (
         .clk(core_clk),
         .rst_n(core_rst_n),
-        .rx_rst_n(rx_rst_n),
-        .proc_rst_n(proc_rst_n),
+        .rx_clear(rx_clear_buffer),
+        .proc_clear(proc_clear_buffer),
         .wr_valid(wr_valid),
         .wr_pulse(wr_pulse),
         .wr_gate(wr_gate),
@@ -283,7 +320,8 @@ module photinia_core #(
         .LANES(LANES)
     ) scheduler (
         .clk(core_clk),
-        .rst_n(proc_rst_n),
+        .rst_n(core_rst_n),
+        .clear(proc_clear_scheduler),
         .lane_free(lane_free),
         .gate_taken(gate_taken),
         .next_lane(next_lane),
@@ -310,8 +348,8 @@ module photinia_core #(
         for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin : lane_slot
             cf_lane lane (
                 .clk(core_clk),
-                .rst_n(proc_rst_n),
-                .mem_rst_n(core_rst_n),
+                .rst_n(core_rst_n),
+                .clear(proc_clear_lane[lane_index]),
                 .scan_en(gate_test_enable),
                 .ld_valid(ld_valid & (ld_lane == lane_index)),
                 .ld_pulse(ld_pulse),
@@ -359,7 +397,8 @@ module photinia_core #(
         .LANES(LANES)
     ) autocorrelation (
         .clk(core_clk),
-        .rst_n(proc_rst_n),
+        .rst_n(core_rst_n),
+        .clear(proc_clear_autocorrelation),
         .scan_en(gate_test_enable),
         .ld_valid(ld_valid),
         .ld_lane(ld_lane),
@@ -398,7 +437,8 @@ module photinia_core #(
 
     mom_calc moments (
         .clk(core_clk),
-        .rst_n(proc_rst_n),
+        .rst_n(core_rst_n),
+        .clear(proc_clear_moments),
         .scan_en(gate_test_enable),
         .acc_valid(acc_valid),
         .acc_ready(acc_ready),
@@ -468,7 +508,6 @@ module photinia_core #(
         .rsp_addr(rsp_addr),
         .rsp_data(rsp_data),
         .rsp_ready(rsp_ready),
-        .dwell_started(dwell_started),
         .dwell_dropped(dwell_dropped),
         .dwell_accepted(dwell_accepted),
         .dwell_overrun(dwell_overrun),
@@ -490,6 +529,7 @@ module photinia_core #(
         .cfg_t2(cfg_t2),
         .cfg_tolerance(cfg_tolerance),
         .cfg_nco_freq(cfg_nco_freq),
+        .cfg_nco_restart(cfg_nco_restart),
         .cfg_passes(cfg_passes),
         .cfg_notch(cfg_notch)
     );

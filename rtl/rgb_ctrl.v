@@ -11,8 +11,8 @@ module rgb_ctrl #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
-    input  wire             rx_rst_n,
-    input  wire             proc_rst_n,
+    input  wire             rx_clear,
+    input  wire             proc_clear,
 
     input  wire             wr_valid,
     input  wire [3:0]       wr_pulse,
@@ -57,7 +57,8 @@ module rgb_ctrl #(
     reg  proc_running;
     reg  rd_busy;
     wire read_bank = ~fill_bank;
-    wire reader_free = proc_running & ~rd_busy;
+    // A dwell that completes while the processing clear is up is an overrun.
+    wire reader_free = proc_running & ~rd_busy & ~proc_clear;
     wire swap = dwell_done & reader_free;
 
     always @(posedge clk or negedge rst_n) begin
@@ -81,23 +82,26 @@ module rgb_ctrl #(
     reg        wr_q_high;
     reg [31:0] wr_q_data;
 
-    always @(posedge clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             wr_q_valid <= 1'b0;
+        else
+            wr_q_valid <= wr_valid & ~rx_clear;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             wr_q_bank <= 1'b0;
             wr_q_sram <= 2'd0;
             wr_q_addr <= 9'd0;
             wr_q_high <= 1'b0;
             wr_q_data <= 32'd0;
-        end else begin
-            wr_q_valid <= wr_valid;
-            if (wr_valid) begin
-                wr_q_bank <= fill_bank;
-                wr_q_sram <= wr_pulse[3:2];
-                wr_q_addr <= {wr_gate, wr_pulse[1]};
-                wr_q_high <= wr_pulse[0];
-                wr_q_data <= wr_data;
-            end
+        end else if (wr_valid) begin
+            wr_q_bank <= fill_bank;
+            wr_q_sram <= wr_pulse[3:2];
+            wr_q_addr <= {wr_gate, wr_pulse[1]};
+            wr_q_high <= wr_pulse[0];
+            wr_q_data <= wr_data;
         end
     end
 
@@ -204,39 +208,39 @@ module rgb_ctrl #(
     wire [31:0] beat_data = (side_use && beat[3:0] == 4'd7) ? side : beat_half;
 
     // reader
-    always @(posedge clk or negedge proc_rst_n) begin
-        if (!proc_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             proc_running <= 1'b0;
             rd_busy <= 1'b0;
-            rd_last_gate <= 8'd0;
             rd_gate <= 8'd0;
             rd_dwell <= 8'hff;
-            rd_passes <= 3'd1;
-            rd_notch <= 1'b0;
             gate_active <= 1'b0;
             beat <= 5'd0;
             read0_q <= 1'b0;
             bus_ok <= 1'b0;
             read1_q <= 1'b0;
             side_use <= 1'b0;
-            side <= 32'd0;
             ld_valid <= 1'b0;
-            ld_lane <= 2'd0;
-            ld_pulse <= 4'd0;
-            ld_data <= 32'd0;
-            ld_first <= 1'b0;
-            ld_last <= 1'b0;
+        end else if (proc_clear) begin
+            proc_running <= 1'b0;
+            rd_busy <= 1'b0;
+            rd_gate <= 8'd0;
+            rd_dwell <= 8'hff;
+            gate_active <= 1'b0;
+            beat <= 5'd0;
+            read0_q <= 1'b0;
+            bus_ok <= 1'b0;
+            read1_q <= 1'b0;
+            side_use <= 1'b0;
+            ld_valid <= 1'b0;
         end else begin
             proc_running <= 1'b1;
 
             // new dwell
             if (swap) begin
                 rd_busy <= 1'b1;
-                rd_last_gate <= dwell_gates[7:0] - 8'd1;
                 rd_gate <= 8'd0;
                 rd_dwell <= rd_dwell + 8'd1;
-                rd_passes <= passes_limited;
-                rd_notch <= cfg_notch;
             end
 
             // gate start and end
@@ -245,14 +249,11 @@ module rgb_ctrl #(
             if (start) begin
                 gate_active <= 1'b1;
                 beat <= 5'd0;
-                ld_lane <= next_lane;
             end
             if (read0_q)
                 bus_ok <= 1'b1;
-            if (read1_q) begin
-                side <= bus_word[3][63:32];
+            if (read1_q)
                 side_use <= 1'b1;
-            end
             if (gate_end) begin
                 gate_active <= 1'b0;
                 bus_ok <= 1'b0;
@@ -267,12 +268,39 @@ module rgb_ctrl #(
             if (advance) begin
                 beat <= beat + 5'd1;
                 ld_valid <= 1'b1;
+            end else if (transfer) begin
+                ld_valid <= 1'b0;
+            end
+        end
+    end
+
+    // dwell copy, side word and load bus data
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_last_gate <= 8'd0;
+            rd_passes <= 3'd1;
+            rd_notch <= 1'b0;
+            side <= 32'd0;
+            ld_lane <= 2'd0;
+            ld_pulse <= 4'd0;
+            ld_data <= 32'd0;
+            ld_first <= 1'b0;
+            ld_last <= 1'b0;
+        end else begin
+            if (swap) begin
+                rd_last_gate <= dwell_gates[7:0] - 8'd1;
+                rd_passes <= passes_limited;
+                rd_notch <= cfg_notch;
+            end
+            if (start)
+                ld_lane <= next_lane;
+            if (read1_q)
+                side <= bus_word[3][63:32];
+            if (advance) begin
                 ld_pulse <= {beat[2:1], beat[3], beat[0]};
                 ld_data <= beat_data;
                 ld_first <= (beat[3:0] == 4'd0);
                 ld_last <= (beat[3:0] == 4'd15);
-            end else if (transfer) begin
-                ld_valid <= 1'b0;
             end
         end
     end

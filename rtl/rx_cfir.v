@@ -9,6 +9,7 @@
 module rx_cfir (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
     input  wire        scan_en,
 
     // decimated sample c(m) {I, Q}, first marks m = 0, from rx_cic
@@ -32,14 +33,14 @@ module rx_cfir (
 
     clock_gate line_gate (
         .clk(clk),
-        .enable(in_valid | ~rst_n),
+        .enable(in_valid | clear),
         .test_enable(scan_en),
         .gated_clk(line_clk)
     );
 
     clock_gate work_gate (
         .clk(clk),
-        .enable(start | busy | ~rst_n),
+        .enable(start | busy | clear),
         .test_enable(scan_en),
         .gated_clk(work_clk)
     );
@@ -64,6 +65,9 @@ module rx_cfir (
         if (!rst_n) begin
             depth <= 5'd0;
             position <= 2'd0;
+        end else if (clear) begin
+            depth <= 5'd0;
+            position <= 2'd0;
         end else begin
             if (in_first) begin
                 depth <= 5'd1;
@@ -83,6 +87,10 @@ module rx_cfir (
 
     always @(posedge work_clk or negedge rst_n) begin
         if (!rst_n) begin
+            reading <= 1'b0;
+            read_channel <= 1'b0;
+            tap <= 4'd0;
+        end else if (clear) begin
             reading <= 1'b0;
             read_channel <= 1'b0;
             tap <= 4'd0;
@@ -203,27 +211,41 @@ module rx_cfir (
     always @(posedge work_clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_valid <= 1'b0;
+            term_valid <= 1'b0;
+            product_valid <= 1'b0;
+            sum_done <= 1'b0;
+        end else if (clear) begin
+            fetch_valid <= 1'b0;
+            term_valid <= 1'b0;
+            product_valid <= 1'b0;
+            sum_done <= 1'b0;
+        end else begin
+            fetch_valid <= reading;
+            term_valid <= fetch_valid;
+            product_valid <= term_valid;
+            sum_done <= product_valid & product_last;
+        end
+    end
+
+    always @(posedge work_clk or negedge rst_n) begin
+        if (!rst_n) begin
             fetch_channel <= 1'b0;
             fetch_tap <= 4'd0;
             fetch_near <= 16'd0;
             fetch_far <= 16'd0;
-            term_valid <= 1'b0;
             term_first <= 1'b0;
             term_last <= 1'b0;
             term_channel <= 1'b0;
             term_pair <= 17'd0;
             term_coefficient <= 14'd0;
-            product_valid <= 1'b0;
             product_first <= 1'b0;
             product_last <= 1'b0;
             product_channel <= 1'b0;
             product_upper <= 24'd0;
             product_lower <= 24'd0;
-            sum_done <= 1'b0;
             sum_channel <= 1'b0;
             sum <= 32'd0;
         end else begin
-            fetch_valid <= reading;
             if (reading) begin
                 fetch_channel <= read_channel;
                 fetch_tap <= tap;
@@ -231,7 +253,6 @@ module rx_cfir (
                 fetch_far <= far_used ? far_part : 16'd0;
             end
 
-            term_valid <= fetch_valid;
             if (fetch_valid) begin
                 term_first <= (fetch_tap == 4'd0);
                 term_last <= (fetch_tap == 4'd11);
@@ -240,7 +261,6 @@ module rx_cfir (
                 term_coefficient <= coefficient;
             end
 
-            product_valid <= term_valid;
             if (term_valid) begin
                 product_first <= term_first;
                 product_last <= term_last;
@@ -249,7 +269,6 @@ module rx_cfir (
                 product_lower <= $signed(term_pair) * $signed({1'b0, term_coefficient[6:0]}) + (term_first ? 24'sd16384 : 24'sd0);
             end
 
-            sum_done <= product_valid & product_last;
             if (product_valid) begin
                 sum_channel <= product_channel;
                 sum <= (product_first ? 32'd0 : sum) + {product_upper[23], product_upper, 7'd0} + {{8{product_lower[23]}}, product_lower};
@@ -263,12 +282,17 @@ module rx_cfir (
     reg  [15:0] result_i;
 
     always @(posedge work_clk or negedge rst_n) begin
+        if (!rst_n)
+            out_valid <= 1'b0;
+        else
+            out_valid <= sum_done & sum_channel & ~clear;
+    end
+
+    always @(posedge work_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_i <= 16'd0;
-            out_valid <= 1'b0;
             out_data <= 32'd0;
         end else begin
-            out_valid <= sum_done & sum_channel;
             if (sum_done & ~sum_channel)
                 result_i <= limited;
             if (sum_done & sum_channel)

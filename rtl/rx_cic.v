@@ -9,6 +9,7 @@
 module rx_cic (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
 
     // mixed sample {I, Q}, from rx_mixer
     input  wire        in_valid,
@@ -27,6 +28,8 @@ module rx_cic (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
+            position <= 5'd0;
+        else if (clear)
             position <= 5'd0;
         else if (in_valid) begin
             if (in_sync)
@@ -49,7 +52,11 @@ module rx_cic (
             comb_fresh <= 1'b0;
             comb_first <= 1'b0;
             out_valid <= 1'b0;
-            out_first <= 1'b0;
+        end else if (clear) begin
+            comb_step <= 3'd0;
+            comb_fresh <= 1'b0;
+            comb_first <= 1'b0;
+            out_valid <= 1'b0;
         end else begin
             if (block_end)
                 comb_step <= 3'd1;
@@ -67,9 +74,14 @@ module rx_cic (
                 comb_first <= comb_fresh;
 
             out_valid <= (comb_step == 3'd4);
-            if (comb_step == 3'd4)
-                out_first <= comb_first;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            out_first <= 1'b0;
+        else if (comb_step == 3'd4)
+            out_first <= comb_first;
     end
 
     wire comb_run = (comb_step != 3'd0);

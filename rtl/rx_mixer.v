@@ -7,6 +7,7 @@
 module rx_mixer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
 
     // sample and oscillator, from rx_nco
     input  wire        in_valid,
@@ -30,22 +31,25 @@ module rx_mixer (
     reg [20:0] lower_q;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             part_valid <= 1'b0;
+        else
+            part_valid <= in_valid & ~clear;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             part_sync <= 1'b0;
             upper_i <= 23'd0;
             lower_i <= 21'd0;
             upper_q <= 23'd0;
             lower_q <= 21'd0;
-        end else begin
-            part_valid <= in_valid;
-            if (in_valid) begin
-                part_sync <= in_sync;
-                upper_i <= $signed(in_data) * $signed(in_cos[15:7]);
-                lower_i <= $signed(in_data) * $signed({1'b0, in_cos[6:0]}) + 21'sd4096;
-                upper_q <= $signed(in_data) * $signed(in_nsin[15:7]);
-                lower_q <= $signed(in_data) * $signed({1'b0, in_nsin[6:0]}) + 21'sd4096;
-            end
+        end else if (in_valid) begin
+            part_sync <= in_sync;
+            upper_i <= $signed(in_data) * $signed(in_cos[15:7]);
+            lower_i <= $signed(in_data) * $signed({1'b0, in_cos[6:0]}) + 21'sd4096;
+            upper_q <= $signed(in_data) * $signed(in_nsin[15:7]);
+            lower_q <= $signed(in_data) * $signed({1'b0, in_nsin[6:0]}) + 21'sd4096;
         end
     end
 
@@ -54,16 +58,19 @@ module rx_mixer (
     wire [28:0] product_q = {upper_q[21:0], 7'd0} + {{8{lower_q[20]}}, lower_q};
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             out_valid <= 1'b0;
+        else
+            out_valid <= part_valid & ~clear;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_sync <= 1'b0;
             out_data <= 32'd0;
-        end else begin
-            out_valid <= part_valid;
-            if (part_valid) begin
-                out_sync <= part_sync;
-                out_data <= {product_i[28:13], product_q[28:13]};
-            end
+        end else if (part_valid) begin
+            out_sync <= part_sync;
+            out_data <= {product_i[28:13], product_q[28:13]};
         end
     end
 

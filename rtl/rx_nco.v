@@ -1,5 +1,6 @@
-// Numerically controlled oscillator of the receiver. The phase restarts at
-// zero on every sync sample and steps by freq on each later sample. The
+// Numerically controlled oscillator of the receiver. The phase runs on across
+// syncs, stepping by freq on every sample, and restarts at zero only on the
+// sync that leaves HUNT, or on every sync while restart is set. The
 // quarter-wave table is read at i and 255 - i at once, and the quadrant picks
 // and signs the two values, so the sample leaves two cycles after it came
 // with cos(p) and -sin(p) beside it.
@@ -7,7 +8,12 @@
 module rx_nco (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
+
+    // copies in force and the framer state, from rx_pulse
     input  wire [31:0] freq,
+    input  wire        restart,
+    input  wire        hunting,
 
     // ADC sample in
     input  wire        in_valid,
@@ -28,19 +34,26 @@ module rx_nco (
     reg [13:0] phase_data;
     reg [31:0] phase;
 
+    // The step into each sample uses the copy in force before it, because
+    // rx_pulse takes a new copy at the same edge as the sync sample's phase.
+    wire phase_zero = in_sync & (hunting | restart);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            phase_valid <= 1'b0;
+        else
+            phase_valid <= in_valid & ~clear;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase_valid <= 1'b0;
             phase_sync <= 1'b0;
             phase_data <= 14'd0;
             phase <= 32'd0;
-        end else begin
-            phase_valid <= in_valid;
-            if (in_valid) begin
-                phase_sync <= in_sync;
-                phase_data <= in_data;
-                phase <= in_sync ? 32'd0 : phase + freq;
-            end
+        end else if (in_valid) begin
+            phase_sync <= in_sync;
+            phase_data <= in_data;
+            phase <= phase_zero ? 32'd0 : phase + freq;
         end
     end
 
@@ -196,20 +209,23 @@ module rx_nco (
     wire [15:0] sine = {1'b0, swap ? table_mirror : table_sine};
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             out_valid <= 1'b0;
+        else
+            out_valid <= phase_valid & ~clear;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_sync <= 1'b0;
             out_data <= 14'd0;
             out_cos <= 16'd0;
             out_nsin <= 16'd0;
-        end else begin
-            out_valid <= phase_valid;
-            if (phase_valid) begin
-                out_sync <= phase_sync;
-                out_data <= phase_data;
-                out_cos <= (quadrant[1] ^ quadrant[0]) ? -cosine : cosine;
-                out_nsin <= quadrant[1] ? sine : -sine;
-            end
+        end else if (phase_valid) begin
+            out_sync <= phase_sync;
+            out_data <= phase_data;
+            out_cos <= (quadrant[1] ^ quadrant[0]) ? -cosine : cosine;
+            out_nsin <= quadrant[1] ? sine : -sine;
         end
     end
 

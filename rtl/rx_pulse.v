@@ -9,6 +9,7 @@
 module rx_pulse (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        clear,
 
     // register values
     input  wire [8:0]  cfg_gates,
@@ -16,13 +17,16 @@ module rx_pulse (
     input  wire [16:0] cfg_t2,
     input  wire [9:0]  cfg_tolerance,
     input  wire [31:0] cfg_nco_freq,
+    input  wire        cfg_nco_restart,
 
     // sample marks, from adc_capture
     input  wire        sample_valid,
     input  wire        sample_sync,
 
-    // NCO step copy, to rx_nco
+    // NCO copies and framer state, to rx_nco
     output reg  [31:0] nco_freq,
+    output reg         nco_restart,
+    output reg         hunting,
 
     // gate due and its sample, with rx_cfir
     output reg         gate_due,
@@ -38,7 +42,6 @@ module rx_pulse (
     output reg  [8:0]  dwell_gates,
 
     // to cfg_regs
-    output wire        dwell_started,
     output reg         dwell_dropped
 );
 
@@ -52,7 +55,6 @@ module rx_pulse (
     reg [17:0] t2_high;
 
     // framer state, pulse 0 is PROVISIONAL
-    reg       hunting;
     reg [3:0] pulse;
 
     // counts since the last sync
@@ -82,6 +84,7 @@ module rx_pulse (
             t2_low <= 17'd0;
             t2_high <= 18'd0;
             nco_freq <= 32'd0;
+            nco_restart <= 1'b0;
         end else if (enter_provisional) begin
             gates <= gates_taken;
             t1_low <= t1_difference[17] ? 17'd0 : t1_difference[16:0];
@@ -89,6 +92,7 @@ module rx_pulse (
             t2_low <= t2_difference[17] ? 17'd0 : t2_difference[16:0];
             t2_high <= {1'b0, cfg_t2} + {8'd0, cfg_tolerance};
             nco_freq <= cfg_nco_freq;
+            nco_restart <= cfg_nco_restart;
         end
     end
 
@@ -97,13 +101,16 @@ module rx_pulse (
         if (!rst_n) begin
             hunting <= 1'b1;
             pulse <= 4'd0;
+        end else if (clear) begin
+            hunting <= 1'b1;
+            pulse <= 4'd0;
         end else if (sync) begin
             hunting <= 1'b0;
             pulse <= next_pulse ? pulse + 4'd1 : 4'd0;
         end
     end
 
-    assign dwell_started = (pulse != 4'd0);
+    wire dwell_started = (pulse != 4'd0);
 
     // interval and gate counts
     wire gate_end = sample_valid & ~sample_sync & (gate_position == 7'd99);
@@ -111,6 +118,10 @@ module rx_pulse (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            interval <= 17'd0;
+            gate_position <= 7'd0;
+            gates_formed <= 9'd0;
+        end else if (clear) begin
             interval <= 17'd0;
             gate_position <= 7'd0;
             gates_formed <= 9'd0;
@@ -131,16 +142,23 @@ module rx_pulse (
 
     // gate in flight
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             gate_due <= 1'b0;
+        else if (clear)
+            gate_due <= 1'b0;
+        else if (gate_formed)
+            gate_due <= 1'b1;
+        else if (gate_valid)
+            gate_due <= 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             wr_pulse <= 4'd0;
             wr_gate <= 8'd0;
         end else if (gate_formed) begin
-            gate_due <= 1'b1;
             wr_pulse <= pulse;
             wr_gate <= gates_formed[7:0];
-        end else if (gate_valid) begin
-            gate_due <= 1'b0;
         end
     end
 
@@ -157,24 +175,37 @@ module rx_pulse (
     assign wr_data = gate_data;
 
     // dwell events
-    reg done_waiting;
+    // At the edge where the clear takes effect, a started dwell or a
+    // completed one still waiting for its last write counts as one drop, and
+    // no other event goes out. An earlier drop or completion has already left
+    // pulse and done_waiting, so no dwell is counted twice.
+    reg  done_waiting;
+    wire dwell_complete = sync & advance & (pulse == 4'd15);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             done_waiting <= 1'b0;
             dwell_done <= 1'b0;
-            dwell_gates <= 9'd0;
             dwell_dropped <= 1'b0;
+        end else if (clear) begin
+            done_waiting <= 1'b0;
+            dwell_done <= 1'b0;
+            dwell_dropped <= dwell_started | done_waiting;
         end else begin
             dwell_dropped <= sync & dwell_started & ~advance;
             dwell_done <= done_waiting & ~gate_due;
-            if (sync & advance & (pulse == 4'd15)) begin
+            if (dwell_complete)
                 done_waiting <= 1'b1;
-                dwell_gates <= gates;
-            end else if (~gate_due) begin
+            else if (~gate_due)
                 done_waiting <= 1'b0;
-            end
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dwell_gates <= 9'd0;
+        else if (dwell_complete)
+            dwell_gates <= gates;
     end
 
 endmodule

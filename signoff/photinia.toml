@@ -123,9 +123,9 @@ reason = "the chip reset and each domain's released reset enter other domains on
 
 [[crossing]]
 scheme = "reset"
-from = ["core.memory_test.busy", "core.registers.rx_reset_request"]
+from = ["core.test_control.rx_clear"]
 modes = ["func", "bist"]
-reason = "BIST and the register file hold the receive reset, which enters the ADC domain through reset_sync"
+reason = "the rx clear register resets the ADC side and the ADC FIFO, and enters the ADC domain only through reset_sync"
 
 [[crossing]]
 scheme = "other"

@@ -26,6 +26,7 @@ module photinia_tb;
   localparam bit [7:0] RX_ERRORS   = 8'h0B;
   localparam bit [7:0] CYCLES      = 8'h0C;
   localparam bit [7:0] CONFIG      = 8'h0D;
+  localparam bit [7:0] NCO_MODE    = 8'h0E;
   localparam bit [7:0] LANE0_BUSY  = 8'h10;
   localparam bit [7:0] LANE1_BUSY  = 8'h11;
   localparam bit [7:0] LANE2_BUSY  = 8'h12;
@@ -50,6 +51,15 @@ module photinia_tb;
   // expected-file lines
   localparam bit [79:0] END_LINE = {20{4'hF}};
   localparam bit [79:0] ANY_LINE = {20{4'hE}};
+
+  // pulse flags of the case files
+  localparam int FLAG_RX_RESET   = 1;
+  localparam int FLAG_PROC_RESET = 2;
+  localparam int FLAG_BIST       = 4;
+  localparam int FLAG_NCO_WRITE  = 8;
+
+  // NCO_FREQ written in a flagged interval alternates between the case's value and this one
+  localparam bit [31:0] NCO_ALTERNATE = 32'h0ABCDEF1;
 
   // March C- on every port, one port at a time: 10 accesses a word
   localparam int BUFFER_PORT_WORDS = 512;
@@ -220,6 +230,8 @@ module photinia_tb;
   int        sc_notch;
   bit [31:0] sc_seed;
   int        sc_noise;
+  bit        sc_nco_restart;
+  bit        sc_tx_restart;
   int        target_count;
   int        tg_low [4];
   int        tg_high [4];
@@ -231,9 +243,11 @@ module photinia_tb;
   int        pl_slots [0:1023];
   int        pl_flags [0:1023];
   bit [31:0] pl_time [0:1024];
+  bit [31:0] pl_carrier [0:1024];
   int        expected_count;
   int        expected_end;
   int        gates_effective;
+  int        nco_writes = 0;
   string     case_name = "";
 
   function automatic bit file_exists(input string path);
@@ -274,9 +288,12 @@ module photinia_tb;
     sc_notch = params[7];
     sc_seed = params[8];
     sc_noise = params[9];
-    target_count = params[10];
+    check(params[10][31:2] == 0, $sformatf("%s: mode word 0x%08h", params_path, params[10]));
+    sc_nco_restart = params[10][0];
+    sc_tx_restart = params[10][1];
+    target_count = params[11];
     check(target_count <= 4, "more than four targets");
-    i = 11;
+    i = 12;
     for (int t = 0; t < target_count && t < 4; t++) begin
       tg_low[t] = params[i];
       tg_high[t] = params[i + 1];
@@ -289,11 +306,13 @@ module photinia_tb;
     i++;
     check(pulse_count > 0 && pulse_count < 1024, "pulse count out of range");
     pl_time[0] = 0;
+    pl_carrier[0] = 0;
     for (int k = 0; k < pulse_count && k < 1024; k++) begin
       pl_interval[k] = params[i];
       pl_slots[k] = params[i + 1];
       pl_flags[k] = params[i + 2];
       pl_time[k + 1] = pl_time[k] + params[i + 1];
+      pl_carrier[k + 1] = pl_carrier[k] + sc_nco * params[i];
       i += 3;
     end
     expected_count = params[i];
@@ -302,6 +321,7 @@ module photinia_tb;
     while (expected_end < 8191 && expected[expected_end] != END_LINE)
       expected_end++;
     gates_effective = clamp_gates(sc_gates);
+    nco_writes = 0;
     note($sformatf("case %s: %0d gates, T1 %0d, T2 %0d, %0d passes, %0d pulse lines, %0d expected lines",
                    name, sc_gates, sc_t1, sc_t2, sc_passes, pulse_count, expected_end));
     check(expected_end == expected_count,
@@ -345,11 +365,14 @@ module photinia_tb;
   endfunction
 
   bit        adc_on = 1'b0;
+  bit        rx_hunting = 1'b1;
   int        adc_k = 0;
   int        adc_n = 0;
   int        adc_last = 0;
   bit        adc_cut = 1'b0;
-  int        adc_since_sync = 1 << 20;
+  int        adc_cut_align = 1;
+  realtime   adc_sync_time [0:1024];
+  longint    adc_sync_sample [0:1024];
   longint    adc_samples = 0;
   bit [31:0] adc_noise = 1;
   bit [31:0] adc_carrier = 0;
@@ -371,7 +394,6 @@ module photinia_tb;
     bit [31:0] k_word;
     bit [31:0] phase;
 
-    adc_since_sync++;
     if (!adc_on) begin
       adc_sync = 1'b0;
       adc_data = '0;
@@ -379,7 +401,7 @@ module photinia_tb;
     end
 
     // early end of an interval that the receiver spends in reset
-    if (adc_cut && adc_n != 0 && adc_k < adc_last) begin
+    if (adc_cut && adc_n != 0 && adc_k < adc_last && adc_n % adc_cut_align == 0) begin
       adc_k++;
       adc_n = 0;
     end
@@ -390,10 +412,14 @@ module photinia_tb;
       adc_noise = sc_seed ^ (k_word * 32'h9E3779B9);
       if (adc_noise == 0)
         adc_noise = 1;
-      adc_carrier = 0;
+      // the IF runs on from the first sync, over every interval at its scenario length, cut short or not,
+      // unless the transmitter restarts it at every trigger
+      adc_carrier = sc_tx_restart ? 32'h0 : pl_carrier[adc_k];
+      adc_sync_time[adc_k] = $realtime;
+      adc_sync_sample[adc_k] = adc_samples;
       for (int t = 0; t < target_count; t++)
         adc_offset[t] = tg_phase[t] + tg_delta[t] * pl_time[adc_k];
-      adc_since_sync = 1;
+      rx_hunting = 1'b0;
     end
 
     adc_noise ^= adc_noise << 13;
@@ -432,6 +458,13 @@ module photinia_tb;
 
   task automatic wait_adc(input int k, input int n);
     while (!adc_reached(k, n))
+      @(posedge adc_clk);
+  endtask
+
+  // n samples after the sync of line k, over any number of lines
+  task automatic wait_after_sync(input int k, input int n);
+    wait_adc(k, 1);
+    while (adc_samples < adc_sync_sample[k] + n)
       @(posedge adc_clk);
   endtask
 
@@ -756,10 +789,12 @@ module photinia_tb;
   int       chip_bytes = 0;
   int       moments_started = 0;
   int       moments_done = 0;
+  int       read_data_started = 0;
   bit [79:0] last_moment = '0;
 
   always @(negedge rst_n) begin
     rst_epoch++;
+    rx_hunting = 1'b1;
     rst_fall_time = $realtime;
     if (rx_state != 0)
       packets_cut++;
@@ -806,6 +841,7 @@ module photinia_tb;
           moments_started++;
           rx_state = 2;
         end else if (value == READ_DATA) begin
+          read_data_started++;
           rx_state = 2;
         end else begin
           fail($sformatf("chip packet of unknown TYPE 0x%02h", value));
@@ -872,7 +908,8 @@ module photinia_tb;
   // -------------------------------------------------------------------------
   // Moment comparison
 
-  int        moment_mode = 0;       // 0 none expected, 1 in order against the file, 2 overrun matching
+  int        moment_mode = 0;       // 0 none expected, 1 in order against the file, 2 overrun matching,
+                                    // 3 whole dwells in turn, 4 one dwell of the file renumbered 0
   int        exp_pointer = 0;
   int        exp_stop = 0;
   bit        any_open = 1'b0;
@@ -902,8 +939,49 @@ module photinia_tb;
     case (moment_mode)
       1: match_in_order(m);
       2: match_overrun(m);
+      3: match_count(m);
+      4: match_trial(m);
       default: fail($sformatf("unexpected MOMENT: %s", moment_text(m)));
     endcase
+  endfunction
+
+  // dwells numbered in turn, each in gate order
+  int count_dwell = -1;
+  int count_gate = 0;
+  int count_whole = 0;
+
+  function automatic void match_count(input bit [79:0] m);
+    if (m[71:64] == 0) begin
+      check(count_dwell < 0 || count_gate == gates_effective,
+            $sformatf("dwell %0d ended after %0d of %0d gates", count_dwell, count_gate, gates_effective));
+      check(count_dwell < 0 || m[79:72] == ((count_dwell + 1) % 256),
+            $sformatf("dwell numbered %0d after %0d", m[79:72], count_dwell));
+      count_dwell = m[79:72];
+      count_gate = 0;
+    end
+    check(m[79:72] == count_dwell && m[71:64] == count_gate,
+          $sformatf("MOMENT out of order, expected dwell %0d gate %0d: %s", count_dwell, count_gate, moment_text(m)));
+    count_gate = m[71:64] + 1;
+    if (count_gate == gates_effective)
+      count_whole++;
+  endfunction
+
+  // the gates of expected line trial_line on, numbered dwell 0
+  int trial_line = 0;
+  int trial_moments = 0;
+
+  function automatic void match_trial(input bit [79:0] m);
+    bit [79:0] want;
+    want = expected[trial_line + trial_moments];
+    want[79:72] = 0;
+    if (m != want) begin
+      fail($sformatf("MOMENT %0d of expected line %0d differs: got %s", trial_moments, trial_line, moment_text(m)));
+      if (!finished)
+        $display("               expected %s", moment_text(want));
+    end else begin
+      checks++;
+    end
+    trial_moments++;
   endfunction
 
   function automatic void match_in_order(input bit [79:0] m);
@@ -1016,6 +1094,7 @@ module photinia_tb;
 
   int frame_done [0:1023];
   int frame_dropped [0:1023];
+  int frame_pulse [0:1023];
 
   task automatic predict_framing(input int last);
     int state;
@@ -1058,6 +1137,7 @@ module photinia_tb;
           state = 0;
         end
       end
+      frame_pulse[k] = state;
       if (k < last && (pl_flags[k] & 5) != 0) begin
         if (state >= 1)
           dropped++;
@@ -1136,6 +1216,8 @@ module photinia_tb;
     reg_write(NCO_FREQ, sc_nco);
     reg_write(PASSES, passes_value);
     reg_write(NOTCH_WIDTH, sc_notch);
+    reg_write(NCO_MODE, sc_nco_restart);
+    nco_writes = 0;
     expect_reg(GATES, gates_value & 32'h1FF, "configure");
     expect_reg(T1_COUNT, sc_t1 & 32'h1FFFF, "configure");
     expect_reg(T2_COUNT, sc_t2 & 32'h1FFFF, "configure");
@@ -1143,15 +1225,25 @@ module photinia_tb;
     expect_reg(NCO_FREQ, sc_nco, "configure");
     expect_reg(PASSES, passes_value & 32'h7, "configure");
     expect_reg(NOTCH_WIDTH, sc_notch & 32'h1, "configure");
+    expect_reg(NCO_MODE, sc_nco_restart, "configure");
+  endtask
+
+  // The model starts every scenario in HUNT, where the NCO phase is set at the first sync. A sync since
+  // the last rst_n has taken the framer out of HUNT, so the next stream starts after an rx reset.
+  task automatic rx_restart();
+    if (rx_hunting)
+      return;
+    reg_write(CTRL, 32'h1);
+    reg_write(CTRL, 32'h0);
+    rx_hunting = 1'b1;
   endtask
 
   // Starts the stream through line `last` (whose sync ends it) on the first adc_clk after
-  // RX_ACTIVE reads 1, once the last sync lies far enough back to match no interval
+  // RX_ACTIVE reads 1, with the framer in HUNT
   task automatic adc_begin(input int last);
     bit [31:0] status;
     bit ok;
-    while (adc_since_sync <= ((sc_t1 > sc_t2) ? sc_t1 : sc_t2) + sc_tolerance + 2)
-      @(posedge adc_clk);
+    rx_restart();
     poll_status(32'h04, 32'h04, 20000.0, status, ok);
     check(ok, "RX_ACTIVE not 1 before the stream");
     adc_k = 0;
@@ -1170,11 +1262,32 @@ module photinia_tb;
 
   int      cut_rx_intervals = 0;      // end rx-reset and BIST intervals once RX_ACTIVE reads 1
   int      late_proc_line = -1;       // proc reset released just before this interval's end
+  int      held_proc_line = -1;       // proc reset from this interval's last gate ...
+  int      proc_release_line = -1;    // ... held until the middle of this one
   int      pin_bist_line = -1;        // BIST by the pin in this interval
   int      bist_restart_line = -1;    // try to restart BIST while it runs
   real     bist_cycles_seen [$];
   int      moments_during_rx_reset = -1;
   real     rx_hold_ns = 1000.0;
+
+  // rx resets of the rx_short case, per flagged line
+  int      rx_style [0:1023];         // 0 held, 1 for one cycle, 2 followed by a sync timed by a STATUS read
+  int      rx_argument [0:1023];      // READs queued in front of a one-cycle reset, or the read to time by
+  int      rx_open_at [0:1023];       // samples after the line's sync at which the link opens again
+  int      rx_prepare [0:1023];       // flagged line whose one-cycle reset is queued during this line
+  int      rx_reads [$];
+  int      probes_conclusive = 0;
+  int      shut_reads = 0;
+
+  task automatic clear_rx_styles();
+    for (int k = 0; k < 1024; k++) begin
+      rx_style[k] = 0;
+      rx_prepare[k] = -1;
+    end
+  endtask
+
+  initial
+    clear_rx_styles();
 
   task automatic await_rx_active(input int k, input bit cut);
     bit [31:0] status;
@@ -1186,15 +1299,24 @@ module photinia_tb;
       check(adc_k == k, $sformatf("interval %0d ended before the receiver came out of reset", k));
       samples_then = adc_samples;
       adc_cut = 1'b1;
-      while (adc_samples <= samples_then)
+      while (adc_samples <= samples_then || adc_k == k)
         #0.5;
-      check(adc_sync == 1'b1 && adc_k == k + 1, "no adc_sync on the first adc_clk after RX_ACTIVE");
+      check(adc_sync == 1'b1 && adc_k == k + 1 && adc_samples - samples_then <= adc_cut_align,
+            "no adc_sync on the first adc_clk after RX_ACTIVE");
     end
   endtask
 
   task automatic do_rx_reset(input int k);
     bit [31:0] status;
     int moments_then;
+    if (rx_style[k] == 1) begin
+      finish_short_reset(k);
+      return;
+    end
+    if (rx_style[k] == 2) begin
+      probe_rx_active(k);
+      return;
+    end
     wait_adc(k, 40);
     reg_write(CTRL, 32'h1);
     reg_read(STATUS, status);
@@ -1213,25 +1335,176 @@ module photinia_tb;
   task automatic do_proc_reset(input int k);
     bit [31:0] status;
     bit late;
+    bit held;
+    int release_line;
     late = (k == late_proc_line);
+    held = (k == held_proc_line);
+    release_line = held ? proc_release_line : k;
     if (late)
       wait_adc(k, pl_interval[k] - 400);
+    else if (held)
+      wait_adc(k, 100 * gates_effective + 20);
     else
       wait_adc(k, pl_interval[k] * 3 / 10);
     reg_write(CTRL, 32'h2);
     reg_read(STATUS, status);
     check(status[PROC_ACTIVE] == 1'b0 && status[RX_ACTIVE] == 1'b1,
           $sformatf("STATUS 0x%08h while PROC_RESET is held", status));
+    if (held)
+      check(!adc_reached(k + 1, 0), $sformatf("PROC_RESET of interval %0d took effect after the next sync", k));
     if (late)
       wait_adc(k, pl_interval[k] - 70);
+    else if (held)
+      wait_adc(release_line, pl_interval[release_line] / 2);
     else
       #(2000);
     reg_write(CTRL, 32'h0);
-    check(!adc_reached(k + 1, 0), $sformatf("PROC_RESET of interval %0d not released inside it", k));
+    check(!adc_reached(release_line + 1, 0),
+          $sformatf("PROC_RESET of interval %0d still held at the sync that ends interval %0d", k, release_line));
     if (late)
       note($sformatf("PROC_RESET released %0d samples before the dwell's last sync", pl_interval[k] - adc_n));
+    if (held)
+      note($sformatf("PROC_RESET held from line %0d to line %0d", k, adc_k));
     reg_read(STATUS, status);
     check(status[PROC_ACTIVE] == 1'b1, $sformatf("PROC_ACTIVE not back after PROC_RESET (STATUS 0x%08h)", status));
+  endtask
+
+  // READs the chip takes while host_tx_ready is held low: those whose answers fit in the chip to host
+  // FIFO, the one waiting to go in, and those the command FIFO holds behind it
+  task automatic count_shut_reads(output int taken);
+    int tickets [$];
+    int sequence_number;
+    realtime limit;
+    bit [31:0] data;
+    bit ok;
+    tx_hold_low = 1'b1;
+    repeat (3) @(posedge host_clk);
+    taken = 0;
+    for (int i = 0; i < 16; i++) begin
+      sequence_number = host_posted;
+      tickets.push_back(read_issue(ID));
+      limit = $realtime + 1000.0;
+      while (host_done <= sequence_number && $realtime < limit)
+        @(posedge host_clk);
+      if (host_done <= sequence_number)
+        break;
+      taken++;
+    end
+    tx_hold_low = 1'b0;
+    foreach (tickets[i]) begin
+      read_collect(tickets[i], data, ok);
+      check(ok && data == CHIP_ID, "READ of ID sent with the link shut");
+    end
+    note($sformatf("%0d READs taken with host_tx_ready held low", taken));
+  endtask
+
+  // Two CTRL writes, a value and then 0, queued behind a READ whose answer cannot leave. With host_tx_ready
+  // held low the chip to host FIFO fills with READ_DATA packets, the core waits to hand on the next answer,
+  // and the writes behind it run in consecutive cycles once the link opens, so the value holds for a
+  // single cycle. The READs are ones the chip takes with the link shut (count_shut_reads), less two.
+  task automatic queue_short_ctrl(input bit [31:0] value, input int reads);
+    int first;
+    realtime limit;
+    tx_hold_low = 1'b1;
+    repeat (3) @(posedge host_clk);
+    rx_reads.delete();
+    for (int i = 0; i < reads; i++)
+      rx_reads.push_back(read_issue(ID));
+    first = host_post(write_packet(CTRL, value), -1);
+    void'(host_post(write_packet(CTRL, 32'h0), -1));
+    limit = $realtime + 4000.0;
+    while (host_done < first + 2 && $realtime < limit)
+      @(posedge host_clk);
+    check(host_done >= first + 2 && host_ok[first % 4096] && host_ok[(first + 1) % 4096],
+          $sformatf("the CTRL writes behind %0d READs were not taken with the link shut", reads));
+  endtask
+
+  task automatic collect_queued_reads();
+    bit [31:0] data;
+    bit ok;
+    foreach (rx_reads[i]) begin
+      read_collect(rx_reads[i], data, ok);
+      check(ok && data == CHIP_ID, "READ of ID queued in front of a one-cycle CTRL value");
+    end
+  endtask
+
+  task automatic prepare_short_reset(input int k);
+    wait_adc(k - 3, 1200);
+    check(exp_pointer >= frame_done[k] * gates_effective,
+          $sformatf("the dwell before line %0d is still on its way out", k));
+    queue_short_ctrl(32'h1, rx_argument[k]);
+    check(!adc_reached(k, 0), $sformatf("the one-cycle reset of line %0d queued too late", k));
+    if (rx_open_at[k] < 0)
+      wait_adc(k - 1, pl_interval[k - 1] + rx_open_at[k]);
+    else
+      wait_adc(k, rx_open_at[k]);
+    tx_hold_low = 1'b0;
+  endtask
+
+  task automatic finish_short_reset(input int k);
+    collect_queued_reads();
+    note($sformatf("one-cycle RX_RESET behind %0d READs, link open %0d samples after sync %0d", rx_reads.size(),
+                   rx_open_at[k], k));
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    await_rx_active(k, 1'b1);
+  endtask
+
+  // A sync on the first adc_clk after the TYPE byte of the j-th of a row of STATUS READs. That READ ran
+  // before the sync reached the pins, so if it shows RX_ACTIVE, the sync must open the provisional pulse 0.
+  // Otherwise the sync may be lost, and the dwell after it is not compared.
+  task automatic probe_rx_active(input int k);
+    bit [31:0] data;
+    bit ok;
+    int base;
+    int first_active;
+    int dwell_line;
+    bit active;
+    real gap;
+    active = 1'b0;
+    wait_adc(k, 40);
+    check(exp_pointer >= frame_done[k] * gates_effective,
+          $sformatf("the dwell before line %0d is still on its way out", k));
+    reg_write(CTRL, 32'h3);
+    reg_write(CTRL, 32'h0);
+    rx_reads.delete();
+    base = read_data_started;
+    for (int i = 0; i < 8; i++)
+      rx_reads.push_back(read_issue(STATUS));
+    wait (read_data_started >= base + rx_argument[k]);
+    adc_cut = 1'b1;
+    wait (adc_k == k + 1);
+    gap = adc_sync_time[k + 1] + 7.5 - rd_sent_time[rx_reads[rx_argument[k] - 1] % 4096];
+    first_active = -1;
+    foreach (rx_reads[i]) begin
+      read_collect(rx_reads[i], data, ok);
+      check(ok, "STATUS READ in a row");
+      if (ok && data[RX_ACTIVE] && first_active < 0)
+        first_active = i + 1;
+      if (ok && first_active > 0)
+        check(data[RX_ACTIVE], $sformatf("RX_ACTIVE fell again at READ %0d after an rx reset", i + 1));
+      if (i + 1 == rx_argument[k])
+        active = ok && data[RX_ACTIVE];
+    end
+    // one gate a dwell, so the dwell's line stands alone
+    dwell_line = frame_done[k];
+    if (active)
+      probes_conclusive++;
+    else
+      expected[dwell_line] = ANY_LINE;
+    note($sformatf("sync %0d sampled %0.0f ns after READ %0d of a row was sent, RX_ACTIVE first read 1 in READ %0d%s",
+                   k + 1, gap, rx_argument[k], first_active, active ? "" : ", so the dwell after it is not compared"));
+  endtask
+
+  // NCO_FREQ right after the sync, alternating between the case's value XOR NCO_ALTERNATE and the case's
+  // value, so that it is in the register long before the sync that may copy it
+  task automatic do_nco_write(input int k);
+    bit [31:0] value;
+    value = nco_writes[0] ? sc_nco : sc_nco ^ NCO_ALTERNATE;
+    nco_writes++;
+    reg_write(NCO_FREQ, value);
+    check(!adc_reached(k, pl_interval[k] - 50),
+          $sformatf("NCO_FREQ write of interval %0d ended %0d samples after its sync", k, adc_n));
   endtask
 
   task automatic do_bist(input int k);
@@ -1372,22 +1645,27 @@ module photinia_tb;
   task automatic play_body(input int last);
     bit [31:0] dwells;
     predict_framing(last);
+    rx_restart();
     reg_read(DWELLS, dwells);
     base_accepted = dwells[15:0];
     base_dropped = dwells[31:16];
     adc_begin(last);
     for (int k = 0; k < last; k++) begin
       wait_adc(k, 1);
-      if (pl_flags[k] & 1)
+      if (pl_flags[k] & FLAG_NCO_WRITE)
+        do_nco_write(k);
+      if (pl_flags[k] & FLAG_RX_RESET)
         do_rx_reset(k);
-      if (pl_flags[k] & 2)
+      if (pl_flags[k] & FLAG_PROC_RESET)
         do_proc_reset(k);
-      if (pl_flags[k] & 4)
+      if (pl_flags[k] & FLAG_BIST)
         do_bist(k);
-      if (count_checks && pl_flags[k] == 0 && pl_interval[k] >= 300) begin
+      if (count_checks && (pl_flags[k] & 7) == 0 && pl_interval[k] >= 300) begin
         wait_adc(k, pl_interval[k] / 2);
         checkpoint(k);
       end
+      if (rx_prepare[k] >= 0)
+        prepare_short_reset(rx_prepare[k]);
     end
     wait_adc(last, 200);
     if (count_checks)
@@ -1585,7 +1863,7 @@ module photinia_tb;
     int noise_clutter;
     int count;
     int value;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 6.0e6;
     load_case("clutter");
     start_chip(120.0);
     configure();
@@ -1639,6 +1917,91 @@ module photinia_tb;
       if (gate_store[g][79:72] == 0 && gate_store[g][71:64] == g)
         count++;
     check(count == gates_effective, "clutter dwell incomplete");
+
+    run_sync_offset("sync_offset");
+    run_sync_offset("sync_restart");
+    run_nco_write();
+  endtask
+
+  // NCO_FREQ written in pulse 15 and in mid-dwell: each dwell keeps the copy taken at its provisional
+  // pulse 0, and the NCO runs on across each change
+  task automatic run_nco_write();
+    bit [31:0] data;
+    int flagged;
+    load_case("nco_write");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    predict_framing(pulse_count);
+    flagged = 0;
+    for (int k = 0; k < pulse_count; k++)
+      if (pl_flags[k] & FLAG_NCO_WRITE) begin
+        if (flagged == 0)
+          check(frame_pulse[k] == 15, "the first NCO_FREQ write of the nco_write case is not in pulse 15");
+        flagged++;
+      end
+    check(flagged >= 2 && frame_done[pulse_count] >= 3, "the nco_write case needs two writes and three dwells");
+    expect_moments(0, expected_end);
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    check(nco_writes == flagged, $sformatf("%0d NCO_FREQ writes for %0d flagged intervals", nco_writes, flagged));
+    expect_reg(NCO_FREQ, flagged[0] ? sc_nco ^ NCO_ALTERNATE : sc_nco, "NCO_FREQ after the nco_write case");
+  endtask
+
+  // Intervals one sample off nominal and at the tolerance edges, none a whole number of IF cycles, with the
+  // NCO and the transmitter's IF both running on (sync_offset) or both restarting at every sync (sync_restart)
+  task automatic run_sync_offset(input string name);
+    int noise_power;
+    int count;
+    int value;
+    load_case(name);
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    for (int k = 0; k < pulse_count; k++)
+      check(pl_carrier[k + 1] - pl_carrier[k] < 32'hFC000000 && pl_carrier[k + 1] - pl_carrier[k] > 32'h04000000,
+            $sformatf("line %0d of the %s case holds a whole number of IF cycles", k, name));
+    for (int g = 0; g < 256; g++)
+      gate_store[g] = '0;
+    expect_moments(0, expected_end);
+    store_dwell = 0;
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+
+    noise_power = 0;
+    for (int g = 3; g <= 5; g++)
+      noise_power += gate_store[g][63:48];
+    noise_power /= 3;
+
+    // Clutter-only gates 12..15 must lose at least 40 dB (CLUTTER_RATIO 3,402). The model gives 5,439 or
+    // more in both cases. If the NCO restarted at every sync and the IF did not, or the other way round,
+    // the clutter would turn by the interval's fraction of an IF cycle from pulse to pulse, and the model
+    // then gives 820, about what white noise reads.
+    for (int g = 12; g <= 15; g++) begin
+      note($sformatf("%s clutter-only %s", name, moment_text(gate_store[g])));
+      check($signed(gate_store[g][47:32]) >= 3402,
+            $sformatf("gate %0d clutter ratio %0d, less than 40 dB", g, $signed(gate_store[g][47:32])));
+      check(gate_store[g][63:48] <= noise_power + 512,
+            $sformatf("gate %0d power %0d more than 6 dB above the noise gates' %0d", g, gate_store[g][63:48],
+                      noise_power));
+    end
+
+    // weather at 0x18000000 a slot is velocity 6144
+    for (int g = 22; g <= 23; g++) begin
+      value = $signed(gate_store[g][15:0]);
+      note($sformatf("%s weather %s", name, moment_text(gate_store[g])));
+      check(value >= 6144 - 1024 && value <= 6144 + 1024,
+            $sformatf("gate %0d velocity %0d, target 6144", g, value));
+      check(gate_store[g][63:48] >= noise_power + 1700, $sformatf("gate %0d weather power %0d too low", g,
+                                                                  gate_store[g][63:48]));
+    end
+    count = 0;
+    for (int g = 0; g < gates_effective; g++)
+      if (gate_store[g][79:72] == 0 && gate_store[g][71:64] == g)
+        count++;
+    check(count == gates_effective, $sformatf("%s dwell incomplete", name));
   endtask
 
   // Start on T2, missing and extra syncs, tolerance edges, rx_reset mid-dwell
@@ -1700,9 +2063,42 @@ module photinia_tb;
       first_dwell_lines++;
     check(first_dwell_lines == gates_effective, "the first dwell of the resets case is not whole");
 
+    // PROC_RESET from the end of pulse 7 of a dwell to its pulse 12, while the dwell before is processed.
+    // The fill side carries on in the same bank, so the dwell is accepted whole and numbered 0.
+    load_case("proc_reset_fill");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    predict_framing(pulse_count);
+    late_proc_line = -1;
+    for (int k = 0; k < pulse_count; k++)
+      if ((pl_flags[k] & 2) && frame_pulse[k] == 7)
+        held_proc_line = k;
+    proc_release_line = held_proc_line + 5;
+    check(held_proc_line > 0 && frame_pulse[proc_release_line] == 12 && frame_done[pulse_count] == 2,
+          "the proc_reset_fill case needs two dwells and proc_reset in pulse 7 of the second");
+    check(expected[expected_end - gates_effective - 1] == ANY_LINE &&
+          expected[expected_end - gates_effective] != ANY_LINE,
+          "the dwell filled under PROC_RESET must be compared exactly");
+    count_checks = 1'b0;
+    reg_read(DWELLS, data);
+    expect_moments(0, expected_end);
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    reg_read(DWELLS, status);
+    check(status[15:0] == data[15:0] + 2 && status[31:16] == data[31:16],
+          $sformatf("DWELLS 0x%08h after two dwells and a PROC_RESET in mid-fill (was 0x%08h)", status, data));
+    reg_read(STATUS, status);
+    check(status[DWELL_OVERRUN] == 1'b0, "DWELL_OVERRUN set by a PROC_RESET in mid-fill");
+    held_proc_line = -1;
+    load_case("resets");
+    configure();
+
     // PROC_RESET held over a dwell's completion: dropped as an overrun
     count_checks = 1'b0;
     moment_mode = 0;
+    rx_restart();
     reg_read(DWELLS, data);
     adc_begin(16);
     wait_adc(14, 100);
@@ -1792,6 +2188,7 @@ module photinia_tb;
     expect_reg(DWELLS, 0, "reset value");
     expect_reg(RX_ERRORS, 0, "reset value");
     expect_reg(CONFIG, lanes, "reset value");
+    expect_reg(NCO_MODE, 0, "reset value");
     expect_reg(LANE0_BUSY, 0, "reset value");
     expect_reg(LANE1_BUSY, 0, "reset value");
     expect_reg(LANE2_BUSY, 0, "reset value");
@@ -1954,12 +2351,17 @@ module photinia_tb;
     bad_packet(packet, "bad escape in WRITE data");
     expect_reg(GATES, 256, "WRITE with a bad escape");
 
-    // unknown addresses
-    unknown = '{8'h0E, 8'h0F, 8'h13, 8'h17, 8'h18, 8'h20, 8'h7D, 8'h7E, 8'hFF};
+    // unknown addresses, with NCO_MODE at 0x0E right below the first gap
+    unknown = '{8'h0F, 8'h13, 8'h17, 8'h18, 8'h1F, 8'h20, 8'h7D, 8'h7E, 8'hFF};
     foreach (unknown[i])
       bad_packet(read_packet(unknown[i]), $sformatf("READ of unknown address 0x%02h", unknown[i]));
-    bad_packet(write_packet(8'h0E, 32'h1), "WRITE of unknown address 0x0E");
+    bad_packet(write_packet(8'h0F, 32'h1), "WRITE of unknown address 0x0F");
     bad_packet(write_packet(8'h7E, 32'h1), "WRITE of unknown address 0x7E");
+    reg_write(NCO_MODE, 32'hFFFFFFFF);
+    expect_reg(NCO_MODE, 32'h1, "NCO_MODE written with all ones");
+    reg_write(NCO_MODE, 32'h0);
+    expect_reg(NCO_MODE, 32'h0, "NCO_MODE written with 0");
+    expect_reg(RX_ERRORS, rx_error_count, "after a WRITE and READ of NCO_MODE");
 
     // writes to read-only registers
     read_only = '{ID, DWELLS, CYCLES, CONFIG, LANE0_BUSY, LANE1_BUSY, LANE2_BUSY};
@@ -2186,8 +2588,8 @@ module photinia_tb;
     bit [31:0] data;
     bit [31:0] status;
     bit [31:0] patterns [5];
-    bit [31:0] masks [7];
-    bit [7:0] writable [7];
+    bit [31:0] masks [8];
+    bit [7:0] writable [8];
     bit [31:0] value;
     int ticket [8];
     bit ok;
@@ -2205,9 +2607,9 @@ module photinia_tb;
 
     // RW registers, unused bits reading 0
     patterns = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A, 32'h0001FFFE};
-    writable = '{GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ, PASSES, NOTCH_WIDTH};
-    masks = '{32'h1FF, 32'h1FFFF, 32'h1FFFF, 32'h3FF, 32'hFFFFFFFF, 32'h7, 32'h1};
-    for (int r = 0; r < 7; r++)
+    writable = '{GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ, PASSES, NOTCH_WIDTH, NCO_MODE};
+    masks = '{32'h1FF, 32'h1FFFF, 32'h1FFFF, 32'h3FF, 32'hFFFFFFFF, 32'h7, 32'h1, 32'h1};
+    for (int r = 0; r < 8; r++)
       foreach (patterns[p]) begin
         value = patterns[p] ^ rand_below(32'hFFFF);
         reg_write(writable[r], value);
@@ -2320,14 +2722,26 @@ module photinia_tb;
     run_overlap();
     run_wide_tolerance();
 
-    // test mode: every reset synchronizer passes rst_n straight through, so CTRL holds no reset
+    // Test mode keeps the clears out of the asynchronous resets of the ADC side, but the synchronous clears
+    // of the receiver and the processing side still act, so STATUS shows them. Whether the rx clear lets go
+    // again in test mode is not specified, so RX_ACTIVE is not read after it.
     test_mode = 1'b1;
     chip_reset(100.0);
     expect_reg(ID, CHIP_ID, "READ in test mode");
+    poll_status(32'hFFFFFFFF, 32'h0000000C, 5000.0, status, ok);
+    check(ok, $sformatf("STATUS 0x%08h after reset in test mode", status));
+    reg_write(CTRL, 32'h2);
+    reg_read(STATUS, status);
+    check(status[3:2] == 2'b01, $sformatf("STATUS 0x%08h with CTRL 0x2 in test mode", status));
+    reg_write(CTRL, 32'h0);
+    reg_read(STATUS, status);
+    check(status[3:2] == 2'b11, $sformatf("STATUS 0x%08h after CTRL 0x2 in test mode", status));
     reg_write(CTRL, 32'h3);
     reg_read(STATUS, status);
-    check(status[3:2] == 2'b11, $sformatf("STATUS 0x%08h with CTRL 0x3 in test mode", status));
+    check(status[3:2] == 2'b00, $sformatf("STATUS 0x%08h with CTRL 0x3 in test mode", status));
     reg_write(CTRL, 32'h0);
+    reg_read(STATUS, status);
+    check(status[PROC_ACTIVE] == 1'b1, $sformatf("STATUS 0x%08h after CTRL 0x3 in test mode", status));
     test_mode = 1'b0;
     chip_reset(100.0);
     wait_active();
@@ -2374,6 +2788,10 @@ module photinia_tb;
           "the overlap cases need two whole dwells each");
     for (int i = gates_effective; i < expected_end; i++)
       expected[i] = second_lines[i];
+    // the shortened intervals must leave the receiver's NCO where the model's are
+    for (int k = 0; k < pulse_count; k++)
+      check(pl_carrier[k + 1] - pl_carrier[k] == sc_nco * (100 * gates_effective),
+            $sformatf("line %0d of the overlap case turns the NCO differently when shortened", k));
     for (int k = 0; k <= pulse_count; k++)
       pl_interval[k] = 100 * gates_effective;
     sc_t1 = 100 * gates_effective;
@@ -2404,6 +2822,290 @@ module photinia_tb;
           $sformatf("DWELLS 0x%08h after two overlapping dwells (was 0x%08h)", data, dwells_then));
     reg_read(STATUS, data);
     check(data[DWELL_OVERRUN] == 1'b0, "DWELL_OVERRUN set by overlapping dwells");
+  endtask
+
+  // Partial resets against the stream, each timed by where its WRITE starts against the ADC samples
+  task automatic run_reset_timing();
+    watchdog_ns = 3.0e6;
+    start_chip(100.0);
+    run_rx_short();
+    run_rx_offsets();
+    run_proc_offsets();
+  endtask
+
+  // One-cycle rx resets, and syncs right after RX_ACTIVE reads 1, each followed by a dwell compared exactly
+  task automatic run_rx_short();
+    bit [31:0] counts_then;
+    bit [31:0] counts_now;
+    bit [31:0] status;
+    int trial;
+    int taken;
+    int moments_then;
+    int accepted;
+    int dropped;
+    load_case("rx_short");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    predict_framing(pulse_count);
+    check(gates_effective == 1, "the rx_short case needs one gate a dwell");
+
+    // a proc reset in every flagged line numbers the next dwell 0
+    for (int i = 0; i < expected_end; i++)
+      expected[i][79:72] = 0;
+    // three one-cycle resets, then two syncs timed by STATUS READs
+    count_shut_reads(taken);
+    check(taken >= 3, "fewer than three READs taken with the link shut");
+    shut_reads = taken;
+    clear_rx_styles();
+    trial = 0;
+    for (int k = 3; k < pulse_count; k++) begin
+      if (!(pl_flags[k] & FLAG_RX_RESET))
+        continue;
+      if (trial < 3) begin
+        rx_style[k] = 1;
+        rx_argument[k] = taken - 2;
+        rx_open_at[k] = 10 + 20 * trial;
+        rx_prepare[k - 3] = k;
+      end else begin
+        rx_style[k] = 2;
+        rx_argument[k] = trial - 2;
+      end
+      trial++;
+    end
+    check(trial == 5, "the rx_short case needs five rx resets");
+
+    count_checks = 1'b0;
+    probes_conclusive = 0;
+    reg_write(STATUS, 32'h3);
+    reg_read(DWELLS, counts_then);
+    moments_then = moments_done;
+    expect_moments(0, expected_end);
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    clear_rx_styles();
+    count_checks = 1'b1;
+
+    // a dwell whose sync was not taken after an inconclusive READ is dropped in its pulse 14
+    reg_read(DWELLS, counts_now);
+    accepted = counts_now[15:0] - counts_then[15:0];
+    dropped = counts_now[31:16] - counts_then[31:16];
+    check(accepted == moments_done - moments_then,
+          $sformatf("%0d dwells accepted, %0d arrived", accepted, moments_done - moments_then));
+    check(accepted + dropped == frame_done[pulse_count] + frame_dropped[pulse_count] &&
+          dropped - frame_dropped[pulse_count] == frame_done[pulse_count] - accepted,
+          $sformatf("DWELLS 0x%08h after the rx_short case (was 0x%08h)", counts_now, counts_then));
+    check(probes_conclusive > 0, "no STATUS READ in a row showed RX_ACTIVE before its sync");
+    reg_read(STATUS, status);
+    check(status[1:0] == 2'b01, $sformatf("STATUS 0x%08h after the rx_short case", status));
+  endtask
+
+  // RX_RESET around the syncs that complete a dwell with its last gate still due, and around syncs that
+  // end a bad interval. Each is counted once, and DWELL_DROPPED is set exactly when it was a drop.
+  task automatic run_rx_offsets();
+    bit [31:0] counts_then;
+    bit [31:0] counts_now;
+    bit [31:0] status;
+    bit ok;
+    bit done;
+    int completions;
+    int drops;
+    int offset;
+    int accepted;
+    int dropped;
+    int accepted_seen;
+    int dropped_seen;
+    int packet;
+    real where;
+    load_case("rx_offsets");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    predict_framing(pulse_count);
+    check(gates_effective == 1, "the rx_offsets case needs one gate a dwell");
+    count_dwell = -1;
+    count_gate = 0;
+    count_whole = 0;
+    moment_mode = 3;
+    adc_begin(pulse_count);
+    reg_write(STATUS, 32'h3);
+    reg_read(DWELLS, counts_then);
+
+    completions = 0;
+    drops = 0;
+    accepted_seen = 0;
+    dropped_seen = 0;
+    for (int k = 1; k <= pulse_count; k++) begin
+      done = frame_done[k] > frame_done[k - 1];
+      if (!done && frame_dropped[k] == frame_dropped[k - 1])
+        continue;
+      // one sample apart around the sync's arrival and around the last gate's write
+      if (!done)
+        offset = -27 + drops;
+      else if (completions < 8)
+        offset = -21 + completions;
+      else if (completions < 12)
+        offset = -8 + 4 * (completions - 8);
+      else
+        offset = -2 + completions;
+      if (offset < 0)
+        wait_adc(k - 1, pl_interval[k - 1] + offset);
+      else
+        wait_adc(k, offset);
+      packet = host_posted;
+      reg_write(CTRL, 32'h1);
+      reg_write(CTRL, 32'h0);
+      poll_status(32'h04, 32'h04, 20000.0, status, ok);
+      check(ok && !adc_reached(k + 1, 0), $sformatf("RX_ACTIVE not back before sync %0d", k + 1));
+      wait_adc(k, 1);
+      where = host_first_taken[packet % 4096] - adc_sync_time[k];
+
+      reg_read(DWELLS, counts_now);
+      reg_read(STATUS, status);
+      accepted = counts_now[15:0] - counts_then[15:0];
+      dropped = counts_now[31:16] - counts_then[31:16];
+      counts_then = counts_now;
+      if (done) begin
+        check(accepted + dropped == 1,
+              $sformatf("RX_RESET at %0.0f ns from the sync ending pulse 15: %0d accepted, %0d dropped", where,
+                        accepted, dropped));
+        accepted_seen += accepted;
+        dropped_seen += dropped;
+        completions++;
+      end else begin
+        check(accepted == 0 && dropped == 1,
+              $sformatf("RX_RESET at %0.0f ns from a bad interval's sync: %0d accepted, %0d dropped", where, accepted,
+                        dropped));
+        drops++;
+      end
+      check(status[DWELL_DROPPED] == (dropped > 0) && status[DWELL_OVERRUN] == 1'b0,
+            $sformatf("STATUS 0x%08h after %0d dropped", status, dropped));
+      note($sformatf("RX_RESET WRITE from %0.0f ns against sync %0d %s: %0d accepted, %0d dropped", where, k,
+                     done ? "ending pulse 15" : "ending a bad interval", accepted, dropped));
+      if (status[DWELL_DROPPED])
+        reg_write(STATUS, 32'h1);
+    end
+    check(completions == 20 && drops == 20, "the rx_offsets case needs 20 dwells and 20 bad intervals");
+    check(accepted_seen > 0 && dropped_seen > 0, "the offsets around the syncs ending pulse 15 gave one outcome only");
+
+    wait_adc(pulse_count, 200);
+    adc_end();
+    #(processing_ns());
+    reg_read(DWELLS, counts_now);
+    check(counts_now == counts_then, $sformatf("DWELLS 0x%08h moved to 0x%08h after the last rx reset", counts_then,
+                                               counts_now));
+    check(count_whole == accepted_seen,
+          $sformatf("%0d dwells accepted, %0d arrived whole", accepted_seen, count_whole));
+    moment_mode = 0;
+  endtask
+
+  // PROC_RESET around dwell completions. A completion under the clear is an overrun and sends nothing,
+  // one before it is accepted and abandoned, and one after the release is accepted, numbered 0 and whole.
+  task automatic run_proc_offsets();
+    bit [31:0] counts_then;
+    bit [31:0] counts_now;
+    bit [31:0] status;
+    int trial;
+    int offset;
+    int accepted;
+    int dropped;
+    int outcome [3];
+    int short_outcome [3];
+    int packet;
+    bit short_clear;
+    realtime opened;
+    real where;
+    string what;
+    load_case("proc_offsets");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    predict_framing(pulse_count);
+    check(gates_effective == 1 && expected_end == frame_done[pulse_count],
+          "the proc_offsets case needs one gate a dwell and every dwell in the file");
+    trial_line = 0;
+    trial_moments = 0;
+    moment_mode = 4;
+    adc_begin(pulse_count);
+    reg_write(STATUS, 32'h3);
+    reg_read(DWELLS, counts_then);
+
+    trial = 0;
+    outcome = '{0, 0, 0};
+    short_outcome = '{0, 0, 0};
+    for (int k = 1; k <= pulse_count; k++) begin
+      if (frame_done[k] == frame_done[k - 1])
+        continue;
+      trial_line = frame_done[k - 1];
+      trial_moments = 0;
+      short_clear = trial >= 12;
+      if (short_clear) begin
+        // three passes over the cycle in which the completion meets the clear, each at another core_clk phase
+        offset = -7 + (trial - 12) % 8;
+        wait_after_sync(k - 16, 1700);
+        queue_short_ctrl(32'h2, shut_reads - 2);
+      end else begin
+        // whole dwells to overruns, then overruns to abandoned dwells, one sample a dwell
+        offset = (trial < 6) ? -40 + trial : -26 + trial;
+      end
+      if (offset < 0)
+        wait_adc(k - 1, pl_interval[k - 1] + offset);
+      else
+        wait_adc(k, offset);
+      if (short_clear) begin
+        opened = $realtime;
+        tx_hold_low = 1'b0;
+        collect_queued_reads();
+      end else begin
+        packet = host_posted;
+        reg_write(CTRL, 32'h2);
+        reg_write(CTRL, 32'h0);
+      end
+      wait_after_sync(k, 1300);
+      where = (short_clear ? opened : host_first_taken[packet % 4096]) - adc_sync_time[k];
+
+      reg_read(DWELLS, counts_now);
+      reg_read(STATUS, status);
+      accepted = counts_now[15:0] - counts_then[15:0];
+      dropped = counts_now[31:16] - counts_then[31:16];
+      counts_then = counts_now;
+      check(accepted + dropped == 1 && status[DWELL_OVERRUN] == (dropped == 1) && status[DWELL_DROPPED] == 1'b0 &&
+            status[PROC_ACTIVE] == 1'b1,
+            $sformatf("PROC_RESET at %0.0f ns from a completion: %0d accepted, %0d dropped, STATUS 0x%08h", where,
+                      accepted, dropped, status));
+      if (dropped == 1) begin
+        what = "overrun";
+        outcome[0]++;
+        short_outcome[0] += short_clear;
+        check(trial_moments == 0, "MOMENT of a dwell dropped as an overrun");
+      end else if (trial_moments == 0) begin
+        what = "accepted and abandoned";
+        outcome[1]++;
+        short_outcome[1] += short_clear;
+      end else begin
+        what = "accepted whole";
+        outcome[2]++;
+        short_outcome[2] += short_clear;
+        check(trial_moments == gates_effective, $sformatf("%0d MOMENT packets of a dwell of %0d gates", trial_moments,
+                                                          gates_effective));
+      end
+      note($sformatf("%s from %0.0f ns against the completion at sync %0d: %s",
+                     short_clear ? "one-cycle PROC_RESET, link open" : "PROC_RESET WRITE", where, k, what));
+      if (status[DWELL_OVERRUN])
+        reg_write(STATUS, 32'h2);
+      trial++;
+    end
+    check(trial == 36, "the proc_offsets case needs 36 dwells");
+    check(outcome[0] - short_outcome[0] > 0 && outcome[1] - short_outcome[1] > 0 && outcome[2] - short_outcome[2] > 0,
+          $sformatf("the held PROC_RESETs gave %0d overruns, %0d abandoned and %0d whole dwells, not all three",
+                    outcome[0] - short_outcome[0], outcome[1] - short_outcome[1], outcome[2] - short_outcome[2]));
+    // a clear of one cycle still makes an overrun of the dwell that completes in that cycle
+    check(short_outcome[0] > 0 && short_outcome[1] > 0 && short_outcome[2] > 0,
+          $sformatf("the one-cycle PROC_RESETs gave %0d overruns, %0d abandoned and %0d whole dwells, not all three",
+                    short_outcome[0], short_outcome[1], short_outcome[2]));
+    adc_end();
+    moment_mode = 0;
   endtask
 
   // -------------------------------------------------------------------------
@@ -2474,6 +3176,12 @@ module photinia_tb;
   end
 
   initial begin
+    wait (run_number == 11);
+    run_reset_timing();
+    run_ended = 1'b1;
+  end
+
+  initial begin
     int seed;
     bytes_t text;
     bit [7:0] crc;
@@ -2503,6 +3211,7 @@ module photinia_tb;
       "overrun":      run_number = 8;
       "backpressure": run_number = 9;
       "registers":    run_number = 10;
+      "reset_timing": run_number = 11;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         run_ended = 1'b1;

@@ -29,6 +29,16 @@ module cf_lane_tb;
 
     always #4.1665 clk = ~clk;
 
+    // the processing clear, up while reset is low as in test_ctrl
+    reg clear = 1'b1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clear <= 1'b1;
+        else
+            clear <= 1'b0;
+    end
+
     // vectors
     reg [31:0] vectors [0:RECORD*MAX_GATES-1];
     integer gates;
@@ -84,7 +94,7 @@ module cf_lane_tb;
     cf_lane dut (
         .clk(clk),
         .rst_n(rst_n),
-        .mem_rst_n(rst_n),
+        .clear(clear),
         .scan_en(1'b0),
         .ld_valid(ld_valid),
         .ld_pulse(ld_pulse),

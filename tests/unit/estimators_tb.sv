@@ -28,6 +28,16 @@ module estimators_tb;
         rst_n = 1'b0;
     end
 
+    // the processing clear, up while reset is low as in test_ctrl
+    reg clear = 1'b1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clear <= 1'b1;
+        else
+            clear <= 1'b0;
+    end
+
     // vectors
     reg [39:0] vectors [0:RECORD*MAX_GATES-1];
     integer gates;
@@ -104,6 +114,7 @@ module estimators_tb;
     lane_sched #(.LANES(LANES)) scheduler (
         .clk(clk),
         .rst_n(rst_n),
+        .clear(clear),
         .lane_free(lane_free),
         .gate_taken(gate_taken),
         .next_lane(next_lane),
@@ -123,6 +134,7 @@ module estimators_tb;
     ac_est #(.LANES(LANES)) correlator (
         .clk(clk),
         .rst_n(rst_n),
+        .clear(clear),
         .scan_en(1'b0),
         .ld_valid(ld_valid),
         .ld_lane(ld_lane),
@@ -153,6 +165,7 @@ module estimators_tb;
     mom_calc moments (
         .clk(clk),
         .rst_n(rst_n),
+        .clear(clear),
         .scan_en(1'b0),
         .acc_valid(acc_valid),
         .acc_ready(acc_ready),

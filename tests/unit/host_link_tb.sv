@@ -34,8 +34,9 @@ module host_link_tb;
     wire core_rst_n;
     wire host_rst_n;
     wire adc_rst_n;
-    wire rx_rst_n;
-    wire proc_rst_n;
+    wire rx_fifo_rst_n;
+    wire rx_clear;
+    wire proc_clear;
     wire rx_active;
     wire proc_active;
     wire clock_gate_test_enable;
@@ -61,13 +62,13 @@ module host_link_tb;
     wire        mom_ready;
     reg  [79:0] mom_word = 80'd0;
 
-    reg         dwell_started = 1'b0;
     reg         dwell_dropped = 1'b0;
     reg         dwell_accepted = 1'b0;
     reg         overrun_pulse = 1'b0;
     reg         overrun_hook = 1'b0;
     wire        dwell_overrun = overrun_pulse | overrun_hook;
-    reg         adc_running = 1'b1;
+    reg         adc_side = 1'b1;
+    reg         adc_running = 1'b0;
     reg  [LANES-1:0]    lane_busy = {LANES{1'b0}};
     reg  [LANES-1:0]    lane_gate_done = {LANES{1'b0}};
     reg  [16*LANES-1:0] lane_gate_cycles = {16*LANES{1'b0}};
@@ -85,10 +86,20 @@ module host_link_tb;
     wire [16:0] cfg_t2;
     wire [9:0]  cfg_tolerance;
     wire [31:0] cfg_nco_freq;
+    wire        cfg_nco_restart;
     wire [2:0]  cfg_passes;
     wire        cfg_notch;
 
-    test_ctrl resets (
+    // the ADC side's running flag, reset with the ADC FIFO as in adc_capture
+    always @(posedge core_clk or negedge rx_fifo_rst_n) begin
+        if (!rx_fifo_rst_n)
+            adc_running <= 1'b0;
+        else
+            adc_running <= adc_side;
+    end
+
+    // one unit's clear from each group stands for all of them
+    test_ctrl #(.LANES(LANES)) resets (
         .core_clk(core_clk),
         .host_clk(host_clk),
         .adc_clk(adc_clk),
@@ -102,8 +113,19 @@ module host_link_tb;
         .core_rst_n(core_rst_n),
         .host_rst_n(host_rst_n),
         .adc_rst_n(adc_rst_n),
-        .rx_rst_n(rx_rst_n),
-        .proc_rst_n(proc_rst_n),
+        .rx_fifo_rst_n(rx_fifo_rst_n),
+        .rx_clear_capture(),
+        .rx_clear_nco(),
+        .rx_clear_mixer(),
+        .rx_clear_cic(),
+        .rx_clear_cfir(),
+        .rx_clear_pulse(rx_clear),
+        .rx_clear_buffer(),
+        .proc_clear_buffer(proc_clear),
+        .proc_clear_scheduler(),
+        .proc_clear_lane(),
+        .proc_clear_autocorrelation(),
+        .proc_clear_moments(),
         .rx_active(rx_active),
         .proc_active(proc_active),
         .clock_gate_test_enable(clock_gate_test_enable)
@@ -138,7 +160,6 @@ module host_link_tb;
         .rsp_addr(rsp_addr),
         .rsp_data(rsp_data),
         .rsp_ready(rsp_ready),
-        .dwell_started(dwell_started),
         .dwell_dropped(dwell_dropped),
         .dwell_accepted(dwell_accepted),
         .dwell_overrun(dwell_overrun),
@@ -160,6 +181,7 @@ module host_link_tb;
         .cfg_t2(cfg_t2),
         .cfg_tolerance(cfg_tolerance),
         .cfg_nco_freq(cfg_nco_freq),
+        .cfg_nco_restart(cfg_nco_restart),
         .cfg_passes(cfg_passes),
         .cfg_notch(cfg_notch)
     );
@@ -638,6 +660,7 @@ module host_link_tb;
         expect_register(8'h08, 32'd4, "PASSES reset");
         expect_register(8'h09, 32'd1, "NOTCH_WIDTH reset");
         expect_register(8'h0A, 32'd0, "DWELLS reset");
+        expect_register(8'h0E, 32'd0, "NCO_MODE reset");
         expect_register(8'h0B, 32'd0, "RX_ERRORS reset");
         expect_register(8'h10, 32'd0, "LANE0_BUSY reset");
         expect_register(8'h11, 32'd0, "LANE1_BUSY reset");
@@ -671,6 +694,12 @@ module host_link_tb;
         write_register(8'h09, 32'h0000_0002);
         expect_register(8'h09, 32'h0, "NOTCH_WIDTH keeps bit 0");
         check(cfg_notch == 1'b0, "cfg_notch output");
+        write_register(8'h0E, 32'hFFFF_FFFF);
+        expect_register(8'h0E, 32'h1, "NCO_MODE keeps bit 0");
+        check(cfg_nco_restart == 1'b1, "cfg_nco_restart output");
+        write_register(8'h0E, 32'h0000_0002);
+        expect_register(8'h0E, 32'h0, "NCO_MODE RESTART cleared");
+        check(cfg_nco_restart == 1'b0, "cfg_nco_restart output cleared");
         write_register(8'h16, 32'h1234);
         expect_register(8'h16, 32'd0, "write to absent LANE2_GATE_MAX is accepted");
         expect_errors("good traffic counts no error");
@@ -783,8 +812,8 @@ module host_link_tb;
         expect_errors("bytes between packets ignored, not counted");
 
         // addresses: unknown and read-only
-        send_read(8'h0E);
         send_read(8'h0F);
+        send_read(8'h18);
         send_read(8'h13);
         send_read(8'h17);
         send_read(8'h20);
@@ -796,7 +825,7 @@ module host_link_tb;
         send_write(8'h0C, 32'h1);
         send_write(8'h10, 32'h1);
         send_write(8'h12, 32'h1);
-        send_write(8'h0E, 32'h1);
+        send_write(8'h0F, 32'h1);
         expected_errors = expected_errors + 6;
         expect_errors("WRITE of read-only and unknown addresses counted");
         expect_register(8'h00, 32'h52535001, "ID unchanged");
@@ -867,38 +896,40 @@ module host_link_tb;
         pulse_accepted();
         expect_register(8'h0A, {16'd3, 16'd3}, "DWELLS counts accepted, dropped and overrun");
 
-        // RX_RESET with and without a started dwell
-        dwell_started = 1'b1;
+        // RX_RESET: the framer reports the drop of its started dwell, and
+        // the registers count only what it reports
         write_register(8'h01, 32'h1);
         wait_sent();
         core_cycles(20);
-        check(rx_reset_request == 1'b1 && rx_rst_n == 1'b0 && adc_rst_n == 1'b0, "RX_RESET holds rx and adc resets");
-        check(proc_rst_n == 1'b1 && core_rst_n == 1'b1, "RX_RESET leaves proc and core running");
-        dwell_started = 1'b0;
+        check(rx_reset_request == 1'b1 && rx_clear == 1'b1 && rx_fifo_rst_n == 1'b0 && adc_rst_n == 1'b0,
+              "RX_RESET holds the rx clear and the ADC resets");
+        check(proc_clear == 1'b0 && core_rst_n == 1'b1, "RX_RESET leaves proc and core running");
+        pulse_dropped();
         read_register(8'h02, value);
         check(value[0] == 1'b1 && value[2] == 1'b0 && value[3] == 1'b1, "RX_RESET drops the started dwell, RX_ACTIVE 0");
         expect_register(8'h0A, {16'd4, 16'd3}, "rx reset drop counted once");
         expect_register(8'h01, 32'h1, "CTRL reads RX_RESET");
         write_register(8'h01, 32'h0);
         expect_register(8'h01, 32'h0, "CTRL written back to 0");
-        check(rx_rst_n == 1'b1, "rx reset released");
+        check(rx_clear == 1'b0, "rx clear released");
         read_register(8'h02, value);
         check(value[2] == 1'b1, "RX_ACTIVE back");
         write_register(8'h02, 32'h3);
         write_register(8'h01, 32'h1);
         write_register(8'h01, 32'h0);
         read_register(8'h02, value);
-        check(value[0] == 1'b0, "RX_RESET without a started dwell drops nothing");
-        adc_running = 1'b0;
+        check(value[0] == 1'b0, "RX_RESET without a reported drop counts nothing");
+        expect_register(8'h0A, {16'd4, 16'd3}, "no drop counted by the registers themselves");
+        adc_side = 1'b0;
         read_register(8'h02, value);
         check(value[2] == 1'b0, "RX_ACTIVE needs the ADC side running");
-        adc_running = 1'b1;
+        adc_side = 1'b1;
 
         // PROC_RESET
         write_register(8'h01, 32'h2);
         wait_sent();
         core_cycles(20);
-        check(proc_rst_n == 1'b0 && rx_rst_n == 1'b1, "PROC_RESET holds the proc reset only");
+        check(proc_clear == 1'b1 && rx_clear == 1'b0, "PROC_RESET holds the proc clear only");
         read_register(8'h02, value);
         check(value[3] == 1'b0 && value[2] == 1'b1, "PROC_ACTIVE 0 in PROC_RESET");
         write_register(8'h01, 32'h0);
@@ -923,12 +954,11 @@ module host_link_tb;
         bist_pin = 1'b0;
         core_cycles(10);
         check(bist_pulses == 3 && bist_pulse_long == 0, "three-cycle pin pulse gives one pulse");
-        dwell_started = 1'b1;
         @(negedge core_clk);
         bist_busy = 1'b1;
-        @(negedge core_clk);
-        dwell_started = 1'b0;
-        check(rx_rst_n == 1'b0 && proc_rst_n == 1'b0, "BIST holds rx and proc resets");
+        repeat (2) @(negedge core_clk);
+        check(rx_clear == 1'b1 && proc_clear == 1'b1, "BIST holds the rx and proc clears");
+        pulse_dropped();
         read_register(8'h02, value);
         check(value[4] == 1'b1 && value[0] == 1'b1 && value[2] == 1'b0 && value[3] == 1'b0,
               "BIST_BUSY, dropped dwell, both sides held");

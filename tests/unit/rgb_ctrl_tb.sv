@@ -7,8 +7,8 @@ module rgb_ctrl_tb;
 
     reg clk = 1'b0;
     reg rst_n = 1'b1;
-    reg rx_rst_n = 1'b1;
-    reg proc_rst_n = 1'b1;
+    reg rx_hold = 1'b0;
+    reg proc_hold = 1'b0;
 
     always #4.1665 clk = ~clk;
 
@@ -16,8 +16,21 @@ module rgb_ctrl_tb;
     initial begin
         #1;
         rst_n = 1'b0;
-        rx_rst_n = 1'b0;
-        proc_rst_n = 1'b0;
+    end
+
+    // the clear registers of test_ctrl: a hold set at one edge clears at the
+    // edge after the next
+    reg rx_clear = 1'b1;
+    reg proc_clear = 1'b1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_clear <= 1'b1;
+            proc_clear <= 1'b1;
+        end else begin
+            rx_clear <= rx_hold;
+            proc_clear <= proc_hold;
+        end
     end
 
     integer seed;
@@ -92,8 +105,8 @@ module rgb_ctrl_tb;
     rgb_ctrl #(.LANES(LANES)) dut (
         .clk(clk),
         .rst_n(rst_n),
-        .rx_rst_n(rx_rst_n),
-        .proc_rst_n(proc_rst_n),
+        .rx_clear(rx_clear),
+        .proc_clear(proc_clear),
         .wr_valid(wr_valid),
         .wr_pulse(wr_pulse),
         .wr_gate(wr_gate),
@@ -130,7 +143,8 @@ module rgb_ctrl_tb;
 
     lane_sched #(.LANES(LANES)) scheduler (
         .clk(clk),
-        .rst_n(proc_rst_n),
+        .rst_n(rst_n),
+        .clear(proc_clear),
         .lane_free(lane_free),
         .gate_taken(gate_taken),
         .next_lane(next_lane),
@@ -227,7 +241,7 @@ module rgb_ctrl_tb;
     end
 
     always @(posedge clk) begin
-        if (proc_rst_n) begin
+        if (rst_n && !proc_clear) begin
             // a gate is taken only when one is due, by the lane in turn
             if (gate_taken) begin
                 check(queue_head < queue_tail, "gate taken with no gate due");
@@ -345,7 +359,7 @@ module rgb_ctrl_tb;
                 if (expect_accept)
                     while (reader_busy)
                         @(posedge clk);
-                else if (proc_rst_n)
+                else if (!proc_hold)
                     check(reader_busy, "reader busy when the overrun dwell completes");
                 dwell_done <= 1'b1;
                 dwell_gates <= gates;
@@ -386,8 +400,10 @@ module rgb_ctrl_tb;
         integer lane;
         begin
             @(posedge clk);
-            proc_rst_n <= 1'b0;
-            @(posedge clk);
+            proc_hold <= 1'b1;
+            // the clear takes effect two edges later, after the last events
+            repeat (2) @(posedge clk);
+            #1;
             queue_head = queue_tail;
             current = -1;
             beat_gap_allowed = 1'b1;
@@ -399,6 +415,39 @@ module rgb_ctrl_tb;
             end
             repeat (cycles) @(posedge clk);
             check(!reader_busy && !ld_valid, "proc reset empties the reader");
+        end
+    endtask
+
+    // A dwell that completes in the one cycle the processing clear is up is
+    // an overrun, although the reader is idle.
+    task automatic dwell_done_in_clear(input integer gates);
+        integer p;
+        integer g;
+        begin
+            serial = serial + 1;
+            for (p = 0; p < 16; p = p + 1)
+                for (g = 0; g < gates; g = g + 1) begin
+                    wr_valid <= 1'b1;
+                    wr_pulse <= p;
+                    wr_gate <= g;
+                    wr_data <= sample(serial, p, g);
+                    @(posedge clk);
+                    wr_valid <= 1'b0;
+                end
+            repeat (2) @(posedge clk);
+            check(!reader_busy, "reader idle before the one-cycle clear");
+            proc_hold <= 1'b1;
+            @(posedge clk);
+            proc_hold <= 1'b0;
+            dwell_done <= 1'b1;
+            dwell_gates <= gates;
+            @(posedge clk);
+            check(proc_clear, "dwell_done in the cycle of the proc clear");
+            dwell_done <= 1'b0;
+            @(posedge clk);
+            check(dwell_overrun && !dwell_accepted, "dwell done against the proc clear is an overrun");
+            stream = 0;
+            dwell_number = 0;
         end
     endtask
 
@@ -465,8 +514,6 @@ module rgb_ctrl_tb;
 
         repeat (3) @(posedge clk);
         rst_n <= 1'b1;
-        rx_rst_n <= 1'b1;
-        proc_rst_n <= 1'b1;
         repeat (3) @(posedge clk);
 
         // dwells back to back, with the PASSES limits and both notch widths
@@ -519,12 +566,15 @@ module rgb_ctrl_tb;
         while (queue_head < queue_tail - 20)
             @(posedge clk);
         hold_proc_reset(5);
-        proc_rst_n <= 1'b0;
+        proc_hold <= 1'b1;
         write_dwell(4, 0, 0);
-        proc_rst_n <= 1'b1;
-        @(posedge clk);
+        proc_hold <= 1'b0;
+        repeat (2) @(posedge clk);
         hold_limit = 20;
         write_dwell(9, 0, 1);
+        wait_reader_idle;
+        dwell_done_in_clear(3);
+        write_dwell(5, 0, 1);
         wait_reader_idle;
 
         // rx reset while a dwell is written leaves the reader alone
@@ -544,9 +594,9 @@ module rgb_ctrl_tb;
             end
             begin
                 repeat (37) @(posedge clk);
-                rx_rst_n <= 1'b0;
+                rx_hold <= 1'b1;
                 repeat (20) @(posedge clk);
-                rx_rst_n <= 1'b1;
+                rx_hold <= 1'b0;
             end
         join
         check(reader_busy, "reader carries on through rx reset");
@@ -571,18 +621,18 @@ module rgb_ctrl_tb;
 
         // BIST path with the rx and proc resets held, as BIST holds them
         $display("BIST path");
-        rx_rst_n <= 1'b0;
-        proc_rst_n <= 1'b0;
-        repeat (2) @(posedge clk);
+        rx_hold <= 1'b1;
+        proc_hold <= 1'b1;
+        repeat (3) @(posedge clk);
         check(rgb_bist_dout == 64'd0, "BIST read data is zero with no macro enabled");
         for (n = 0; n < 8; n = n + 1)
             bist_macro(n, 1);
         for (n = 0; n < 8; n = n + 1)
             bist_macro(n, 0);
         hold_proc_reset(2);
-        rx_rst_n <= 1'b1;
-        proc_rst_n <= 1'b1;
-        repeat (2) @(posedge clk);
+        rx_hold <= 1'b0;
+        proc_hold <= 1'b0;
+        repeat (3) @(posedge clk);
         write_dwell(12, 0, 1);
         wait_reader_idle;
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=${1:-$ROOT/build/rx/unit}
+OUT=${1:-${UNIT_WORK:-$ROOT/build/rx/unit}}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$OUT"
 
@@ -37,7 +37,8 @@ def write(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-# single pulses, each restarting PROVISIONAL at pulse 0 with its own registers
+# single pulses, each restarting PROVISIONAL at pulse 0 with its own registers,
+# and with NCO_MODE.RESTART set, so each starts at NCO phase 0 as the vectors do
 folder = os.path.join(out, "vectors", "rx")
 stimulus, expected, cic = [], [], []
 with open(os.path.join(folder, "index.txt")) as handle:
@@ -45,7 +46,7 @@ with open(os.path.join(folder, "index.txt")) as handle:
 for row in rows:
     number, nco, gates = int(row[0]), int(row[2], 16), int(row[4])
     stem = os.path.join(folder, f"pulse_{number:02d}")
-    stimulus.append(f"G {gates} 60000 90000 32 {nco:08X}")
+    stimulus.append(f"G {gates} 60000 90000 32 {nco:08X} 1")
     stimulus += [f"S {word:04X}" for word in words(stem + ".adc")]
     expected += [f"W 0 {g} {word:08X}" for g, word in enumerate(words(stem + ".gates"))]
     cic.append("P")
@@ -61,11 +62,13 @@ registers = RxConfig(gates=5, t1=600, t2=900, tolerance=8, nco=0x40000000)
 framer = Framer(registers)
 stimulus, expected = [], []
 pulse_number = 0
+# NCO phase at the next sync, None while the framer hunts
+nco_phase = None
 
 
 def registers_line():
     return (f"G {registers.gates} {registers.t1} {registers.t2} {registers.tolerance} "
-            f"{registers.nco & 0xFFFFFFFF:08X}")
+            f"{registers.nco & 0xFFFFFFFF:08X} {registers.nco_restart}")
 
 
 def set_registers(**values):
@@ -76,26 +79,34 @@ def set_registers(**values):
 
 def pulse(interval, **values):
     """One pulse of `interval` samples, the register values set before its sync."""
-    global pulse_number
+    global pulse_number, nco_phase
     if values:
         set_registers(**values)
+    # the phase restarts at the sync leaving HUNT, and at every sync while
+    # the copy of NCO_MODE.RESTART in force before it is 1
+    if nco_phase is None or framer.config.nco_restart:
+        nco_phase = 0
     index, events = framer.sync(pulse.previous)
     for event in events:
         expected.append(f"D {event[1]}" if event[0] == "done" else "X")
     config = framer.config
     samples = pulse_samples(signal, pulse_number, 3 * pulse_number, interval)
-    for g, (i, q) in enumerate(receiver.pulse_gates(samples, config.nco, config.gates)):
+    for g, (i, q) in enumerate(receiver.pulse_gates(samples, config.nco, config.gates, phase_start=nco_phase)):
         expected.append(f"W {index} {g} {pack_iq(i, q):08X}")
     stimulus.extend(f"S {(1 << 14 if n == 0 else 0) | (x & 0x3FFF):04X}" for n, x in enumerate(samples))
+    # every sample taken steps the phase, also past the saturated interval count
+    nco_phase = (nco_phase + interval * config.nco) & 0xFFFFFFFF
     pulse.previous = interval
     pulse_number += 1
 
 
 def rx_reset(cycles):
+    global nco_phase
     for _ in framer.rx_reset():
         expected.append("X")
     stimulus.append(f"R {cycles}")
     pulse.previous = None
+    nco_phase = None
 
 
 def idle(count):
@@ -207,6 +218,24 @@ pulse(25750)
 pulse(600, gates=5)
 check_events(mark, ["X"])
 
+# Intervals one sample off and a step that is no whole fraction of a cycle,
+# so the phase at each sync differs from 0. NCO_MODE.RESTART takes effect
+# from the sync after the pulse 0 that copies it, and so does its release.
+mark = len(expected)
+block(gates=5, t1=600, t2=900, tolerance=8, nco=0x3A5E2C17, nco_restart=1)
+dwell(601, 899)
+block(nco_restart=0)
+dwell(599, 901)
+block(nco_restart=1)
+pulse(601)
+pulse(899)
+rx_reset(3)
+idle(20)
+pulse(601, nco_restart=0)
+pulse(899)
+pulse(601)
+check_events(mark, ["X", "D 5", "D 5", "X"])
+
 write(os.path.join(out, "framing.stim"), stimulus)
 write(os.path.join(out, "framing.expect"), expected)
 print(f"framing run: {sum(1 for s in stimulus if s[0] == 'S')} samples, "
@@ -219,7 +248,8 @@ sed -n '/^primitive ihp_latch /,/^endprimitive/p' "$CELLS/sg13g2_udp.v" > "$OUT/
 sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' "$CELLS/sg13g2_stdcell.v" >> "$OUT/cells.v"
 iverilog -g2012 -o "$OUT/rx_chain.vvp" -s rx_chain_tb \
     "$ROOT/tests/unit/rx_chain_tb.sv" \
-    "$ROOT/rtl/sync_cell.v" "$ROOT/rtl/reset_sync.v" "$ROOT/rtl/clock_gate.v" "$ROOT/rtl/async_fifo.v" \
+    "$ROOT/rtl/sync_cell.v" "$ROOT/rtl/reset_sync.v" "$ROOT/rtl/test_ctrl.v" "$ROOT/rtl/clock_gate.v" \
+    "$ROOT/rtl/async_fifo.v" \
     "$ROOT/rtl/adc_capture.v" "$ROOT/rtl/rx_nco.v" "$ROOT/rtl/rx_mixer.v" "$ROOT/rtl/rx_cic.v" \
     "$ROOT/rtl/rx_cfir.v" "$ROOT/rtl/rx_pulse.v" \
     "$OUT/cells.v"

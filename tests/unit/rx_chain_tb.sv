@@ -6,7 +6,8 @@ module rx_chain_tb;
 
     // Stimulus lines, one record each:
     //   S word                   ADC sample {sync, data[13:0]}
-    //   G gates t1 t2 tol nco    register values, from the next sample on
+    //   G gates t1 t2 tol nco restart
+    //                            register values, from the next sample on
     //   R cycles                 rx reset held for that many core cycles
     // Expected lines: W pulse gate data, D gates (dwell done), X (dropped).
     // CIC lines, optional: P starts a pulse, then its words c(m).
@@ -23,24 +24,50 @@ module rx_chain_tb;
     always #5.0 adc_clk = ~adc_clk;
     always #4.1665 core_clk = ~core_clk;
 
-    wire rx_hold_n = rst_n & ~rx_reset;
+    // resets and the receiver's clears, as in the chip
+    wire core_rst_n;
     wire adc_rst_n;
-    wire rx_rst_n;
+    wire rx_fifo_rst_n;
+    wire clear_capture;
+    wire clear_nco;
+    wire clear_mixer;
+    wire clear_cic;
+    wire clear_cfir;
+    wire clear_pulse;
+    wire adc_running;
 
-    reset_sync adc_reset (
-        .clk(adc_clk),
-        .rst_in_n(rx_hold_n),
+    test_ctrl #(
+        .LANES(1)
+    ) resets (
+        .core_clk(core_clk),
+        .host_clk(core_clk),
+        .adc_clk(adc_clk),
+        .rst_n(rst_n),
         .test_mode(1'b0),
-        .test_rst_n(rst_n),
-        .rst_out_n(adc_rst_n)
-    );
-
-    reset_sync core_reset (
-        .clk(core_clk),
-        .rst_in_n(rx_hold_n),
-        .test_mode(1'b0),
-        .test_rst_n(rst_n),
-        .rst_out_n(rx_rst_n)
+        .scan_en(1'b0),
+        .rx_reset_request(rx_reset),
+        .proc_reset_request(1'b0),
+        .bist_busy(1'b0),
+        .adc_running(adc_running),
+        .core_rst_n(core_rst_n),
+        .host_rst_n(),
+        .adc_rst_n(adc_rst_n),
+        .rx_fifo_rst_n(rx_fifo_rst_n),
+        .rx_clear_capture(clear_capture),
+        .rx_clear_nco(clear_nco),
+        .rx_clear_mixer(clear_mixer),
+        .rx_clear_cic(clear_cic),
+        .rx_clear_cfir(clear_cfir),
+        .rx_clear_pulse(clear_pulse),
+        .rx_clear_buffer(),
+        .proc_clear_buffer(),
+        .proc_clear_scheduler(),
+        .proc_clear_lane(),
+        .proc_clear_autocorrelation(),
+        .proc_clear_moments(),
+        .rx_active(),
+        .proc_active(),
+        .clock_gate_test_enable()
     );
 
     // register values
@@ -49,6 +76,7 @@ module rx_chain_tb;
     reg [16:0] cfg_t2 = 17'd90000;
     reg [9:0]  cfg_tolerance = 10'd32;
     reg [31:0] cfg_nco_freq = 32'h40000000;
+    reg        cfg_nco_restart = 1'b0;
 
     // ADC pins
     reg [13:0] adc_data = 14'd0;
@@ -58,7 +86,6 @@ module rx_chain_tb;
     wire        sample_valid;
     wire [13:0] sample_data;
     wire        sample_sync;
-    wire        adc_running;
 
     adc_capture capture (
         .adc_clk(adc_clk),
@@ -66,7 +93,9 @@ module rx_chain_tb;
         .adc_data(adc_data),
         .adc_sync(adc_sync),
         .core_clk(core_clk),
-        .rx_rst_n(rx_rst_n),
+        .core_rst_n(core_rst_n),
+        .fifo_rst_n(rx_fifo_rst_n),
+        .clear(clear_capture),
         .test_mode(1'b0),
         .test_rst_n(rst_n),
         .sample_valid(sample_valid),
@@ -76,6 +105,8 @@ module rx_chain_tb;
     );
 
     wire [31:0] nco_freq;
+    wire        nco_restart;
+    wire        hunting;
     wire        nco_valid;
     wire        nco_sync;
     wire [13:0] nco_data;
@@ -84,8 +115,11 @@ module rx_chain_tb;
 
     rx_nco nco (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(clear_nco),
         .freq(nco_freq),
+        .restart(nco_restart),
+        .hunting(hunting),
         .in_valid(sample_valid),
         .in_sync(sample_sync),
         .in_data(sample_data),
@@ -102,7 +136,8 @@ module rx_chain_tb;
 
     rx_mixer mixer (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(clear_mixer),
         .in_valid(nco_valid),
         .in_sync(nco_sync),
         .in_data(nco_data),
@@ -119,7 +154,8 @@ module rx_chain_tb;
 
     rx_cic cic (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(clear_cic),
         .in_valid(mix_valid),
         .in_sync(mix_sync),
         .in_data(mix_data),
@@ -134,7 +170,8 @@ module rx_chain_tb;
 
     rx_cfir cfir (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(clear_cfir),
         .scan_en(1'b0),
         .in_valid(cic_valid),
         .in_first(cic_first),
@@ -150,20 +187,23 @@ module rx_chain_tb;
     wire [31:0] wr_data;
     wire        dwell_done;
     wire [8:0]  dwell_gates;
-    wire        dwell_started;
     wire        dwell_dropped;
 
     rx_pulse framer (
         .clk(core_clk),
-        .rst_n(rx_rst_n),
+        .rst_n(core_rst_n),
+        .clear(clear_pulse),
         .cfg_gates(cfg_gates),
         .cfg_t1(cfg_t1),
         .cfg_t2(cfg_t2),
         .cfg_tolerance(cfg_tolerance),
         .cfg_nco_freq(cfg_nco_freq),
+        .cfg_nco_restart(cfg_nco_restart),
         .sample_valid(sample_valid),
         .sample_sync(sample_sync),
         .nco_freq(nco_freq),
+        .nco_restart(nco_restart),
+        .hunting(hunting),
         .gate_due(gate_due),
         .gate_valid(gate_valid),
         .gate_data(gate_data),
@@ -173,7 +213,6 @@ module rx_chain_tb;
         .wr_data(wr_data),
         .dwell_done(dwell_done),
         .dwell_gates(dwell_gates),
-        .dwell_started(dwell_started),
         .dwell_dropped(dwell_dropped)
     );
 
@@ -339,13 +378,12 @@ module rx_chain_tb;
         adc_sync = word[14];
     endtask
 
+    // The framer reports the drop of a started dwell itself when its clear
+    // takes effect, and the monitor checks it like any other drop.
     task automatic hold_rx_reset(input integer cycles);
         integer count;
-        // the drop of a started dwell is seen by cfg_regs from dwell_started
         @(posedge core_clk);
         #1.0;
-        if (dwell_started)
-            check_drop();
         rx_reset = 1'b1;
         repeat (cycles) @(posedge core_clk);
         #1.0;
@@ -363,7 +401,7 @@ module rx_chain_tb;
     integer samples = 0;
     string  kind;
     reg [31:0] value;
-    reg [31:0] field [0:4];
+    reg [31:0] field [0:5];
 
     initial begin
         if (!$value$plusargs("stimulus=%s", stimulus_path))
@@ -392,12 +430,14 @@ module rx_chain_tb;
                     drive(value[14:0]);
                     samples = samples + 1;
                 end else if (kind == "G") begin
-                    status = $fscanf(handle, "%d %d %d %d %h", field[0], field[1], field[2], field[3], field[4]);
+                    status = $fscanf(handle, "%d %d %d %d %h %d", field[0], field[1], field[2], field[3], field[4],
+                                     field[5]);
                     cfg_gates = field[0][8:0];
                     cfg_t1 = field[1][16:0];
                     cfg_t2 = field[2][16:0];
                     cfg_tolerance = field[3][9:0];
                     cfg_nco_freq = field[4];
+                    cfg_nco_restart = field[5][0];
                 end else if (kind == "R") begin
                     status = $fscanf(handle, "%d", value);
                     hold_rx_reset(value);
