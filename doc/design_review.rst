@@ -151,3 +151,76 @@ L6    The sizing record mis-summed the plan's estimate and   low      Corrected,
 Two rows of the plan review read differently with one lane. R2's peak load is the single lane at four
 passes while samples stream, which the workload run marks, and R11's two lanes on either side of the
 spine become one lane east of it, on the data's way to the estimators.
+
+Second plan review
+------------------
+
+Three cases were raised against the plan from reading it and the requirements. Each was run as a
+directed test on the design as it stood.
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Failing case                                           Outcome  Fix                                       Covered by
+===== ====================================================== ======== ========================================= ==========================================
+Q1    PROC_RESET in mid-fill lets a dwell of old and new     held     None needed: the fill side and the bank   bench run ``resets`` (case
+      pulses through, because the buffer restarts on bank    for the  pointer are outside the processing        ``proc_reset_fill``, fails on a design
+      0 while the framer carries on.                         plan     reset, so the dwell in flight completes   that resets the bank pointer)
+                                                                      in one bank and is accepted whole.
+Q2    The effect of ``adc_sync`` on the decimators and the   fixed    Decimators restart at every sync (as      bench run ``clutter`` (cases
+      NCO was open. A phase restarted at every sync turns             specified). The NCO phase now runs on     ``sync_offset``, ``sync_restart``,
+      fixed clutter from pulse to pulse when an interval              across syncs, and NCO_MODE.RESTART keeps  ``nco_write``);
+      holds a fractional number of IF cycles, so it leaves            the restart for transmitters that restart ``test_nco_phase_continuity`` in
+      the notch.                                                      their IF.                                 ``model/test_model.py``; unit bench
+                                                                                                                ``rx_chain``
+Q3    Asynchronous rx and proc resets clear part of          fixed    Synchronous clears within core_clk, one   own check ``reset_domains``;
+      core_clk at an untimed moment while neighbours run,             register per unit, control state only.    bench runs ``resets`` and
+      and timing analysis does not see the assertion.                 The ADC FIFO keeps its combined           ``reset_timing``; sign-off ``slack``
+                                                                      asynchronous reset.                       (clear paths timed as data)
+===== ====================================================== ======== ========================================= ==========================================
+
+The answers to Q1 to Q3 changed the reset scheme and the NCO, so a reviewer with no part in them worked
+them through before the RTL changed, cycle by cycle where it mattered. The findings and what became of
+them:
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Finding                                                Severity Resolution                                Covered by
+===== ====================================================== ======== ========================================= ==========================================
+C1    Q1's claim cannot happen: the bank pointer has only    none     None.                                     bench run ``resets``
+      the chip reset.
+C2    A dwell completing in the cycle the processing clear   high     The reader counts as busy while the       unit bench ``rgb_ctrl`` (fails without
+      rises would swap banks and count as accepted, then be           clear is high, so the dwell is an         the term); bench run ``reset_timing``
+      abandoned unread.                                               overrun. Stated in the interface.         checks legal outcomes only
+C3    Q1's test could pass on a design resetting the bank    medium   The test hits while bank 1 fills and      bench run ``resets``
+      pointer.                                                        releases before the dwell completes.
+C4    With 59,999-sample intervals a restarting NCO turns    high     Continuous NCO.                           bench run ``clutter``
+      clutter by 90 degrees a T1 interval.
+C5    A continuous NCO is wrong for a transmitter that       high     NCO_MODE.RESTART, copied with NCO_FREQ.   bench run ``clutter`` (case
+      restarts its IF at every trigger.                                                                         ``sync_restart``); model test
+C6    The step into a sync sample was ambiguous when the     medium   ``phase(k) = phase(k-1) + F(k-1)``.       bench run ``clutter`` (case
+      NCO_FREQ copy changes.                                                                                    ``nco_write``)
+C7    After an rx reset the model's NCO must restart while   medium   The model keeps the NCO and the carrier   bench runs ``resets``, ``bist``
+      the stimulus carrier runs on.                                   apart, and counts samples directly.
+C8    The asynchronous resets could tear a buffer write or   high     Synchronous clears.                       own check ``reset_domains``
+      a MOMENT packet.
+C9    A synchronous clear of the ADC FIFO's read side        medium   The whole FIFO keeps its combined         bench run ``reset_timing`` (a
+      against an asynchronous write side is ordered by an             asynchronous reset; the rx clear waits    one-cycle RX_RESET); not shown by a
+      untimed path.                                                   for the ADC side to be in reset.          zero-delay simulation, see below
+C10   RX_ACTIVE following the clear alone reads 1 while      medium   RX_ACTIVE is ``~rx_clear & adc_running``. bench run ``reset_timing``; the port
+      syncs are still discarded.                                                                                cannot reach the window, see below
+C11   The drop count in the register file could count one    high     The drop is decided in ``rx_pulse`` at    bench run ``reset_timing`` (RX_RESET
+      dwell twice or lose a completed dwell waiting for its           the edge its clear takes effect, once.    swept around 40 syncs)
+      last gate.
+C12   The clear would reset scan flip-flops in shift.        high     Blocked by ``test_mode`` where it enters  own check ``scan`` on the final
+                                                                      an asynchronous reset.                    netlist; bench run ``registers``
+C13   Clearing every register costs about 26,000 um2 and a   medium   Control state only; no gate in the        trial synthesis (+0.08% logic area);
+      gate in the accumulator loop.                                   accumulator loop.                         cone query of ``cf_cmac``
+C14   The clear fanout must be timed.                        low      One register per unit, no exception.      sign-off ``slack``
+C15   The resets no longer take effect in the cycle BIST     low      BIST waits two cycles more before the     bench run ``bist``; unit bench
+      starts.                                                         first enable; timing restated.            ``mbist``
+===== ====================================================== ======== ========================================= ==========================================
+
+Three of the review's mutants survive the bench: without the clear term in the reader, the overrun
+window moves by one cycle, which the ports cannot see; releasing the rx clear without waiting for the
+ADC side is a race of untimed reset paths, which a zero-delay simulation does not show; and RX_ACTIVE
+from the clear alone is wrong for about 95 ns, less than the bench's fastest STATUS read and sync. The
+first is caught by the ``rgb_ctrl`` unit bench. The other two rest on the RTL as written and are not
+covered by any test.

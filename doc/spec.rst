@@ -391,7 +391,8 @@ asynchronous reset through a ``reset_sync`` on each side, driven from the rx cle
 clear is released only once the request has gone and the ADC side has been seen in reset
 (``adc_running`` low). The registers that take samples from the FIFO are cleared synchronously in the
 same cycle. Wherever a clear enters an asynchronous reset it is blocked in test mode, because it is a
-scan register and would otherwise reset scan flip-flops during shift.
+scan register and would otherwise reset scan flip-flops during shift. In test mode the ADC side is
+therefore never reset by the rx clear, and an rx clear once set stays set until ``rst_n``.
 
 What each reset does at the ports is specified in :doc:`interface`.
 
