@@ -300,7 +300,10 @@ Run              Checks                                                         
                  PROC_ACTIVE at 1 again with CTRL 0. RX_ACTIVE is not checked after an
                  rx reset in test mode, because :doc:`spec` does not say whether the
                  rx clear, which waits for the ADC side to be seen in reset, is
-                 released there.
+                 released there. Still in test mode, 40 READs of ID are each
+                 followed by ``rst_n``, at 5 ns steps from the READ's last byte on. Some resets must fall before the READ_DATA reaches the
+                 link and some after, an answer that arrives must be whole, and no
+                 byte may follow a reset outside a packet.
 ``reset_timing`` Partial resets against the ADC stream, each timed by the host_clk     C2, C7, C9,
                  cycle in which its WRITE starts, with dwells of one gate. The run     C10, C11
                  first counts the READs that the chip takes while host_tx_ready is
@@ -331,6 +334,14 @@ Run              Checks                                                         
                  send no MOMENT, and an accepted dwell must either send nothing
                  (abandoned) or arrive whole, numbered 0 and equal to the model's. The
                  held and the one-cycle PROC_RESETs must each give all three outcomes.
+                 Then twelve RX_RESETs (``rx_stale.scn``), each written from 238 to
+                 128 ns before a sync in 10 ns steps, so that the clear falls a few
+                 samples after the sync while the ADC FIFO still holds it. The
+                 interval after each is T1 plus the samples an rx reset loses. Every
+                 dwell after a reset must match the model and DWELLS and STATUS must
+                 follow the framing table at every checkpoint, so a sync replayed
+                 from before the reset, which would make the next sync pulse 1,
+                 fails the run.
 ================ ===================================================================== ===============
 
 Peak window with one lane
@@ -365,7 +376,7 @@ bench through the sign-off tool::
     python3 model/gen_cases.py --lanes 1 tests/cases/*.scn
     signoff run signoff/photinia.toml --only lock,design,bench
 
-``design.json`` lists the eleven runs. With one lane they simulate about 22 ms together, in about 19 s of
+``design.json`` lists the eleven runs. With one lane they simulate about 23 ms together, in about 20 s of
 Verilator time on a quiet machine:
 
 ================ ============== ============
@@ -380,13 +391,13 @@ Run              Simulated      Verilator
 ``host_errors``  0.19 ms        0.2 s
 ``overrun``      0.80 ms        0.7 s
 ``backpressure`` 1.8 ms         1.5 s
-``registers``    0.42 ms        0.4 s
-``reset_timing`` 1.9 ms         1.6 s
+``registers``    0.45 ms        0.4 s
+``reset_timing`` 2.4 ms         2.3 s
 ================ ============== ============
 
-Mutants and coverage are measured with ``--only mutants`` and ``--only coverage``. The last measurement
-caught 28 of 30 mutants drawn over all modules and 17 of 20 in control logic, and reached 99.6% of the
-RTL's lines and 99.1% of its branches.
+Mutants and coverage are measured with ``--only mutants`` and ``--only coverage``. The last mutant
+measurement caught 28 of 30 mutants drawn over all modules and 18 of 20 in control logic, and the last
+coverage measurement reached 99.6% of the RTL's lines and 99.1% of its branches.
 
 Not covered
 -----------
@@ -427,12 +438,41 @@ READ_DATA starts to arrive (the sync reaches the pins 150 ns after the READ's la
 that rises up to that much before syncs are taken, as finding C10 describes (about 7 ``adc_clk`` and 3
 ``core_clk`` cycles), is not seen. RX_ACTIVE taken from the rx clear alone passes.
 
-Five mutants survive, and we found no sequence at the ports that shows them. Two remove the reset of a
-valid flag in the mixer and the CIC, whose stale value could only matter before the first sync after a
-reset, while the framer is in HUNT. One stops a lane's clock gate from seeing its test enable, which
-changes only the cycles that are gated. One removes the reset of the chip to host transmitter's sending
-flag, and rst_n cutting a READ_DATA at every byte, with the link open, shut or random, showed no
-difference. The last writes a lane's second input region's NOTCH_WIDTH on every load. A waiting gate
-in that region starts in the cycle its neighbour frees the other region, before the next load, so
-even the overlap phase of the ``registers`` run, in which the width changes between two overlapping
-dwells, does not show it.
+Surviving mutants
+-----------------
+
+The mutant check has drawn mutants that the chip bench did not catch. The ones we could reach now have
+a test, and the others change nothing at the ports, for the reasons below. Two unit benches cover the
+clock gates. ``tests/unit/clock_gate_tb.sv`` (``tests/unit/run_clock_gate.sh``) checks ``gated_clk`` in
+every half cycle with each enable alone, with both, and with the enable changing while the clock is
+high. The lane bench ``tests/unit/cf_lane_tb.sv`` checks that an idle lane's clock stops, runs in every
+cycle with ``scan_en`` high, and stops again after it.
+
+* A lost reset of ``hold`` in ``ac_est``. The flag only blocks ``est_ready``. The processing clear of
+  the estimators is 1 while ``rst_n`` is low and in the first cycle after the release, and it also
+  opens the estimators' clock gate, so ``hold`` is 0 after that first edge in either case. In that
+  cycle the lanes and the scheduler are under their own clears and offer no result, so a stale
+  ``est_ready`` is not used.
+* A lost reset of ``out_valid`` in ``rx_cic``. The CIC runs on ``core_clk`` without a gate, and its
+  only reader is ``rx_cfir``. In every cycle where the two can differ (in reset and the first cycle
+  after it) the rx clear is 1, so both the CIC flag and the FIR's fill depth and phase take their clear
+  values, and the FIR's delay line shifts in any case then. An rx reset clears the flag synchronously
+  in both versions.
+* A lost reset of ``sending`` in ``host_tx`` is caught by the test mode part of the ``registers`` run.
+  Outside test mode it cannot show. The chip to host FIFO leaves reset through a reset_sync in each
+  domain and then waits for its read side to be seen running, which takes longer than the eight
+  ``core_clk`` cycles in which a stale ``sending`` runs out its packet, so none of those bytes are
+  taken. The same sweep of ``rst_n`` outside test mode passes with this mutant.
+* ``sample_fifo.wr_reset.stable`` stuck at 1 in ``adc_capture`` is caught by the ``rx_stale.scn``
+  part of the ``reset_timing`` run.
+* ``test_enable`` of lane 0's clock gate stuck at 0 is caught by the lane bench and the clock gate
+  bench. At the chip's ports it cannot show. ``scan_en`` must be 0 in functional use, and raising it
+  opens every clock gate at once, which the rx FIR's delay line does not allow (the framer's assertion
+  fails). A lane whose clock runs in every cycle gives the same results, since the lane bench with
+  ``scan_en`` held high fails only its check that the idle clock stops.
+* ``notch_width[1]`` written on every gate load in ``cf_lane``, whichever input region is loaded. The
+  width is read only when the sequencer starts a gate (``notch_q`` in ``cf_seq``). A gate that waits
+  in region 1 starts on the first edge at which the sequencer is idle, and region 0 is freed by the
+  same ``gate_end`` that makes it idle. So the first word of the next load into region 0 comes at
+  that start edge at the earliest, where the start still takes the old width. Loads and runs alternate
+  between the regions, so region 1 cannot be waiting while region 0 is free for any other reason.

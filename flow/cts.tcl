@@ -58,15 +58,16 @@ foreach gate $gates {
     }
     puts [format "%s: %d registers at %.2f ns mean, gate at %.2f, tap at %.2f (%s)" $name [llength $arrivals] \
         $mean $at_gate [get_property $best arrival_max_rise] [get_full_name $best]]
-    set tap [sta::sta_to_db_net [get_nets -of_objects $best]]
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    if {[$iterm getNet] ne $tap} {
-        $iterm disconnect
-        $iterm connect $tap
+    set tap [get_nets -of_objects $best]
+    set net [get_nets -of_objects $clock_pin]
+    if {[get_full_name $net] ne [get_full_name $tap]} {
+        disconnect_pin $net $clock_pin
+        connect_pin $tap $clock_pin
         incr moved
     }
 }
 puts "clock gates moved up the tree: $moved"
+estimate_parasitics -placement
 repair_clock_nets
 
 # Sinks that the tree builder hangs on a trunk net see its slow edge, up

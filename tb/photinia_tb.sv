@@ -1270,9 +1270,12 @@ module photinia_tb;
   int      moments_during_rx_reset = -1;
   real     rx_hold_ns = 1000.0;
 
-  // rx resets of the rx_short case, per flagged line
-  int      rx_style [0:1023];         // 0 held, 1 for one cycle, 2 followed by a sync timed by a STATUS read
-  int      rx_argument [0:1023];      // READs queued in front of a one-cycle reset, or the read to time by
+  // rx resets of the rx_short and rx_stale cases, per flagged line
+  int      rx_style [0:1023];         // 0 held, 1 for one cycle, 2 followed by a sync timed by a STATUS read,
+                                      // 3 written just before the sync
+  int      rx_argument [0:1023];      // READs queued in front of a one-cycle reset, the read to time by, or
+                                      // the samples before the sync at which the write starts
+  int      rx_write_packet [0:1023];  // host packet of a reset written just before the sync
   int      rx_open_at [0:1023];       // samples after the line's sync at which the link opens again
   int      rx_prepare [0:1023];       // flagged line whose one-cycle reset is queued during this line
   int      rx_reads [$];
@@ -1315,6 +1318,13 @@ module photinia_tb;
     end
     if (rx_style[k] == 2) begin
       probe_rx_active(k);
+      return;
+    end
+    if (rx_style[k] == 3) begin
+      await_rx_active(k, 1'b0);
+      check(!adc_reached(k + 1, 0), $sformatf("RX_ACTIVE not back before sync %0d", k + 1));
+      note($sformatf("RX_RESET WRITE from %0.0f ns against sync %0d",
+                     host_first_taken[rx_write_packet[k] % 4096] - adc_sync_time[k], k));
       return;
     end
     wait_adc(k, 40);
@@ -1429,6 +1439,13 @@ module photinia_tb;
   endtask
 
   task automatic prepare_short_reset(input int k);
+    if (rx_style[k] == 3) begin
+      wait_adc(k - 1, pl_interval[k - 1] - rx_argument[k]);
+      rx_write_packet[k] = host_posted;
+      reg_write(CTRL, 32'h1);
+      reg_write(CTRL, 32'h0);
+      return;
+    end
     wait_adc(k - 3, 1200);
     check(exp_pointer >= frame_done[k] * gates_effective,
           $sformatf("the dwell before line %0d is still on its way out", k));
@@ -2742,10 +2759,46 @@ module photinia_tb;
     reg_write(CTRL, 32'h0);
     reg_read(STATUS, status);
     check(status[PROC_ACTIVE] == 1'b1, $sformatf("STATUS 0x%08h after CTRL 0x3 in test mode", status));
+    cut_answers_in_test_mode();
     test_mode = 1'b0;
     chip_reset(100.0);
     wait_active();
     expect_reg(CTRL, 32'h0, "CTRL after test mode");
+  endtask
+
+  // rst_n in test mode from the READ's last byte on, in 5 ns steps, so that some resets fall while the
+  // READ_DATA is still being written into the chip to host FIFO. In test mode that FIFO leaves reset
+  // with rst_n, so a writer left running would put the rest of the packet out without its START.
+  task automatic cut_answers_in_test_mode();
+    bit [31:0] data;
+    bit ok;
+    int ticket;
+    int posted;
+    int started;
+    int before_link;
+    int on_link;
+    before_link = 0;
+    on_link = 0;
+    for (int step = 0; step < 40; step++) begin
+      ticket = read_issue(ID);
+      posted = host_posted - 1;
+      started = read_data_started;
+      while (host_done <= posted)
+        @(posedge host_clk);
+      #(5.0 * step);
+      if (read_data_started == started)
+        before_link++;
+      else
+        on_link++;
+      chip_reset(30.0);
+      read_collect(ticket, data, ok);
+      check(!ok || data == CHIP_ID, "READ of ID before rst_n in test mode");
+      #(400.0);
+    end
+    check(before_link > 0 && on_link > 0,
+          $sformatf("rst_n after a READ in test mode: %0d before its answer reached the link, %0d after",
+                    before_link, on_link));
+    expect_reg(ID, CHIP_ID, "READ after the cut answers in test mode");
   endtask
 
   // TOLERANCE above T1_COUNT and T2_COUNT: the lower bounds are 0, so short intervals match
@@ -2830,7 +2883,36 @@ module photinia_tb;
     start_chip(100.0);
     run_rx_short();
     run_rx_offsets();
+    run_rx_stale();
     run_proc_offsets();
+  endtask
+
+  // RX_RESET just after syncs, one sample later in each block, each followed by a dwell compared exactly
+  // and counted at every checkpoint. The samples written to the ADC FIFO before the reset must not come
+  // out again after it, since a sync among them would start the dwell one pulse early.
+  task automatic run_rx_stale();
+    int trial;
+    load_case("rx_stale");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    reg_write(STATUS, 32'h3);
+    clear_rx_styles();
+    trial = 0;
+    for (int k = 1; k < pulse_count; k++) begin
+      if (!(pl_flags[k] & FLAG_RX_RESET))
+        continue;
+      rx_style[k] = 3;
+      rx_argument[k] = 26 - trial;
+      rx_prepare[k - 1] = k;
+      trial++;
+    end
+    check(trial == 12, "the rx_stale case needs 12 rx resets");
+    expect_moments(0, expected_end);
+    play(pulse_count);
+    wait_moments(processing_ns());
+    adc_end();
+    clear_rx_styles();
   endtask
 
   // One-cycle rx resets, and syncs right after RX_ACTIVE reads 1, each followed by a dwell compared exactly

@@ -90,12 +90,13 @@ module cf_lane_tb;
     reg  [7:0]  bist_addr = 8'd0;
     reg  [31:0] bist_din = 32'd0;
     wire [31:0] bist_dout;
+    reg         scan_en = 1'b0;
 
     cf_lane dut (
         .clk(clk),
         .rst_n(rst_n),
         .clear(clear),
-        .scan_en(1'b0),
+        .scan_en(scan_en),
         .ld_valid(ld_valid),
         .ld_pulse(ld_pulse),
         .ld_data(ld_data),
@@ -413,6 +414,18 @@ module cf_lane_tb;
         edges_before = lane_edges;
         repeat (50) @(posedge clk);
         check(lane_edges == edges_before, "lane clock stopped while idle");
+
+        // scan_en opens the gate of an idle lane
+        scan_en = 1'b1;
+        repeat (2) @(posedge clk);
+        edges_before = lane_edges;
+        repeat (50) @(posedge clk);
+        check(lane_edges - edges_before == 50, "lane clock ran with scan_en while idle");
+        scan_en = 1'b0;
+        repeat (2) @(posedge clk);
+        edges_before = lane_edges;
+        repeat (20) @(posedge clk);
+        check(lane_edges == edges_before, "lane clock stopped again after scan_en");
 
         check(window_reads == 3 * gates, "one busy span per gate");
         for (p = 1; p <= 4; p = p + 1)
