@@ -90,11 +90,13 @@ gds:
 	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ -rd no_metal \
 	    $(FLOW_RESULTS)/6_filled.gds
 
-# A full build from a clean tree, then every sign-off check
+# A full build from a clean tree, then every sign-off check and our own
+# checks on its files; the verdict of either fails the target
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	signoff run signoff/photinia.toml -j $(THREADS)
+	status=0; signoff run signoff/photinia.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(FLOW_WORK)
