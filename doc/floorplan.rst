@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The chip is a square die of 2672 um with 68 pads in a ring around a core of 1952 um. Nine SRAMs take
+The chip is a square die of 2696 um with 68 pads in a ring around a core of 1976 um. Nine SRAMs take
 1.30 mm2 of the core. Samples enter on the west edge and results leave on the east edge, and the
 macros and logic are placed in that order. All of this is built by the scripts in ``flow/``, which find
 every pad and macro by name or master, so the same scripts serve whatever the RTL instantiates.
@@ -15,12 +15,13 @@ decap) and macros over the core area on the routed design. The SRAMs take
 * 8 x RM_IHPSG13_1P_512x64_c2_bm_bist at 784.48 x 191.34 um, 1.201 mm2
 * 1 x RM_IHPSG13_2P_256x32_c2_bm_bist at 702.83 x 136.97 um, 0.096 mm2
 
-which is 1.297 mm2. The first routed run of the one-lane design had 0.836 mm2 of standard cells, so
-the core needs (0.836 + 1.297) / 0.56 = 3.809 mm2, a square of 1.952 mm. Outside the core each side has
-70 um of seal-ring offset, a 70 um bond pad, a 180 um pad cell and a 40 um margin for the core ring,
-so the die side is 1.952 + 2 x 0.36 = 2.672 mm. The core area is set to 360 to 2312 um in both
-directions (the lower edge snaps to the row grid at 362.88 um). The first routed run, on the earlier
-die of 2.640 mm, came to 58.0%.
+which is 1.297 mm2. The routed run of the RTL with synchronous clears (``runs/signoff_second.rst``)
+has 0.887 mm2 of standard cells, so the core needs (0.887 + 1.297) / 0.56 = 3.901 mm2, a square of
+1.975 mm. Outside the core each side has 70 um of seal-ring offset, a 70 um bond pad, a 180 um pad
+cell and a 40 um margin for the core ring, so the die side is 1.975 + 2 x 0.36 = 2.695 mm, rounded up
+to 2.696 mm. The core area is set to 360 to 2336 um in both directions, and the rows snap it to
+1975.68 x 1969.38 um (362.88 to 2332.26 um vertically). The earlier dies of 2.640 mm and 2.672 mm were
+sized from smaller cell areas and came to 58.0% and 57.5%.
 
 The pad ring alone would need less. The west side carries 20 pads of 80 um, which with two 180 um
 corners and the 140 um offsets gives 2.24 mm, so the die is core-limited.
@@ -68,21 +69,22 @@ lanes. Within a bank, SRAMs 0 and 1 form the inner row and SRAMs 2 and 3 the out
 ============ ============== ================= ===============================================
 Row          Orientation    y (um)            Pins face
 ============ ============== ================= ===============================================
-north outer  R0             2116.80           the north channel
-north inner  R0             1844.64           the centre band
+north outer  R0             2139.48           the north channel
+north inner  R0             1867.32           the centre band
 south inner  MX             631.26            the centre band
 south outer  MX             362.88            the south channel
 ============ ============== ================= ===============================================
 
 The outer rows sit flush with the core edge. Between the outer and inner row of each pair is a channel
 of 80 um, where the outer row's read registers and bit-mask drivers sit and which opens into the spine.
-The columns start 66.5 um inside the core on either side: (1952 - 2 x 784.48 - 250) / 2.
+The columns start 78.7 um inside the core on either side: (1975.68 - 2 x 784.48 - 250) / 2, snapped
+to the site grid.
 
-The centre band between the inner rows is 1844.64 - (631.26 + 191.34) = 1022 um high. It holds the
+The centre band between the inner rows is 1867.32 - (631.26 + 191.34) = 1045 um high. It holds the
 ADC capture and receiver at the west pads, the lane with its SRAM east of the spine, the bus
 multiplexers at the spine, and the estimators and host transmit logic at the east pads. The lane SRAM
-stands in R0 with its pins facing down, 20 um above the band's centre line at x = 1460.64 um and
-y = 1353.24 um, flush with the spine, so the lane's logic sits between its SRAM pins and the middle of
+stands in R0 with its pins facing down, 20 um above the band's centre line at x = 1472.72 um and
+y = 1364.58 um, flush with the spine, so the lane's logic sits between its SRAM pins and the middle of
 the die. With one lane the west half of the band is left to the receiver, which fills it. The macro
 script also places a second lane SRAM west of the spine if the design has two.
 

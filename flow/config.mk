@@ -51,8 +51,8 @@ export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg
                         sg13g2_IOPadAnalog
 
 # floorplan: die from the utilization target, pad ring, macros, grid
-export DIE_AREA = 0 0 2672 2672
-export CORE_AREA = 360 360 2312 2312
+export DIE_AREA = 0 0 2696 2696
+export CORE_AREA = 360 360 2336 2336
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -89,3 +89,8 @@ export PHOTINIA_SDC = $(FLOW_DIR)/photinia.sdc
 
 # routing: fill cells without decap, whose Metal1 breaks M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO after detailed routing: setup repaired by sizing on extracted
+# parasitics, and the design routed again
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+export PHOTINIA_ECO_MARGIN = 0.1

@@ -13,15 +13,15 @@ import pya
 MARGIN = 2.0
 SEAL_INSIDE = 36.4
 
-# Metal filler: squares of 1 um (M2Fil.a1), 0.43 um apart and from drawn
-# metal (MFil.b and MFil.c ask 0.42), 1 um from TRANS. Bars of 1 x 4.5 um
-# in the channels between wires filled less than squares on shifted grids.
+# Metal filler: squares of 1 um (M2Fil.a1), 0.42 um apart and from drawn
+# metal (MFil.b and MFil.c), 1 um from TRANS, on ten grids shifted by parts
+# of a pitch, each taking what the earlier ones left.
 METALS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
 SHAPES = [(1.0, 1.0)]
-GAP = 0.43
-CLEARANCE = 0.43
+GAP = 0.42
+CLEARANCE = 0.42
 TILE = 100.0
-SHIFTS = [(0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5), (0.25, 0.25), (0.75, 0.75)]
+SHIFTS = [(0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5), (0.25, 0.25), (0.75, 0.75), (0.25, 0.75), (0.75, 0.25), (0.125, 0.625), (0.625, 0.125)]
 
 layout = pya.Layout()
 layout.read(input)

@@ -15,14 +15,18 @@ gds = "$results/photinia.gds"
 # Drop is fed where the core supply pads meet the core ring: the grid's
 # stubs on either side of each VDD and VSS pad (scripts/supply_sources.tcl).
 [power]
-sources.VDD = [["TopMetal2", 280.00, 1259.99], ["TopMetal2", 280.00, 1459.99], ["TopMetal2", 1251.99, 280.00],
-               ["TopMetal2", 1499.99, 280.00], ["TopMetal2", 2392.00, 632.00], ["TopMetal2", 2392.00, 880.00],
-               ["TopMetal2", 2392.00, 1747.99], ["TopMetal2", 2392.00, 1995.99], ["TopMetal2", 632.00, 2392.00],
-               ["TopMetal2", 880.00, 2392.00], ["TopMetal2", 1747.99, 2392.00], ["TopMetal2", 1995.99, 2392.00]]
-sources.VSS = [["TopMetal2", 300.00, 1131.65], ["TopMetal2", 300.00, 1186.65], ["TopMetal2", 1095.65, 300.00],
-               ["TopMetal2", 1154.65, 300.00], ["TopMetal2", 2372.00, 847.65], ["TopMetal2", 2372.00, 906.65],
-               ["TopMetal2", 2372.00, 1715.65], ["TopMetal2", 2372.00, 1774.65], ["TopMetal2", 847.65, 2372.00],
-               ["TopMetal2", 906.65, 2372.00], ["TopMetal2", 1715.65, 2372.00], ["TopMetal2", 1774.65, 2372.00]]
+sources.VDD = [["TopMetal2", 1259.99, 280.00], ["TopMetal2", 1509.99, 280.00],
+               ["TopMetal2", 1759.99, 2416.00], ["TopMetal2", 2009.99, 2416.00],
+               ["TopMetal2", 2416.00, 1759.99], ["TopMetal2", 2416.00, 2009.99],
+               ["TopMetal2", 2416.00, 635.00], ["TopMetal2", 2416.00, 885.00],
+               ["TopMetal2", 280.00, 1269.99], ["TopMetal2", 280.00, 1471.99],
+               ["TopMetal2", 635.00, 2416.00], ["TopMetal2", 885.00, 2416.00]]
+sources.VSS = [["TopMetal2", 1101.65, 300.00], ["TopMetal2", 1161.65, 300.00],
+               ["TopMetal2", 1726.65, 2396.00], ["TopMetal2", 1786.65, 2396.00],
+               ["TopMetal2", 2396.00, 1726.65], ["TopMetal2", 2396.00, 1786.65],
+               ["TopMetal2", 2396.00, 851.65], ["TopMetal2", 2396.00, 911.65],
+               ["TopMetal2", 300.00, 1139.65], ["TopMetal2", 300.00, 1195.65],
+               ["TopMetal2", 851.65, 2396.00], ["TopMetal2", 911.65, 2396.00]]
 
 # The extra rules take over an hour on this die; a release leaves them out
 # above 10,000 cells as well.
