@@ -96,8 +96,8 @@ reason = "lockup latch between the host and ADC parts of scan chain 2, open whil
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.wr_gray*", "*.rd_gray*", "*.rd_bin*", "*.wr_bin*"]
-reason = "Gray-coded FIFO pointers, one sync_cell for each bit; synthesis merges the top bit of each pointer's Gray and binary counts"
+from = ["*.wr_gray*", "*.rd_gray*", "*.wr_bin*"]
+reason = "Gray-coded FIFO pointers, one sync_cell for each bit; synthesis merges the top bit of the write pointer's Gray and binary counts"
 
 [[crossing]]
 scheme = "synchroniser"
