@@ -39,6 +39,9 @@ def current_limits(tech_lef):
     return limits
 
 
+VIA_REACH = 10.0
+
+
 class Shapes:
     """Rectangles on one layer, bucketed on a coarse grid."""
 
@@ -55,13 +58,18 @@ class Shapes:
             for j in range(y0 // self.step, y1 // self.step + 1):
                 self.buckets[(i, j)].append(index)
 
-    def holding(self, point):
+    def holding(self, point, margin=1):
         x, y = point
         found = []
-        for index in self.buckets.get((x // self.step, y // self.step), ()):
-            box, item = self.items[index]
-            if box[0] - 1 <= x <= box[2] + 1 and box[1] - 1 <= y <= box[3] + 1:
-                found.append((box, item))
+        seen = set()
+        for i in range((x - margin) // self.step, (x + margin) // self.step + 1):
+            for j in range((y - margin) // self.step, (y + margin) // self.step + 1):
+                for index in self.buckets.get((i, j), ()):
+                    box, item = self.items[index]
+                    if index not in seen and box[0] - margin <= x <= box[2] + margin \
+                            and box[1] - margin <= y <= box[3] + margin:
+                        seen.add(index)
+                        found.append((box, item))
         return found
 
 
@@ -173,8 +181,15 @@ def judge_net(block, net_name, path, limits, cut_above):
             judged.append([number, layer0, kind, start, end, amperes, limit_ma, None])
         else:
             pair = (layer0, layer1) if (layer0, layer1) in vias else (layer1, layer0)
+            # The drop analysis puts a via's nodes on its own grid of the two
+            # wires, which lies up to half a wire width off a Metal5 to
+            # TopMetal1 via over the SRAMs and up to 8 um off a via in the
+            # 12 um ring. A via is then looked for within 10 um, and the one
+            # with the fewest cuts is judged, which can only overstate.
             found = [item for box, item in vias[pair].holding(end)] or \
-                    [item for box, item in vias[pair].holding(start)]
+                    [item for box, item in vias[pair].holding(start)] or \
+                    [item for box, item in vias[pair].holding(end, round(VIA_REACH * units))] or \
+                    [item for box, item in vias[pair].holding(start, round(VIA_REACH * units))]
             if not found:
                 pin = pins[layer0].holding(start) or pins[layer1].holding(end)
                 if pin:
