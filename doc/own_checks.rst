@@ -85,7 +85,9 @@ TopMetal2            16 mA/um
 Each segment is matched to the grid in the database. A metal segment takes the width, across the
 segment, of the ring, strap, rail or via landing that holds both its ends. Where no single shape holds
 both, the narrower of the two ends' shapes is taken. A via segment takes the cut count of the via array
-it lies in. The solver splits an array into several resistors, and we give each an equal share of the
+it lies in, or of the via within 10 um of either end with the fewest cuts, since the solver puts a
+via's nodes on its own grid of the two wires (up to 8 um off the via box in the 12 um ring). The
+solver splits an array into several resistors, and we give each an equal share of the
 array's cuts, which is stricter than judging the array's total. For example, a Metal1 rail of 0.44 um
 may carry 0.4 x 0.44 = 0.176 mA, and one of the 14-cut Via1 arrays under a 6 um strap, split into eight
 resistors, may carry 0.4 x 0.4 x 14 / 8 = 0.28 mA in each. Segments inside the pins of cells, SRAMs
@@ -218,8 +220,13 @@ the reset domain check passes on it.
 Runs so far
 -----------
 
-No routed database or whole sign-off run exists yet, so no check has run on final data. The scripts
-were tried on stand-ins: the placed database ``3_place.odb`` of the first two-lane placement (ten SRAMs,
+The whole sign-off run of commit 6ea7af7 (``runs/signoff_second.rst``) gave the first figures on final
+data: utilization 57.5%, supply current density 0.186 of the limit (after the via search above was
+widened; before, the check could not run), clock trunks 0.049, ADC capture insertion 1.032 ns at the
+slow corner (FAIL), and scan shift, BIST, four-state and reset domains PASS. The figures of the last
+run are in the README.
+
+Before that the scripts were tried on stand-ins: the placed database ``3_place.odb`` of the first two-lane placement (ten SRAMs,
 no clock tree), a netlist written from it with the chains stitched, and current files from a
 ``analyze_power_grid`` run of our own on that database with default activity and the solver's default
 sources. These figures show that the scripts run, not what the chip will give.

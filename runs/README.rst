@@ -15,8 +15,15 @@ second placement, two lanes     placement    -2.239           -301.0   -0.621   
 first routed chip, one lane     global route -0.044           -0.10    -0.078    0                n/a        0.836 mm2, 58.0%        ``routed_first.rst``
 same, detailed route            route        -1.37 (recovery) -5.54    n/a       n/a              0 (router) 0.836 mm2, 58.0%        ``routed_first.rst``
 same, sign-off layout and decks GDS          n/a              n/a      n/a       n/a              50 (deck)  n/a                     ``routed_first.rst``
+first whole sign-off, 2672 um   sign-off     -0.758           -7.08    +0.042    0                237,064    0.881 mm2, 57.3%        ``signoff_first.rst``
+placement and tree trials       placement    +0.052           0        n/a       n/a              n/a        0.682 mm2 logic         ``placement_closure.rst``
+trial 2, first run's fixes      sign-off     -0.698           -2.20    n/a       0                1 (deck)   0.899 mm2, 57.8%        ``closure_trials.rst``
+trial 3, gates early in tree    route        -0.331 (flow)    -0.36    +0.021    0                0 (router) 0.887 mm2, 57.5%        ``closure_trials.rst``
+same, ECO on the routed design  route        +0.124 (flow)    0        n/a       n/a              0 (router) n/a                     ``closure_trials.rst``
+whole sign-off, commit 6ea7af7  sign-off     -0.905           -3.016   +0.027    0                2 (deck)   0.887 mm2, 57.5%        ``signoff_second.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
-``layout.png`` is the routed chip as OpenROAD drew it at the end of the first routed run, reduced with
+``layout.png`` is the routed chip as OpenROAD drew it at the end of the whole sign-off run of commit
+6ea7af7 (earlier, of the first routed run), reduced with
 ImageMagick (``convert final_all.webp.png -resize 560x560 -colors 64 layout.png``). ``placed.png`` is the
 first placement, drawn by ``scripts/layout_picture.py``.

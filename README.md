@@ -10,64 +10,80 @@ byte-wide valid/ready link. The chip is one flat level, `photinia`, with 68 pads
 
 ![Layout](runs/layout.png)
 
-**Status: not signed off.** The chip is routed and streamed to GDS, and the whole sign-off run is still to come. See "Closed and open" below.
+**Status: not signed off.** The whole sign-off has run from a clean checkout on the RTL frozen at
+commit 6d4f471, and its misses are listed in `signoff/pending` and below. See "Closed and open".
+
+RTL freeze: the RTL under `rtl/` is frozen at commit 6d4f471. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from commit 2a32f5f's RTL (LANES 1) in the first routed run (`runs/routed_first.rst`),
-and for the bench, coverage and mutants from `signoff run --only lock,design,bench,coverage,mutants`
-on commit ecbf702. No whole `signoff run` has been made on this layout yet.
+Figures come from the whole sign-off run of commit 6ea7af7 (`make signoff THREADS=6` in a clean
+checkout, record `runs/signoff_second.rst`), on the 2672 um die, unless the row names another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | func WNS -0.044 ns, TNS -0.10 ns at global route; -1.37 ns after detailed route (reset recovery) | routed run |
-| Hold, slow and fast | >= 0 | +0.137 ns slow, -0.078 ns fast at global route | routed run |
-| Scan shift, 25 MHz | >= 0 | +1.074 ns setup at global route | routed run |
-| Gate time at four passes | <= 5,000 cycles | 4,218 (chip, workload run); 4,147 (lane alone) | bench, `FIGURE gate_cycles` |
+| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS -0.905 ns, TNS -3.016 ns (7 endpoints, lane to buffer SRAM read enable) in func and bist; typical +2.846, fast +4.754 ns | sign-off slack |
+| Hold, every mode and corner | >= 0 | +0.221 ns slow, +0.115 ns typical, +0.027 ns fast | sign-off slack |
+| Scan shift | >= 0 | setup +15.3 ns, hold +0.027 ns | sign-off slack, mode shift |
+| Gate time at four passes | <= 5,000 cycles | 4,218 (chip, workload run) | bench, `FIGURE gate_cycles` |
 | Dwell budget | 5,625 cycles a gate | one lane keeps up with 25% to spare | bench, review L-rows |
-| ADC capture clock insertion | about 0.85 ns after the pad | 0.611 ns at slow | routed run |
-| Utilization | 56% | 58.0% (routed); a die of 2,672 um would give 56% | `scripts/own/utilization.tcl` on the routed database |
-| Cells | about 32,000 planned, ceiling 64,000 | 42,090 logic cells routed (41,164 synthesised) | `runs/first_synthesis.rst` |
+| ADC capture clock insertion | about 0.85 ns after the pad at slow | 1.032 ns slow (miss), 0.660 typical, 0.439 fast | `make own-clock-insertion` |
+| Clock edges | <= 150 ps at typical | 82.9 ps worst clock pin; core_clk skew 0.563 ns at slow | sign-off clocks, own insertion script |
+| Utilization | 56% | 57.5% on the 2672 um die; the die of 2696 um gives 56% (`doc/floorplan.rst`) | `make own-utilization` |
+| Cells | about 32,000 planned, ceiling 1.5 times | 44,956 cells in synthesis | sign-off size |
 | SRAMs | 10 planned | 9 (LANES set to 1 by the plan's sizing rule) | `runs/first_synthesis.rst` |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (ports on the bond pads' TopMetal2, see pending) | sign-off routing |
-| DRC, LVS | clean | router 0, deck 50 fill markers; LVS not run | sign-off layout and decks |
-| IR drop | <= 1.6% per rail at the peak | not measured | open |
-| Current density, clock trunks | <= 0.4 of the LEF DC limit | not measured on the layout | open |
-| Testbench | 10 runs pass, under 40 s | 10 of 10 pass, 22 to 26 s | sign-off bench |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | sign-off mutants |
-| Scan shift on the final netlist | every chain | 3 chains (2,544, 2,544, 445) pass | `make own-scan` |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
+| DRC | clean | 2 markers: Metal2 and Metal3 density under 25% in the centre 800 um window | sign-off drc |
+| LVS | clean | 24 of 24 items pass, pads and SRAMs included | sign-off lvs |
+| IR drop | <= 1.6% per rail at the peak | VDD 0.287% (3.45 mV), VSS 0.269% (3.23 mV) | sign-off ir |
+| Power in the peak window | (reported) | 58.35 mW at typical | sign-off power |
+| Supply current density | <= 0.4 of the LEF DC limit | 0.186 (VSS Metal1 rail) | `make own-supply-current` |
+| Clock trunk current | <= 0.4 of the LEF DC limit | 0.049 | `make own-clock-trunk` |
+| Testbench | at most 12 runs, under 40 s | 11 of 11 pass, about 20 s | sign-off bench |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | sign-off mutants |
+| Gate-level simulation, equivalence, RTL match | pass | pass (gatesim 22 of 22, equiv, rtl) | sign-off |
+| Scan shift on the final netlist | every chain | 3 chains (2,550, 2,550, 445) pass | `make own-scan` |
 | BIST on the final netlist | pass, fault reported | pass by pin and host; a stuck bit reported | `make own-bist` |
-| No unknown control output after reset | none | RTL passes; final netlist fails on scan_out[0:1] | `make own-four-state` |
+| No unknown control output after reset | none | pass on RTL and netlist | `make own-four-state` |
+| Only the chip reset asynchronous in core_clk | all registers | pass (the ADC FIFO's 22 by rule) | `make own-reset-domains` |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, review table, reference model and the full RTL at full size, one lane
-  chosen by the first synthesis (`runs/first_synthesis.rst`).
-- The self-checking testbench passes all ten runs on the RTL, with coverage and mutants above their bars.
-- The flow runs from synthesis through routing to a merged GDS with seal ring and fill. The first routed
-  run has no router violation and no global-route overflow.
-- Own checks for what sign-off does not measure exist and each fails on its bad input; utilization,
-  scan shift and BIST ran on the routed design.
+- Specification, interface, review tables (plan R1 to R12, the specification, the lane count and the
+  second plan review with the review of its answers), reference model and the full RTL at one lane.
+- The rx and proc resets are synchronous clears inside core_clk, and the NCO runs on across syncs
+  (NCO_MODE.RESTART for transmitters that restart their IF); both are tested by directed cases.
+- The testbench passes all eleven runs, with coverage and mutants above their bars; gate-level
+  simulation, equivalence and the RTL match pass on the final netlist.
+- `make signoff` builds the chip from a clean checkout to a merged GDS with seal ring and fill and runs
+  every check in all three modes at the slow, typical and fast corners, then the own checks. LVS, IR
+  drop, routing, antenna, power, clocks, constraints and exceptions pass.
+- Own checks run on the sign-off run's files; each fails on its bad input.
 
-Open (each failing item is in `signoff/pending`):
+Open (each sign-off miss is in `signoff/pending` with its figure):
 
-- No whole `make signoff` run has been made, so gate simulation, equivalence, crossings and structure
-  on the final netlist, slack with extracted parasitics, power, IR drop, LVS and the clock and
-  electrical checks are unjudged. The design is **not signed off**.
-- Routed recovery miss of -1.37 ns on the reset tree; 50 DRC markers in the fill rules; the port pins
-  on the bond pads counted as above Metal5 (a `tool:` row).
-- `scan_out[0:1]` unknown on the final netlist in functional mode; current density and trunk current
-  not yet measured on the layout; the die (2.64 mm) is 2% over the 56% target, and 2.672 mm is proposed.
+- Setup at the slow corner misses by 0.905 ns on 7 endpoints, lane to buffer SRAM read enable, since
+  sign-off times at 1.12 times the extracted capacitance and the flow did not. The ECO stage that now
+  follows routing (`flow/eco.tcl`) brought a trial from -0.331 to +0.124 ns in the flow's own timing,
+  and has not yet been judged by sign-off.
+- Two lane SRAM outputs drive 73.5 and 69.0 fF against 64 fF; the ECO repairs loads but has not been
+  judged either.
+- Metal2 and Metal3 density are under 25% in the centre 800 um window (24.5% Metal2 in our count).
+- The ADC capture registers are clocked 1.032 ns after the pad at the slow corner, against the target
+  of about 0.85 ns; sign-off's hold check on `adc_data` passes.
+- `runs/signoff.csv` (sign-off's record) is not yet written.
+- The false hold path into the reset synchronizers' reset pins (`constraints/crossings.sdc`) has a
+  written reason but no proof or testbench assertion.
+- The die of 2696 um is adopted in the floorplan but has not been through a whole sign-off run.
 - The clutter filter's passes 2 to 4 only repeat pass 1 to within rounding, and weather at 0.4 and 0.8
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
-- RTL freeze is not declared.
-- CI (`make ci`) last ran on the working tree before commit; its source checks, the flow through global
-  placement and the early sign-off passed, and the floorplan check failed on the unlegalised
-  global-placement database. The check now runs after detailed placement; that has not been re-run.
+- Three surviving mutants are argued equivalent and one is killed only by a unit testbench
+  (`doc/verification.rst`).
 
 ## Documents
 
@@ -91,13 +107,13 @@ The test command, which `.ci/run` runs, is
     make ci
 
 It runs the reference model's self-test, the unit testbenches, `signoff run signoff/photinia.toml
---only lock,design,bench`, the flow through global placement with its checks (an unconstrained
+--only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it),
 `signoff run --early` on the placed database, and the floorplan and scan check.
 
 Other targets: `make synth floorplan place cts route gds` build the chip stage by stage under
-`build/flow`, `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off,
-`make own-checks` runs the project's own checks on the routed design, and `make handoff` writes the
+`build/flow`, `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and
+then the own checks on its files, `make own-checks` runs the own checks alone, and `make handoff` writes the
 hand-off views. `build/` is never committed.
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only its verdict
