@@ -106,7 +106,8 @@ The test command, which `.ci/run` runs, is
 
     make ci
 
-It runs the reference model's self-test, the unit testbenches, `signoff run signoff/photinia.toml
+It took 24 minutes on 6 threads from an empty build folder with an empty HOME (`.ci/run` in a clean
+checkout of commit 51eb9d4, all steps passed). It runs the reference model's self-test, the unit testbenches, `signoff run signoff/photinia.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it),
 `signoff run --early` on the placed database, and the floorplan and scan check.
