@@ -18,27 +18,31 @@ report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit 6ea7af7 (`make signoff THREADS=6` in a clean
-checkout, record `runs/signoff_second.rst`), on the 2672 um die, unless the row names another run.
+Figures come from the last whole sign-off run, on the 2696 um die with the ECO stage (flow of commit
+a04be04, sign-off and own checks at commit 51eb9d4, record `runs/signoff_third.rst`), unless the row
+names another run. The run before it, `make signoff` on a clean checkout of commit 6ea7af7 on the
+2672 um die, is `runs/signoff_second.rst`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS -0.905 ns, TNS -3.016 ns (7 endpoints, lane to buffer SRAM read enable) in func and bist; typical +2.846, fast +4.754 ns | sign-off slack |
-| Hold, every mode and corner | >= 0 | +0.221 ns slow, +0.115 ns typical, +0.027 ns fast | sign-off slack |
-| Scan shift | >= 0 | setup +15.3 ns, hold +0.027 ns | sign-off slack, mode shift |
+| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.440 ns slow, +3.422 typical, +4.763 fast in func and bist (the 2672 um run without ECO: -0.905 ns) | sign-off slack |
+| Hold, every mode and corner | >= 0 | +0.205 ns slow, +0.098 typical, -0.007 ns fast (miss, one endpoint) | sign-off slack |
+| Scan shift | >= 0 | setup +15.2 ns, hold as above | sign-off slack, mode shift |
 | Gate time at four passes | <= 5,000 cycles | 4,218 (chip, workload run) | bench, `FIGURE gate_cycles` |
 | Dwell budget | 5,625 cycles a gate | one lane keeps up with 25% to spare | bench, review L-rows |
-| ADC capture clock insertion | about 0.85 ns after the pad at slow | 1.032 ns slow (miss), 0.660 typical, 0.439 fast | `make own-clock-insertion` |
-| Clock edges | <= 150 ps at typical | 82.9 ps worst clock pin; core_clk skew 0.563 ns at slow | sign-off clocks, own insertion script |
-| Utilization | 56% | 57.5% on the 2672 um die; the die of 2696 um gives 56% (`doc/floorplan.rst`) | `make own-utilization` |
+| ADC capture clock insertion | about 0.85 ns after the pad at slow | 1.035 ns slow (miss), 0.663 typical, 0.443 fast | `make own-clock-insertion` |
+| Clock edges | <= 150 ps at typical | 62.3 ps worst clock pin; core_clk skew 0.747 ns at slow | sign-off clocks, own insertion script |
+| Utilization | 56% | 56.3% on the 2696 um die (`doc/floorplan.rst`) | `make own-utilization` |
 | Cells | about 32,000 planned, ceiling 1.5 times | 44,956 cells in synthesis | sign-off size |
 | SRAMs | 10 planned | 9 (LANES set to 1 by the plan's sizing rule) | `runs/first_synthesis.rst` |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
-| DRC | clean | 2 markers: Metal2 and Metal3 density under 25% in the centre 800 um window | sign-off drc |
+| Routing rules | clean | 19,151 minimum-area and spacing markers (patches dropped by the ECO; 0 in the run before it) | sign-off routing |
+| Antenna | clean | 2 nets | sign-off antenna |
+| DRC | clean | 5 markers: M2.b 4, M2Fil.h 1 (centre window under 25% Metal2) | sign-off drc |
 | LVS | clean | 24 of 24 items pass, pads and SRAMs included | sign-off lvs |
-| IR drop | <= 1.6% per rail at the peak | VDD 0.287% (3.45 mV), VSS 0.269% (3.23 mV) | sign-off ir |
-| Power in the peak window | (reported) | 58.35 mW at typical | sign-off power |
-| Supply current density | <= 0.4 of the LEF DC limit | 0.186 (VSS Metal1 rail) | `make own-supply-current` |
+| IR drop | <= 1.6% per rail at the peak | VDD 0.277%, VSS 0.282% | sign-off ir |
+| Power in the peak window | (reported) | 58.26 mW at typical | sign-off power |
+| Supply current density | <= 0.4 of the LEF DC limit | 0.271 (VSS Metal1 rail) | `make own-supply-current` |
 | Clock trunk current | <= 0.4 of the LEF DC limit | 0.049 | `make own-clock-trunk` |
 | Testbench | at most 12 runs, under 40 s | 11 of 11 pass, about 20 s | sign-off bench |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage |
@@ -60,25 +64,22 @@ Closed:
 - The testbench passes all eleven runs, with coverage and mutants above their bars; gate-level
   simulation, equivalence and the RTL match pass on the final netlist.
 - `make signoff` builds the chip from a clean checkout to a merged GDS with seal ring and fill and runs
-  every check in all three modes at the slow, typical and fast corners, then the own checks. LVS, IR
-  drop, routing, antenna, power, clocks, constraints and exceptions pass.
-- Own checks run on the sign-off run's files; each fails on its bad input.
+  every check in all three modes at the slow, typical and fast corners, then the own checks.
+- Setup closes at sign-off after the ECO stage; LVS, IR drop, power, clocks, crossings, constraints and
+  exceptions pass; the die of 2696 um gives 56.3%.
+- CI (`make ci`) passes in a clean checkout with an empty HOME.
 
 Open (each sign-off miss is in `signoff/pending` with its figure):
 
-- Setup at the slow corner misses by 0.905 ns on 7 endpoints, lane to buffer SRAM read enable, since
-  sign-off times at 1.12 times the extracted capacitance and the flow did not. The ECO stage that now
-  follows routing (`flow/eco.tcl`) brought a trial from -0.331 to +0.124 ns in the flow's own timing,
-  and has not yet been judged by sign-off.
-- Two lane SRAM outputs drive 73.5 and 69.0 fF against 64 fF; the ECO repairs loads but has not been
-  judged either.
-- Metal2 and Metal3 density are under 25% in the centre 800 um window (24.5% Metal2 in our count).
-- The ADC capture registers are clocked 1.032 ns after the pad at the slow corner, against the target
+- The ECO's extraction after its reroute dropped the router's patches (19,151 markers, 4 M2.b), left
+  two antenna nets and a 6.7 ps hold miss at the fast corner, and three lane SRAM outputs at up to
+  89.3 fF against 64 fF. `flow/eco.tcl` has been changed for each of these; the changed ECO has not yet
+  been through a whole sign-off run.
+- Metal2 density is under 25% in the centre 800 um window.
+- The ADC capture registers are clocked 1.035 ns after the pad at the slow corner, against the target
   of about 0.85 ns; sign-off's hold check on `adc_data` passes.
-- `runs/signoff.csv` (sign-off's record) is not yet written.
 - The false hold path into the reset synchronizers' reset pins (`constraints/crossings.sdc`) has a
   written reason but no proof or testbench assertion.
-- The die of 2696 um is adopted in the floorplan but has not been through a whole sign-off run.
 - The clutter filter's passes 2 to 4 only repeat pass 1 to within rounding, and weather at 0.4 and 0.8
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
