@@ -71,4 +71,4 @@ What followed
 
 ``flow/eco.tcl`` no longer extracts after the reroute, repairs hold after setup, loops antenna repair
 up to three times, and buffers each SRAM output whose net reaches 80% of 64 fF at the pin edge. The
-route stage was run again with it from this build's global route (``signoff_fourth.rst``, if present).
+route stage was run again with it from this build's global route (``signoff_fourth.rst``).

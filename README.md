@@ -18,35 +18,36 @@ report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from the last whole sign-off run, on the 2696 um die with the ECO stage (flow of commit
-a04be04, sign-off and own checks at commit 51eb9d4, record `runs/signoff_third.rst`), unless the row
-names another run. The run before it, `make signoff` on a clean checkout of commit 6ea7af7 on the
-2672 um die, is `runs/signoff_second.rst`.
+Figures come from the last sign-off run (record `runs/signoff_fourth.rst`): the flow of commit adf1ab6
+on the 2696 um die, whose route stage with the corrected ECO was run again from the global route of
+the run before (`runs/signoff_third.rst`), then every sign-off check with `--record` and the own checks.
+The last `make signoff` from a clean checkout of a single commit is that of 6ea7af7 on the 2672 um die
+(`runs/signoff_second.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.440 ns slow, +3.422 typical, +4.763 fast in func and bist (the 2672 um run without ECO: -0.905 ns) | sign-off slack |
-| Hold, every mode and corner | >= 0 | +0.205 ns slow, +0.098 typical, -0.007 ns fast (miss, one endpoint) | sign-off slack |
-| Scan shift | >= 0 | setup +15.2 ns, hold as above | sign-off slack, mode shift |
+| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.449 ns slow, +3.422 typical, +4.763 fast in func and bist, TNS 0 (the 2672 um run without ECO: -0.905 ns) | sign-off slack |
+| Hold, every mode and corner | >= 0 | +0.279 ns slow, +0.166 typical, +0.072 ns fast | sign-off slack |
+| Scan shift | >= 0 | setup +1.714 ns at slow, hold as above | sign-off slack, mode shift |
 | Gate time at four passes | <= 5,000 cycles | 4,218 (chip, workload run) | bench, `FIGURE gate_cycles` |
 | Dwell budget | 5,625 cycles a gate | one lane keeps up with 25% to spare | bench, review L-rows |
 | ADC capture clock insertion | about 0.85 ns after the pad at slow | 1.035 ns slow (miss), 0.663 typical, 0.443 fast | `make own-clock-insertion` |
-| Clock edges | <= 150 ps at typical | 62.3 ps worst clock pin; core_clk skew 0.747 ns at slow | sign-off clocks, own insertion script |
+| Clock edges | <= 150 ps at typical | 62.3 ps worst clock pin; clock skew 0.821 ns (sign-off) | sign-off clocks, own insertion script |
 | Utilization | 56% | 56.3% on the 2696 um die (`doc/floorplan.rst`) | `make own-utilization` |
 | Cells | about 32,000 planned, ceiling 1.5 times | 44,956 cells in synthesis | sign-off size |
 | SRAMs | 10 planned | 9 (LANES set to 1 by the plan's sizing rule) | `runs/first_synthesis.rst` |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
-| Routing rules | clean | 19,151 minimum-area and spacing markers (patches dropped by the ECO; 0 in the run before it) | sign-off routing |
-| Antenna | clean | 2 nets | sign-off antenna |
-| DRC | clean | 5 markers: M2.b 4, M2Fil.h 1 (centre window under 25% Metal2) | sign-off drc |
+| Routing rules | clean | 0 markers | sign-off routing |
+| Antenna | clean | 0 nets | sign-off antenna |
+| DRC | clean | 1 marker: M2Fil.h (centre window under 25% Metal2) | sign-off drc |
 | LVS | clean | 24 of 24 items pass, pads and SRAMs included | sign-off lvs |
-| IR drop | <= 1.6% per rail at the peak | VDD 0.277%, VSS 0.282% | sign-off ir |
-| Power in the peak window | (reported) | 58.26 mW at typical | sign-off power |
+| IR drop | <= 1.6% per rail at the peak | VDD 0.277% (3.33 mV), VSS 0.282% (3.38 mV) | sign-off ir |
+| Power in the peak window | (reported) | 58.27 mW at typical | sign-off power |
 | Supply current density | <= 0.4 of the LEF DC limit | 0.271 (VSS Metal1 rail) | `make own-supply-current` |
 | Clock trunk current | <= 0.4 of the LEF DC limit | 0.049 | `make own-clock-trunk` |
 | Testbench | at most 12 runs, under 40 s | 11 of 11 pass, about 20 s | sign-off bench |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30 (93%), 18 of 20 (90%) | sign-off mutants |
 | Gate-level simulation, equivalence, RTL match | pass | pass (gatesim 22 of 22, equiv, rtl) | sign-off |
 | Scan shift on the final netlist | every chain | 3 chains (2,550, 2,550, 445) pass | `make own-scan` |
 | BIST on the final netlist | pass, fault reported | pass by pin and host; a stuck bit reported | `make own-bist` |
@@ -65,16 +66,15 @@ Closed:
   simulation, equivalence and the RTL match pass on the final netlist.
 - `make signoff` builds the chip from a clean checkout to a merged GDS with seal ring and fill and runs
   every check in all three modes at the slow, typical and fast corners, then the own checks.
-- Setup closes at sign-off after the ECO stage; LVS, IR drop, power, clocks, crossings, constraints and
-  exceptions pass; the die of 2696 um gives 56.3%.
+- Setup and hold close at sign-off in every mode and corner after the ECO stage; slew, load, routing,
+  antenna, LVS, IR drop, power, clocks, crossings, constraints and exceptions pass; the die of 2696 um
+  gives 56.3%. The only sign-off miss is one Metal2 density window.
 - CI (`make ci`) passes in a clean checkout with an empty HOME.
 
 Open (each sign-off miss is in `signoff/pending` with its figure):
 
-- The ECO's extraction after its reroute dropped the router's patches (19,151 markers, 4 M2.b), left
-  two antenna nets and a 6.7 ps hold miss at the fast corner, and three lane SRAM outputs at up to
-  89.3 fF against 64 fF. `flow/eco.tcl` has been changed for each of these; the changed ECO has not yet
-  been through a whole sign-off run.
+- The last run rebuilt only the route stage onward on the previous run's global route; a
+  `make signoff` of commit adf1ab6 from a clean checkout has not been run.
 - Metal2 density is under 25% in the centre 800 um window.
 - The ADC capture registers are clocked 1.035 ns after the pad at the slow corner, against the target
   of about 0.85 ns; sign-off's hold check on `adc_data` passes.
