@@ -50,9 +50,9 @@ The last `make signoff` from a clean checkout of a single commit is that of 6ea7
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30 (93%), 18 of 20 (90%) | sign-off mutants |
 | Gate-level simulation, equivalence, RTL match | pass | pass (gatesim 22 of 22, equiv, rtl) | sign-off |
 | Scan shift on the final netlist | every chain | 3 chains (2,550, 2,550, 445) pass | `make own-scan` |
-| BIST on the final netlist | pass, fault reported | pass by pin and host; a stuck bit reported | `make own-bist` |
-| No unknown control output after reset | none | pass on RTL and netlist | `make own-four-state` |
-| Only the chip reset asynchronous in core_clk | all registers | pass (the ADC FIFO's 22 by rule) | `make own-reset-domains` |
+| BIST on the final netlist | pass, fault reported | pass by pin and host; a stuck bit reported | `make own-bist` on the previous run (same RTL) |
+| No unknown control output after reset | none | pass on RTL and netlist | `make own-four-state` on the previous run (same RTL) |
+| Only the chip reset asynchronous in core_clk | all registers | pass (the ADC FIFO's 22 by rule) | `make own-reset-domains` on the previous run (same RTL) |
 
 ## Closed and open
 
