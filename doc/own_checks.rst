@@ -12,7 +12,7 @@ a column or section that is not there, or a line that cannot be read is a failur
 ======================= ============================= ========================= =============================================
 Check                   Script                        Make target               Limit
 ======================= ============================= ========================= =============================================
-Utilization             ``utilization.tcl``           ``own-utilization``       50% to 60% (target 56%)
+Utilization             ``utilization.tcl``           ``own-utilization``       55% to 57% (target 56%)
 Supply current density  ``supply_current.py``         ``own-supply-current``    0.4 of the LEF DC limit in every segment
 Clock trunk current     ``clock_trunk.tcl``           ``own-clock-trunk``       0.4 of the LEF DC limit on the trunk
 Clock insertion         ``clock_insertion.tcl``       ``own-clock-insertion``   ADC capture registers at most 0.85 ns
@@ -54,7 +54,7 @@ Utilization
 
 Utilization counts standard cells and macros over the core area of the routed database. Fill and
 decap cells (LEF class ``CORE SPACER``) and tap cells are left out, antenna diodes and ties count, and
-pads and bond pads lie outside the core. The target is 56%, and the check fails above 60% or below 50%.
+pads and bond pads lie outside the core. The target is 56%. The die was sized from it, so the check fails outside 55% to 57%.
 It also prints the square die that would give 56% with the same cells, which is the side of the core
 at 56% plus the pad ring's offset on both sides. The offset is 360 um (``CORE_AREA`` against ``DIE_AREA`` in
 ``flow/config.mk``). The rows trim the core's height by a fraction of a row, so the script takes the
@@ -201,6 +201,8 @@ Bad inputs
 Input in ``tests/cases/own/``                    Failure
 ================================================ ============================================================
 ``utilization_bad.def``                          79% of a two-row core, fill left out
+``utilization_high.def``                         58.0% of the same core, which the old band of 50% to 60%
+                                                 passed
 ``supply_bad/grid.def``, ``VDD.current.csv``     a 0.44 um rail at 0.68 of its limit, a via and strap at 0.63
 ``clock_bad.def``, ``clock_bad.spef``            a 12 pF ``core_clk`` trunk on minimum Metal2 at 4.3 times
                                                  0.4 of the limit

@@ -106,6 +106,8 @@ own-bad:
 	}; \
 	expect_fail utilization env OWN_DB=$(OWN_CASES)/utilization_bad.def OWN_LEFS="$(OWN_LEFS)" \
 	    $(OWN_OPENROAD) scripts/own/utilization.tcl; \
+	expect_fail utilization-high env OWN_DB=$(OWN_CASES)/utilization_high.def OWN_LEFS="$(OWN_LEFS)" \
+	    $(OWN_OPENROAD) scripts/own/utilization.tcl; \
 	expect_fail supply-current openroad -python -exit scripts/own/supply_current.py \
 	    --db $(OWN_CASES)/supply_bad/grid.def --tech-lef $(OWN_TECH_LEF) --ir $(OWN_CASES)/supply_bad --nets VDD; \
 	expect_fail clock-trunk env OWN_DB=$(OWN_CASES)/clock_bad.def OWN_LEFS="$(OWN_LEFS)" \

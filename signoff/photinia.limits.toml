@@ -105,3 +105,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_gate_cycles"
 max = 5000
+
+# the die, fixed at RTL freeze: a 2696 um square, from 56% core utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7268416

@@ -2,9 +2,10 @@
 #
 #   OWN_DB=6_final.odb openroad -exit -no_init scripts/own/utilization.tcl
 
+# the die is sized for the target, so it must land within one point of it
 set target 56.0
-set floor 50.0
-set ceiling 60.0
+set floor 55.0
+set ceiling 57.0
 
 proc give_up {message} {
     puts "FAIL utilization: cannot run: $message"
