@@ -150,7 +150,7 @@ The first routed run measured these figures at the slow corner with placement pa
 Item                                                  Value
 ===================================================== ====================================
 ``core_clk`` insertion, min / mean / max              2.73 / 3.40 / 4.19 ns
-``adc_clk`` capture registers after the clock pad      0.61 ns (limit about 0.85 ns)
+``adc_clk`` capture registers after the clock pad      0.61 ns (bound 1.39 ns, see own checks)
 ``host_clk`` receive registers                        1.96 ns (mean of the clock 1.97 ns)
 SRAM clock against its read registers                 within 0.2 ns for every SRAM
 worst clock pin slew, typical corner                  0.129 ns

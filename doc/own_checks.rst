@@ -15,7 +15,7 @@ Check                   Script                        Make target               
 Utilization             ``utilization.tcl``           ``own-utilization``       55% to 57% (target 56%)
 Supply current density  ``supply_current.py``         ``own-supply-current``    0.4 of the LEF DC limit in every segment
 Clock trunk current     ``clock_trunk.tcl``           ``own-clock-trunk``       0.4 of the LEF DC limit on the trunk
-Clock insertion         ``clock_insertion.tcl``       ``own-clock-insertion``   ADC capture registers at most 0.85 ns
+Clock insertion         ``clock_insertion.tcl``       ``own-clock-insertion``   ADC capture clock inside the window's bounds
 Scan shift              ``scan_shift.py``             ``own-scan``              every bit of every chain out unchanged
 Memory BIST             ``bist_run.py``               ``own-bist``              pass with BIST_FAIL_ID 15, and a fault named
 Four-state              ``four_state.py``             ``own-four-state``        no control output X or Z after reset
@@ -118,9 +118,35 @@ the routed database with that corner's SPEF and the functional mode's SDC files,
 clocks and the SDC's derates. For each clock it prints the number of registers and macro pins, the
 earliest, latest and mean late arrival, their spread, and the earliest early arrival. The ADC capture
 registers are the first registers behind ``adc_data`` and ``adc_sync``, found through the pads and any
-buffers. ADC data may change 1.0 ns after the clock edge at the pin, so their insertion from the
-``adc_clk`` pin, pad included, must be at most 0.85 ns. The check applies at every corner and binds at
-the slow one.
+buffers.
+
+The ADC data is valid from 1.0 ns to 4.5 ns after the rising edge of ``adc_clk`` at the pin, and the
+capture register samples it on the next rising edge of its own clock, which arrives an insertion
+delay *I* after the pin's edge. The window bounds *I* from both sides at each corner:
+
+* Hold. The earliest change reaches the pad's core-side pin at *A* = 1.0 ns plus the pad's minimum
+  delay, and must come a hold time *h* plus the hold uncertainty *u_h* (0.05 ns) after the clock, so
+  *I* <= *A* - *h* - *u_h*. Wire and buffers behind the pad are left out, so the capture must hold with
+  no help from the route or from hold repair.
+* Setup. The latest change reaches the register's D pin at *D* = 4.5 ns plus the whole path's maximum
+  delay, and must come a setup time *s* plus the setup uncertainty *u_s* (0.30 ns) before the next
+  edge, so *I* >= *D* + *s* + *u_s* - 10 ns.
+
+The script takes *A* and *D* from OpenSTA's arrivals at the pad pin and the D pin, and *h* and *s* from
+the register's check, for every capture register, and fails if one lies outside its bounds. On the
+routed chip of ``runs/signoff_fourth.rst`` (sign-off's SPEF) the figures were:
+
+======= ========== ======= ============= =========== ============ =============
+Corner  *I* worst  *A*     *h* + *u_h*   Hold bound  Hold margin  Setup margin
+======= ========== ======= ============= =========== ============ =============
+slow    1.035 ns   1.191   -0.201        1.392 ns    0.357 ns     4.172 ns
+fast    0.443 ns   1.079   -0.052        1.131 ns    0.688 ns     4.828 ns
+======= ========== ======= ============= =========== ============ =============
+
+Sign-off's port check on the same run gave a hold slack of +0.507 ns (slow) and +0.752 ns (fast) on
+``adc_data[7]``, the 0.15 ns over the margin above being the route behind the pad, and a setup slack of
++4.015 ns (slow) and +4.763 ns (fast) on ``adc_data[0]``. The earlier limit of 0.85 ns was a planning
+figure that took the pad and the hold time as zero.
 
 Scan shift
 ----------
@@ -206,7 +232,8 @@ Input in ``tests/cases/own/``                    Failure
 ``supply_bad/grid.def``, ``VDD.current.csv``     a 0.44 um rail at 0.68 of its limit, a via and strap at 0.63
 ``clock_bad.def``, ``clock_bad.spef``            a 12 pF ``core_clk`` trunk on minimum Metal2 at 4.3 times
                                                  0.4 of the limit
-``clock_bad.def``, ``.spef``, ``clock_bad.sdc``  ADC capture insertion of 4.3 ns behind a 3 pF trunk
+``clock_bad.def``, ``.spef``, ``clock_bad.sdc``  ADC capture insertion of 4.3 ns behind a 3 pF trunk, above
+                                                 its hold bound of 1.1 ns
 ``photinia_bad.v``                               scan chain 1 with a scan enable tied low, ``host_rx_ready``
                                                  never high for BIST, ``host_tx_valid`` X and
                                                  ``host_tx_data`` undriven for the four-state check
