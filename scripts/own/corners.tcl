@@ -13,7 +13,9 @@ proc read_corner {corner} {
         error "unknown corner $corner"
     }
     lassign [dict get $corner_views $corner] cells pads srams
-    set files [list $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+    # The flow and sign-off time the cells with the platform's copy of
+    # their Liberty, an older revision than the kit's.
+    set files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib \
         $kit_views/sg13g2_io/lib/sg13g2_io_$pads.lib]
     foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
         lappend files $kit_views/sg13g2_sram/lib/${macro}_$srams.lib
