@@ -13,7 +13,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" {*.meta$
     set driver [get_pins -of_objects [get_nets -of_objects $data] -filter "direction==output"]
     if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tiehi"} {
         lappend reset_sync_stages $cell
-        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==Q"]] -filter "direction==input"] {
+        # the second stage only, not the next register of a scan chain
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==Q"]] -filter "lib_pin_name==D"] {
             lappend reset_sync_stages [get_cells -of_objects $load]
         }
     } else {
@@ -28,9 +29,21 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $bit_sync_data
 set_false_path -hold -to $bit_sync_data
 
 # A reset_sync asserts at once and releases through its two stages, so
-# the raw reset at its register resets is bounded, not timed to a clock.
-set_max_delay $crossing_bound -ignore_clock_latency -to $reset_sync_resets
-set_false_path -hold -to $reset_sync_resets
+# a release from another clock's register is bounded, not timed to a
+# clock. A release from a register of the stage's own clock keeps its
+# recovery and removal checks, and rst_n has its bound with the ports.
+foreach pin $reset_sync_resets {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name==CLK"]
+    set own_clocks [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]
+    set other_clocks {}
+    foreach clock [all_clocks] {
+        if {[get_full_name $clock] ni $own_clocks} {
+            lappend other_clocks $clock
+        }
+    }
+    set_max_delay $crossing_bound -ignore_clock_latency -from $other_clocks -to $pin
+    set_false_path -hold -from $other_clocks -to $pin
+}
 
 # FIFO storage is written in one domain and read in the other only after
 # the Gray pointer has passed its synchronizer, so the read of each word

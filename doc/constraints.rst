@@ -93,8 +93,9 @@ crossing queries in ``crossings.sdc`` are evaluated again at that point too, on 
 clock buffers.
 
 Two ports rely on this. ADC data may change 1.0 ns after ``adc_clk``, so the capture registers must be
-clocked less than about 0.85 ns after the clock pad at the slow corner. Their small tree beside the
-west pads gives 0.61 ns. The host holds its inputs only 2 ns, while ``host_clk`` reaches the receive
+clocked before that change has passed the pad, less its hold time. At the slow corner this bounds
+their insertion to 1.39 ns, and the routed chip gives 1.025 ns (``doc/own_checks.rst`` derives the
+bound). The host holds its inputs only 2 ns, while ``host_clk`` reaches the receive
 registers at the north pads about 2 ns after its pad on the south side, so hold repair puts the
 missing delay on the data side, between the input pad and the register.
 
@@ -141,8 +142,8 @@ Structure                         Found by                                Constr
 ``sync_cell`` first stage         registers ``*.meta$*`` whose data        bound to the D pin
 (single bits, Gray pointers)      input is driven by logic
 ``reset_sync`` stages             registers ``*.meta$*`` whose data        bound to the reset pins of
-                                  input is a tie-high, and the register    both stages
-                                  each one drives
+                                  input is a tie-high, and the register    both stages from other clocks
+                                  whose D pin each one drives              (see below)
 ``async_fifo`` storage            registers ``*.mem[*``, grouped by        bound from the storage to the
                                   FIFO                                     clock of that FIFO's
                                                                            ``rd_gray`` registers
@@ -152,7 +153,7 @@ scan lockup latch                 cells ``sg13g2_dllrq_1``                 bound
 
 With the current RTL this gives the three FIFOs (``capture.sample_fifo``, ADC to core;
 ``link_receive.command_fifo``, host to core; ``link_transmit.packet_fifo``, core to host), the single
-bits ``running_sync`` and ``bist_pin_sync``, and the five domain resets in ``test_ctrl`` plus the two
+bits ``running_sync`` and ``bist_pin_sync``, and the four domain resets in ``test_ctrl`` plus the two
 of each FIFO. For example, ``core.capture.sample_fifo.pointer_sync[2].to_read.meta`` is a Gray pointer
 bit from ``adc_clk`` into ``core_clk`` and gets ``set_max_delay 8.333 -ignore_clock_latency`` on its D
 pin.
@@ -167,3 +168,61 @@ flags, ``capture.adc_side_ready``, ``bist_start``, the FIFO words (``*.mem*``), 
 (``rst_n``, each ``reset_sync``'s second stage, and the rx clear register ``test_control.rx_clear``,
 which resets the ADC side). In shift mode the reset bypass gets an entry of its own, since
 ``rst_n`` then reaches every register directly.
+
+Reset synchronizer resets
+-------------------------
+
+Both stages of a ``reset_sync`` take the asynchronous reset of that instance. The release reaches a
+synchronizer from ``rst_n``, from a register of another clock, or from a register of the
+synchronizer's own clock. ``crossings.sdc`` gives the crossing bound and no hold (removal) check only
+to the first two kinds. ``rst_n`` has its bound with the ports, and a release on the stage's own clock
+is launched from the same clock tree as the stage that receives it, so its recovery and removal checks
+are timed like any other path in the domain. In func and bist the two modes give the same list, and
+both stages of a synchronizer have the same startpoints. The ``*_reset.stable`` registers and
+``rx_clear`` are in ``test_control``.
+
+====================================== ======== ===== =================================== =========================
+Synchronizer                           Clock    Pin   Register of another clock           Register of its own clock
+====================================== ======== ===== =================================== =========================
+``test_control.core_reset``            core_clk rst_n
+``test_control.host_reset``            host_clk rst_n
+``test_control.adc_reset``             adc_clk  rst_n ``rx_clear`` (core_clk)
+``test_control.rx_fifo_reset``         core_clk rst_n                                     ``rx_clear``
+``capture.sample_fifo.wr_reset``       adc_clk        ``rx_fifo_reset.stable`` (core_clk) ``adc_reset.stable``
+``capture.sample_fifo.rd_reset``       core_clk       ``adc_reset.stable`` (adc_clk)      ``rx_fifo_reset.stable``
+``link_receive.command_fifo.wr_reset`` host_clk       ``core_reset.stable`` (core_clk)    ``host_reset.stable``
+``link_receive.command_fifo.rd_reset`` core_clk       ``host_reset.stable`` (host_clk)    ``core_reset.stable``
+``link_transmit.packet_fifo.wr_reset`` core_clk       ``host_reset.stable`` (host_clk)    ``core_reset.stable``
+``link_transmit.packet_fifo.rd_reset`` host_clk       ``core_reset.stable`` (core_clk)    ``host_reset.stable``
+====================================== ======== ===== =================================== =========================
+
+In shift ``test_mode`` selects ``rst_n`` at every ``reset_sync`` output and blocks the rx clear, so
+``rst_n`` is the only startpoint of every synchronizer's reset. Timing analysis does not trace through
+a register's asynchronous clear, so ``rst_n`` reaching a FIFO's synchronizers through the clear of a
+domain synchronizer is not listed. That path carries only the assertion, and it starts at a pin.
+
+The removal slack of the pairs on one clock, in ns, in func and bist for the worse of the two stages,
+was:
+
+====================================== ======================== ===== ======= =====
+Synchronizer                           Startpoint               Slow  Typical Fast
+====================================== ======================== ===== ======= =====
+``test_control.rx_fifo_reset``         ``rx_clear``             1.141 0.682   0.423
+``capture.sample_fifo.wr_reset``       ``adc_reset.stable``     1.177 0.708   0.443
+``capture.sample_fifo.rd_reset``       ``rx_fifo_reset.stable`` 1.167 0.697   0.437
+``link_receive.command_fifo.wr_reset`` ``host_reset.stable``    1.526 0.925   0.583
+``link_receive.command_fifo.rd_reset`` ``core_reset.stable``    2.945 1.839   1.191
+``link_transmit.packet_fifo.wr_reset`` ``core_reset.stable``    2.249 1.467   1.018
+``link_transmit.packet_fifo.rd_reset`` ``host_reset.stable``    1.207 0.723   0.453
+====================================== ======================== ===== ======= =====
+
+These figures come from ``scripts/own/reset_startpoints.tcl`` on the routed database of
+``runs/signoff_fourth.rst`` with the flow's extraction, at the time when one hold exception covered
+every reset pin of the synchronizers. The script took that exception away in its own session and
+timed each pair. The same script with the present ``crossings.sdc`` gives the same lists and the same
+fast-corner slack with nothing taken away. The earlier query also took every input on a first stage's
+output net as a second stage, which after scan stitching took in the next register of a chain (five
+registers outside any ``reset_sync``). It now takes only the D pin. The script runs once per corner::
+
+    OWN_DB=6_final.odb OWN_SPEF=6_final.spef OWN_CORNER=fast_1p32V_m40C \
+    openroad -exit -no_init -threads 4 scripts/own/reset_startpoints.tcl

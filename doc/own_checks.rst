@@ -133,14 +133,16 @@ delay *I* after the pin's edge. The window bounds *I* from both sides at each co
   edge, so *I* >= *D* + *s* + *u_s* - 10 ns.
 
 The script takes *A* and *D* from OpenSTA's arrivals at the pad pin and the D pin, and *h* and *s* from
-the register's check, for every capture register, and fails if one lies outside its bounds. On the
+the register's check, for every capture register, and fails if one lies outside its bounds. Like every
+own timing script it reads the cells' Liberty from the flow's platform, as sign-off does. On the
 routed chip of ``runs/signoff_fourth.rst`` (sign-off's SPEF) the figures were:
 
 ======= ========== ======= ============= =========== ============ =============
 Corner  *I* worst  *A*     *h* + *u_h*   Hold bound  Hold margin  Setup margin
 ======= ========== ======= ============= =========== ============ =============
-slow    1.035 ns   1.191   -0.201        1.392 ns    0.357 ns     4.172 ns
-fast    0.443 ns   1.079   -0.052        1.131 ns    0.688 ns     4.828 ns
+slow    1.025 ns   1.191   -0.202        1.393 ns    0.368 ns     4.163 ns
+typical 0.655 ns   1.117   -0.101        1.219 ns    0.563 ns     4.581 ns
+fast    0.436 ns   1.079   -0.052        1.131 ns    0.695 ns     4.822 ns
 ======= ========== ======= ============= =========== ============ =============
 
 Sign-off's port check on the same run gave a hold slack of +0.507 ns (slow) and +0.752 ns (fast) on
