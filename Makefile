@@ -92,10 +92,12 @@ gds:
 
 # A full build from a clean tree, then every sign-off check and our own
 # checks on its files; the verdict of either fails the target
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	status=0; signoff run signoff/photinia.toml -j $(THREADS) || status=1; \
+	status=0; signoff run signoff/photinia.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 clean:
@@ -144,6 +146,7 @@ ci:
 	mkdir -p $(BUILD)
 	python3 model/test_model.py
 	$(MAKE) unit
+	$(MAKE) own-bad
 	signoff run signoff/photinia.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(BUILD)/signoff-ci
 	$(MAKE) ci-flow

@@ -4,7 +4,7 @@
 # The kit's own fill scripts take hours for Activ and GatPoly on this die
 # and also fill inside cells, and their metal fill leaves the logic of the
 # centre band below the 25% local minimum. Here Activ and GatPoly go
-# outside every cell's outline, and the metal layers get squares of 1 um
+# outside every cell's outline, and the metal layers get bars and squares
 # in whatever room is left between the wires, tile by tile.
 import pya
 
@@ -13,11 +13,20 @@ import pya
 MARGIN = 2.0
 SEAL_INSIDE = 36.4
 
-# Metal filler: squares of 1 um (M2Fil.a1), 0.42 um apart and from drawn
+# Metal filler: squares of 1 um (MFil.a1), 0.42 um apart and from drawn
 # metal (MFil.b and MFil.c), 1 um from TRANS, on ten grids shifted by parts
 # of a pitch, each taking what the earlier ones left.
-METALS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
-SHAPES = [(1.0, 1.0)]
+#
+# A tile that the squares leave under 35% coverage is filled again with
+# bars of 5 x 1 um along the routing direction, then 2 x 1 um, then squares
+# (MFil.a2 allows 5 um). Bars fill the channels between the wires better,
+# since the squares lose 0.42 of every 1.42 um along a channel. They are
+# kept to the sparse tiles because on open ground they cover 65% against
+# the squares' 50%, which takes Metal4 past its 60% global maximum (Mn.k).
+METALS = [(8, "Metal1", "horizontal"), (10, "Metal2", "vertical"), (30, "Metal3", "horizontal"),
+          (50, "Metal4", "vertical"), (67, "Metal5", "horizontal")]
+PATTERNS = [[(1.0, 1.0)], [(5.0, 1.0), (2.0, 1.0), (1.0, 1.0)]]
+TARGET = 0.35
 GAP = 0.42
 CLEARANCE = 0.42
 TILE = 100.0
@@ -78,14 +87,39 @@ top.fill_region(free, poly.cell_index(), pya.Box(0, 0, microns(7.0), microns(2.5
 # metal, tile by tile
 metal_inside = pya.Region(die.enlarged(-microns(SEAL_INSIDE + 1.0), -microns(SEAL_INSIDE + 1.0))) - seal.sized(microns(1.0))
 tiles = int(die.width() / microns(TILE)) + 1
-for layer, name in METALS:
+
+# The passes fill a cell in a small layout of their own and the shapes go
+# into the chip's top cell once a layer is done. Listing or adding
+# instances in the chip's layout makes KLayout update its whole hierarchy,
+# which takes a tenth of a second each time.
+sketch = pya.Layout()
+sketch.dbu = dbu
+batch = sketch.create_cell("batch")
+
+for layer, name, direction in METALS:
     if "metals" in globals() and name not in metals.split(","):
         continue
-    shapes = []
-    for width, height in SHAPES:
-        cell = layout.create_cell("photinia_%s_fill_%gx%g" % (name.lower(), width, height))
-        cell.shapes(layout.layer(layer, 22)).insert(pya.Box(0, 0, microns(width), microns(height)))
-        shapes.append((cell, microns(width), microns(height)))
+    fill_layer = layout.layer(layer, 22)
+    sketch_layer = sketch.layer(layer, 22)
+    chip_cells = {}
+    patterns = []
+    for sizes in PATTERNS:
+        shapes = []
+        for length, breadth in sizes:
+            width, height = (length, breadth) if direction == "horizontal" else (breadth, length)
+            cell_name = "photinia_%s_fill_%gx%g" % (name.lower(), width, height)
+            cell = sketch.cell(cell_name)
+            if cell is None:
+                cell = sketch.create_cell(cell_name)
+                cell.shapes(sketch_layer).insert(pya.Box(0, 0, microns(width), microns(height)))
+                chip_cell = layout.create_cell(cell_name)
+                chip_cell.shapes(fill_layer).insert(pya.Box(0, 0, microns(width), microns(height)))
+                chip_cells[cell.cell_index()] = chip_cell.cell_index()
+            shapes.append((cell, microns(width), microns(height)))
+        patterns.append(shapes)
+
+    arrays = []
+    barred = 0
     for column in range(tiles):
         for row in range(tiles):
             box = pya.Box(die.left + column * microns(TILE), die.bottom + row * microns(TILE),
@@ -93,24 +127,52 @@ for layer, name in METALS:
             if box.empty():
                 continue
             reach = box.enlarged(microns(2.0), microns(2.0))
-            blocked = (shapes_of(layer, 0, reach) + shapes_of(layer, 2, reach)).sized(microns(CLEARANCE))
+            drawn = shapes_of(layer, 0, reach)
+            blocked = (drawn + shapes_of(layer, 2, reach)).sized(microns(CLEARANCE))
             blocked += shapes_of(layer, 23, reach) + shapes_of(layer, 24, reach) + shapes_of(160, 0, reach)
             blocked += shapes_of(26, 0, reach).sized(microns(1.0))
-            room = (metal_inside & pya.Region(box.enlarged(-microns(GAP / 2), -microns(GAP / 2)))) - blocked
+            free = (metal_inside & pya.Region(box.enlarged(-microns(GAP / 2), -microns(GAP / 2)))) - blocked
+            covered = (drawn & pya.Region(box)).area()
 
-            # Each pass, on a grid shifted by part of a pitch, takes what the
-            # earlier ones left. Every grid stays on the 5 nm drawing grid.
-            for cell, width, height in shapes:
-                step_x = width + microns(GAP)
-                step_y = height + microns(GAP)
-                for shift in SHIFTS:
-                    left = pya.Region()
-                    origin = die.p1 + pya.Vector(5 * round(shift[0] * step_x / 5), 5 * round(shift[1] * step_y / 5))
-                    top.fill_region(room, cell.cell_index(), pya.Box(0, 0, width, height),
-                                    pya.Vector(step_x, 0), pya.Vector(0, step_y), origin, left,
-                                    pya.Vector(microns(GAP), microns(GAP)), None, box)
-                    room = left
-    print("%s filled" % name)
+            # Each pass, on a grid shifted by part of a pitch, places what
+            # fits in the room, and its shapes grown by the gap come off the
+            # room before the next one. KLayout's own remainder of a fill
+            # drops every piece in which nothing landed, so it is not used.
+            # Every grid stays on the 5 nm drawing grid.
+            best = None
+            for pattern in patterns:
+                room = free.dup()
+                placed = []
+                filled = 0
+                for cell, width, height in pattern:
+                    # Pieces too narrow for a 1 um square are dropped. The
+                    # opening is taken at 0.99 um, so gaps of exactly 1 um stay.
+                    room = room.sized(-microns(0.495)).sized(microns(0.495))
+                    step_x = width + microns(GAP)
+                    step_y = height + microns(GAP)
+                    for shift in SHIFTS:
+                        origin = die.p1 + pya.Vector(5 * round(shift[0] * step_x / 5), 5 * round(shift[1] * step_y / 5))
+                        batch.fill_region(room, cell.cell_index(), pya.Box(0, 0, width, height),
+                                          pya.Vector(step_x, 0), pya.Vector(0, step_y), origin, None,
+                                          pya.Vector(), None, box)
+                        landed = pya.Region(pya.RecursiveShapeIterator(sketch, batch, sketch_layer))
+                        filled += landed.area()
+                        room -= landed.sized(microns(GAP))
+                        placed += [instance.cell_inst for instance in batch.each_inst()]
+                        batch.clear_insts()
+                if best is None or filled > best[0]:
+                    best = (filled, placed, pattern)
+                if covered + filled >= TARGET * box.area():
+                    break
+            filled, placed, pattern = best
+            if pattern is not patterns[0]:
+                barred += 1
+            for array in placed:
+                array.cell_index = chip_cells[array.cell_index]
+                arrays.append(array)
+    for array in arrays:
+        top.insert(array)
+    print("%s filled: %d fill shapes, bars in %d tiles" % (name, sum(array.size() for array in arrays), barred))
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
