@@ -26,7 +26,8 @@ proc location {pin_name} {
 }
 
 # data path of each endpoint's worst path: an input pin's delay is the net
-# in front of it, an output pin's the cell with its load
+# in front of it, an output pin's the cell with its load, and buffers'
+# delays are also summed apart
 proc worst_paths {args} {
     sta::redirect_string_begin
     report_checks -path_delay max -endpoint_path_count 1 -fields {input_pins fanout} -digits 3 {*}$args
@@ -36,7 +37,7 @@ proc worst_paths {args} {
     set in_data 0
     foreach line [split $text \n] {
         if {[regexp {^Startpoint: (\S+)} $line -> start]} {
-            set current [dict create start $start cell 0.0 wire 0.0 cells 0]
+            set current [dict create start $start cell 0.0 wire 0.0 cells 0 buffer 0.0]
             set in_data 0
             continue
         }
@@ -65,6 +66,9 @@ proc worst_paths {args} {
             } else {
                 dict set current cell [expr {[dict get $current cell] + $delay}]
                 dict incr current cells
+                if {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+                    dict set current buffer [expr {[dict get $current buffer] + $delay}]
+                }
             }
             dict set current last $pin
             continue
@@ -80,7 +84,7 @@ proc worst_paths {args} {
 
 proc print_paths {paths} {
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    puts [format "%-8s %7s %7s %5s %8s  %s" slack cell net cells "distance" "start -> end"]
+    puts [format "%-8s %7s %8s %7s %5s %8s  %s" slack cell "buffers" net cells "distance" "start -> end"]
     foreach path $paths {
         set distance ""
         set from [location [dict get $path start]/Q]
@@ -88,8 +92,8 @@ proc print_paths {paths} {
         if {[llength $from] && [llength $to]} {
             set distance [format "%.0f" [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $dbu}]]
         }
-        puts [format "%-8s %7.3f %7.3f %5d %8s  %s -> %s" [dict get $path slack] [dict get $path cell] \
-            [dict get $path wire] [dict get $path cells] $distance [dict get $path start] [dict get $path end]]
+        puts [format "%-8s %7.3f %8.3f %7.3f %5d %8s  %s -> %s" [dict get $path slack] [dict get $path cell] \
+            [dict get $path buffer] [dict get $path wire] [dict get $path cells] $distance [dict get $path start] [dict get $path end]]
     }
 }
 
