@@ -222,7 +222,9 @@ every reset pin of the synchronizers. The script took that exception away in its
 timed each pair. The same script with the present ``crossings.sdc`` gives the same lists and the same
 fast-corner slack with nothing taken away. The earlier query also took every input on a first stage's
 output net as a second stage, which after scan stitching took in the next register of a chain (five
-registers outside any ``reset_sync``). It now takes only the D pin. The script runs once per corner::
+registers outside any ``reset_sync``). It now takes only the D pin. Sign-off itself times these pairs now and reports them as removal checks. In the whole run of
+``runs/signoff_fifth.rst`` the worst was +0.402 ns at the fast corner, from ``rx_clear`` to
+``rx_fifo_reset.stable``. The script runs once per corner::
 
     OWN_DB=6_final.odb OWN_SPEF=6_final.spef OWN_CORNER=fast_1p32V_m40C \
     openroad -exit -no_init -threads 4 scripts/own/reset_startpoints.tcl

@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported the faults they could
 show. The table keeps each finding with its severity, the fix (or the reason for none) and the test or
 run that covers it. Run names are those of the testbench (:doc:`verification`) and of the flow runs
-under ``runs/``. The eleven testbench runs passed in the last sign-off run (``runs/signoff_fourth.rst``),
-and the model's self-test and the unit benches in ``make ci`` at commit 51eb9d4, so rows covered by
+under ``runs/``. The eleven testbench runs passed in the last sign-off run (``runs/signoff_fifth.rst``),
+and the model's self-test and the unit benches in ``make ci`` at commit c9ae907, so rows covered by
 those alone name no run record. The RTL has not changed since the whole sign-off run of commit
 6ea7af7, so the netlist checks of the last three sign-off runs all judge the same RTL.
 
@@ -26,24 +26,22 @@ R2    Power averaged over the whole workload run carries     high     The worklo
       load.                                                           while samples stream; sign-off takes      window, 58.27 mW and a drop of 0.277%
                                                                       power over that window.                   (VDD) and 0.282% (VSS), and
                                                                                                                 ``make own-supply-current``, 0.271 of the
-                                                                                                                limit (``runs/signoff_fourth.rst``)
+                                                                                                                limit (``runs/signoff_fifth.rst``)
 R3    BIST started by the host in mid-traffic raises the     high     BIST holds the rx and proc resets, the    bench run ``bist``; ``make own-bist`` on
       macros' BIST enables during functional accesses,                wrappers block access a cycle either side the final netlist passed in
       and the pipeline carries on from rewritten memories.            of an enable change, BIST ends with a     ``runs/signoff_second.rst`` and
-                                                                      processing reset, and BIST clocks are     ``runs/signoff_third.rst``. It had not
-                                                                      tied to the functional clock nets.        finished on the last run
-                                                                                                                (``runs/signoff_fourth.rst``), whose
-                                                                                                                netlist has the same RTL.
+                                                                      processing reset, and BIST clocks are     ``runs/signoff_third.rst`` and
+                                                                      tied to the functional clock nets.        ``runs/signoff_fifth.rst``
 R4    Dwell framing by counting syncs goes wrong after a     high     ``rx_pulse`` measures each interval       bench run ``framing`` (start on T2,
       reset or a sync fault, and rx_reset mid-dwell mixes             against T1 and T2 with a tolerance,       missing sync, extra sync, rx_reset
       old and new pulses.                                             starts a dwell only on a T1 interval and  mid-dwell)
                                                                       drops the dwell on a bad interval or
                                                                       rx_reset.
 R5    The die sized from the synthesised area lands at 60    high     The die was sized first from the          ``scripts/check_floorplan.tcl`` on the
-      to 61% utilization after scan, the tree and repair.             projected final area (0.68 mm2 of cells,  placed run in ``make ci`` (commit 51eb9d4,
+      to 61% utilization after scan, the tree and repair.             projected final area (0.68 mm2 of cells,  placed run in ``make ci`` (commit c9ae907,
                                                                       2.64 mm die), then from the routed cells, passed); ``make own-utilization`` on the
                                                                       to 2,672 um after the first routed run    routed chip, 56.3%
-                                                                      and to 2,696 um after the whole sign-off  (``runs/signoff_fourth.rst``)
+                                                                      and to 2,696 um after the whole sign-off  (``runs/signoff_fifth.rst``)
                                                                       run of commit 6ea7af7 (0.887 mm2).
 R6    ``gate_cycles`` counted from a prefetched gate's first medium   The gate time runs from the gate's first  bench run ``workload`` (``FIGURE
       read includes its wait behind the current gate.                 window-step read to its last result       gate_cycles`` against the locked 5,000)
@@ -52,7 +50,7 @@ R7    One 36-bit accumulate adder takes half a complex term  medium   ``cf_cmac`
       a cycle and doubles the gate time.                              product sums in the multiplier pipeline,  (``im_acc[35]`` +4.24 ns unplaced, placed
                                                                       and two one-cycle accumulators.           WNS +0.052 ns over all paths); sign-off
                                                                                                                 setup at the slow corner, +0.449 ns
-                                                                                                                (``runs/signoff_fourth.rst``);
+                                                                                                                (``runs/signoff_fifth.rst``);
                                                                                                                 ``gate_cycles``
 R8    A framing-free host link parses out of phase after a   medium   Start byte with escaping, type, length    bench run ``host_errors``
       host reset mid-packet, and data can be taken as                 and CRC-8; malformed packets dropped and
@@ -79,7 +77,7 @@ The plan's review found no fault in the pad count and geometry, the spine's rout
 path, the ADC and host port budgets or the clock trunk current. The routed runs have measured them
 since. LVS matches all 24 items, pads and SRAMs included, global routing has no overflow, setup and
 hold are met at sign-off in every mode and corner, and the clock trunks carry 0.049 of the DC limit
-(``runs/signoff_fourth.rst``). The ADC capture registers are clocked 1.025 ns after the pad at the slow
+(``runs/signoff_fifth.rst``). The ADC capture registers are clocked 1.025 ns after the pad at the slow
 corner. The plan had allowed about 0.85 ns, taking the pad delay and the hold time as zero. With the
 pad's 0.19 ns and the register's negative hold time the ADC window allows 1.39 ns, which the own check
 ``own-clock-insertion`` now judges (``doc/own_checks.rst``), and sign-off's hold slack on ``adc_data`` is
@@ -122,7 +120,7 @@ S8    A functional access already on its way to a macro      medium   The first 
                                                                       the last enable falls.
 S9    The shift-mode output budget was written as 28 ns      medium   12 ns clock-to-out into 10 pF, which is   sign-off ``sdc`` and ``slack`` in mode
       clock-to-out, which is the output delay.                        an output delay of 28 ns at 40 ns.        ``shift``, setup +1.714 ns at slow
-                                                                                                                (``runs/signoff_fourth.rst``)
+                                                                                                                (``runs/signoff_fifth.rst``)
 S10   A READ after a WRITE of an RW0 or W1C register does    low      The READ returns the value after the      bench run ``registers``
       not return the written value.                                   write.
 S11   The CORDIC of zero gives 18,182, so an empty gate      low      Zero has angle and magnitude 0.           ``model/test_model.py``; bench runs
@@ -162,12 +160,12 @@ L2    The BIST length, the SRAM count, the verification      medium   Updated to
       default still described two lanes.                              lane.
 L3    With one lane the placed design is about 56% in the    low      The first routed run gave 58.0%, so the   ``make own-utilization`` on the routed
       1,920 um core of the 2,640 um die, and 58 to 60% once           die grew to 2,672 um, and to 2,696 um     chip, 56.3% (``runs/signoff_third.rst``,
-      routed.                                                         after the whole sign-off run of commit    ``runs/signoff_fourth.rst``)
+      routed.                                                         after the whole sign-off run of commit    ``runs/signoff_fifth.rst``)
                                                                       6ea7af7 (57.5%). The core is now 360 to
                                                                       2336 um, with rows of 1975.68 x
                                                                       1969.38 um.
 L4    ``flow/macro_place.tcl`` stops on three lanes, and its low      The reason is corrected. The floorplan    ``make check-floorplan`` in ``make ci``
-      comment gave a wrong reason for the east placement.             script serves one or two lanes, and a     (commit 51eb9d4, passed)
+      comment gave a wrong reason for the east placement.             script serves one or two lanes, and a     (commit c9ae907, passed)
                                                                       third lane needs a floorplan of its own.
 L5    The interface did not say what lane 1's registers read low      Absent lanes' rows stay valid and read 0. bench run ``registers``
       with one lane.
@@ -200,12 +198,12 @@ Q2    The effect of ``adc_sync`` on the decimators and the   fixed    Decimators
                                                                                                                 ``rx_chain``
 Q3    Asynchronous rx and proc resets clear part of          fixed    Synchronous clears within core_clk, one   ``make own-reset-domains``, passed on the
       core_clk at an untimed moment while neighbours run,             register per unit, control state only.    netlist of ``runs/signoff_third.rst`` and
-      and timing analysis does not see the assertion.                 The ADC FIFO keeps its combined           not finished on
-                                                                      asynchronous reset.                       ``runs/signoff_fourth.rst`` (same RTL);
+      and timing analysis does not see the assertion.                 The ADC FIFO keeps its combined           ``runs/signoff_fifth.rst``;
+                                                                      asynchronous reset.
                                                                                                                 bench runs ``resets`` and
                                                                                                                 ``reset_timing``; sign-off ``slack``
                                                                                                                 (clear paths timed as data), met in
-                                                                                                                ``runs/signoff_fourth.rst``
+                                                                                                                ``runs/signoff_fifth.rst``
 ===== ====================================================== ======== ========================================= ==========================================
 
 The answers to Q1 to Q3 changed the reset scheme and the NCO, so a reviewer with no part in them worked
@@ -232,8 +230,7 @@ C7    After an rx reset the model's NCO must restart while   medium   The model 
       the stimulus carrier runs on.                                   apart, and counts samples directly.
 C8    The asynchronous resets could tear a buffer write or   high     Synchronous clears.                       ``make own-reset-domains``, passed on the
       a MOMENT packet.                                                                                          netlist of ``runs/signoff_third.rst`` and
-                                                                                                                not finished on
-                                                                                                                ``runs/signoff_fourth.rst`` (same RTL)
+                                                                                                                ``runs/signoff_fifth.rst``
 C9    A synchronous clear of the ADC FIFO's read side        medium   The whole FIFO keeps its combined         bench run ``reset_timing`` (a
       against an asynchronous write side is ordered by an             asynchronous reset; the rx clear waits    one-cycle RX_RESET); not shown by a
       untimed path.                                                   for the ADC side to be in reset.          zero-delay simulation, see below
@@ -243,12 +240,12 @@ C11   The drop count in the register file could count one    high     The drop i
       dwell twice or lose a completed dwell waiting for its           the edge its clear takes effect, once.    swept around 40 syncs)
       last gate.
 C12   The clear would reset scan flip-flops in shift.        high     Blocked by ``test_mode`` where it enters  ``make own-scan`` on the final netlist,
-                                                                      an asynchronous reset.                    passed (``runs/signoff_fourth.rst``);
+                                                                      an asynchronous reset.                    passed (``runs/signoff_fifth.rst``);
                                                                                                                 bench run ``registers``
 C13   Clearing every register costs about 26,000 um2 and a   medium   Control state only; no gate in the        trial synthesis (+0.08% logic area);
       gate in the accumulator loop.                                   accumulator loop.                         cone query of ``cf_cmac``
 C14   The clear fanout must be timed.                        low      One register per unit, no exception.      sign-off ``slack``, every setup and hold
-                                                                                                                item met (``runs/signoff_fourth.rst``)
+                                                                                                                item met (``runs/signoff_fifth.rst``)
 C15   The resets no longer take effect in the cycle BIST     low      BIST waits two cycles more before the     bench run ``bist``; unit bench
       starts.                                                         first enable; timing restated.            ``mbist``
 ===== ====================================================== ======== ========================================= ==========================================

@@ -176,13 +176,18 @@ three things to the top cell:
 
 * the kit's seal ring (``sealring.py``), as wide as the die,
 * Activ, GatPoly and Metal1 to Metal5 fill (``flow/fill.py``): Activ and GatPoly only outside every
-  cell's outline and 2 um away from it and from the seal ring, metal as 1 um squares 0.45 um apart
-  and from any drawn metal, wherever they fit,
+  cell's outline and 2 um away from it and from the seal ring, metal as 1 um squares 0.42 um apart
+  and from any drawn metal, wherever they fit, tile by tile of 100 um. A tile that stays under 35%
+  (drawn metal and fill) is filled again with bars of 5 x 1 um and then 2 x 1 um along the layer's
+  routing direction before the squares,
 * the kit's TopMetal fill (``filler.py`` with its Activ and metal steps left out).
 
 The kit's own Activ and metal fill were tried first. The Activ step runs for hours on this die and
 fills inside cells, and the metal step left the logic of the centre band under the 25% coverage that
-every 800 um window needs on Metal2 to Metal5.
+every 800 um window needs on Metal2 to Metal5. Squares alone left the centre window at 24.5% Metal2,
+because they lose 0.42 um of every 1.42 um along a routing channel. Bars everywhere reach 29% there
+but take Metal4 over its global maximum of 60%, so they go only where squares fall short. The centre
+window then has 29.05% Metal2 and 28.65% Metal3, and Metal4 is 55.7% overall (``runs/signoff_fifth.rst``).
 
 Scan
 ----

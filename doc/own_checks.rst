@@ -135,7 +135,7 @@ delay *I* after the pin's edge. The window bounds *I* from both sides at each co
 The script takes *A* and *D* from OpenSTA's arrivals at the pad pin and the D pin, and *h* and *s* from
 the register's check, for every capture register, and fails if one lies outside its bounds. Like every
 own timing script it reads the cells' Liberty from the flow's platform, as sign-off does. On the
-routed chip of ``runs/signoff_fourth.rst`` (sign-off's SPEF) the figures were:
+routed chip of run C in ``runs/signoff_fifth.rst`` (sign-off's SPEF) the figures were:
 
 ======= ========== ======= ============= =========== ============ =============
 Corner  *I* worst  *A*     *h* + *u_h*   Hold bound  Hold margin  Setup margin

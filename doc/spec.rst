@@ -212,10 +212,10 @@ Transforms
   ====== ============================================== ========================================== ===== ======
   Stage  Reads                                          Writes                                     A     Shift
   ====== ============================================== ========================================== ===== ======
-  F1     ``g((8 n1 + 5 n2) mod 40)``, n1 = 0..4          ``TEMP[8 k1 + n2]``, W5 index n1 k1         1     15
-  F2     ``TEMP[8 k1 + n2]``, n2 = 0..7                  ``SPEC[(16 k1 + 25 k2) mod 40]``, W8 n2 k2  1     16
-  I1     ``SPEC[(16 k1 + 25 k2) mod 40]``, k1 = 0..4     ``TEMP[8 n1 + k2]``, W5 index n1 k1         1     16
-  I2     ``TEMP[8 n1 + k2]``, k2 = 0..7                  ``GRID[(8 n1 + 5 n2) mod 40]``, W8 n2 k2    0.8   14
+  F1     ``g((8 n1 + 5 n2) mod 40)``, n1 = 0..4         ``TEMP[8 k1 + n2]``, W5 index n1 k1        1     15
+  F2     ``TEMP[8 k1 + n2]``, n2 = 0..7                 ``SPEC[(16 k1 + 25 k2) mod 40]``, W8 n2 k2 1     16
+  I1     ``SPEC[(16 k1 + 25 k2) mod 40]``, k1 = 0..4    ``TEMP[8 n1 + k2]``, W5 index n1 k1        1     16
+  I2     ``TEMP[8 n1 + k2]``, k2 = 0..7                 ``GRID[(8 n1 + 5 n2) mod 40]``, W8 n2 k2   0.8   14
   ====== ============================================== ========================================== ===== ======
 
   F1 and I1 use the forward and inverse W5, F2 and I2 the forward and inverse W8 (A = 0.8 in I2). The
@@ -269,6 +269,7 @@ Timing of a lane
   cycle and consecutive sums run back to back. The lane pipeline is: read address, SRAM read, DOUT
   register, two multiplier stages, accumulate, round and saturate, write. A forward or inverse transform
   is 200 + 320 = 520 terms, so a pass costs about 1,060 cycles with the notch and the pipeline's fill.
+
 In pass 1 F1 takes only the 80 terms at measured slots (two of the five in every sum), since the others
 are zero, so pass 1 costs about 980 cycles with the window step. Four passes take 4,147 cycles in the
 lane alone, and the chip's workload run measures 4,218, the difference being waits to hand results on.

@@ -301,9 +301,10 @@ Run              Checks                                                         
                  rx reset in test mode, because :doc:`spec` does not say whether the
                  rx clear, which waits for the ADC side to be seen in reset, is
                  released there. Still in test mode, 40 READs of ID are each
-                 followed by ``rst_n``, at 5 ns steps from the READ's last byte on. Some resets must fall before the READ_DATA reaches the
-                 link and some after, an answer that arrives must be whole, and no
-                 byte may follow a reset outside a packet.
+                 followed by ``rst_n``, at 5 ns steps from the READ's last byte on.
+                 Some resets must fall before the READ_DATA reaches the link and
+                 some after, an answer that arrives must be whole, and no byte may
+                 follow a reset outside a packet.
 ``reset_timing`` Partial resets against the ADC stream, each timed by the host_clk     C2, C7, C9,
                  cycle in which its WRITE starts, with dwells of one gate. The run     C10, C11
                  first counts the READs that the chip takes while host_tx_ready is

@@ -22,10 +22,15 @@ trial 3, gates early in tree    route        -0.331 (flow)    -0.36    +0.021   
 same, ECO on the routed design  route        +0.124 (flow)    0        n/a       n/a              0 (router) n/a                     ``closure_trials.rst``
 whole sign-off, commit 6ea7af7  sign-off     -0.905           -3.016   +0.027    0                2 (deck)   0.887 mm2, 57.5%        ``signoff_second.rst``
 whole sign-off, 2696 um, ECO    sign-off     +0.440           0        -0.007    0                5 (deck)   0.892 mm2, 56.3%        ``signoff_third.rst``
-corrected ECO, route onward    sign-off     +0.449           0        +0.072    0                1 (deck)   0.892 mm2, 56.3%        ``signoff_fourth.rst``
+corrected ECO, route onward     sign-off     +0.449           0        +0.072    0                1 (deck)   0.892 mm2, 56.3%        ``signoff_fourth.rst``
+run B, whole, commit 3d35623    sign-off     +0.449           0        +0.072    0                1 (deck)   0.892 mm2, 56.3%        ``signoff_fifth.rst``
+new fill on that chip           DRC          n/a              n/a      n/a       n/a              0 (deck)   n/a                     ``signoff_fifth.rst``
+run C, whole, commit c9ae907    sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``signoff_fifth.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
-``layout.png`` is the routed chip as OpenROAD drew it at the end of the whole sign-off run on the 2696 um
-die with the corrected ECO (``signoff_fourth.rst``), reduced with
+Run C is the signed-off chip: SIGNOFF PASS, and every own check passed on its files.
+
+``layout.png`` is the routed chip as OpenROAD drew it at the end of run C (``signoff_fifth.rst``),
+reduced with
 ImageMagick (``convert final_all.webp.png -resize 560x560 -colors 64 layout.png``). ``placed.png`` is the
 first placement, drawn by ``scripts/layout_picture.py``.

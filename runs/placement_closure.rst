@@ -67,17 +67,17 @@ Clock tree
 Three tree options, each followed by the same repair, measured with ``flow/report_clocks.tcl`` at the
 slow corner:
 
-=============================================== ================== ============== ===================
-Item                                            stock              levels balanced balanced, SRAMs as
-                                                                                   plain sinks (now)
-=============================================== ================== ============== ===================
-``core_clk`` insertion min / mean / max (ns)    1.93 / 3.08 / 3.73 1.86 / 3.06 /   2.73 / 3.40 / 4.19
+=============================================== ================== ================ ===================
+Item                                            stock              levels balanced  balanced, SRAMs as
+                                                                                    plain sinks (now)
+=============================================== ================== ================ ===================
+``core_clk`` insertion min / mean / max (ns)    1.93 / 3.08 / 3.73 1.86 / 3.06 /    2.73 / 3.40 / 4.19
                                                                    3.71
-buffer SRAM clock before its read registers     0.7 to 1.3 ns      0.8 to 1.3 ns  within 0.2 ns
-hold buffers after the tree                     462                423            804
-worst clock pin slew, typical                   0.352 ns           0.330 ns       0.129 ns with the
-                                                                                  sink buffers
-=============================================== ================== ============== ===================
+buffer SRAM clock before its read registers     0.7 to 1.3 ns      0.8 to 1.3 ns    within 0.2 ns
+hold buffers after the tree                     462                423              804
+worst clock pin slew, typical                   0.352 ns           0.330 ns         0.129 ns with the
+                                                                                    sink buffers
+=============================================== ================== ================ ===================
 
 The tree builder uses the SRAMs' insertion delay to clock them early. ``-no_insertion_delay`` clocks
 each SRAM with its read registers, at the price of more hold buffers on the SRAM inputs. The slow

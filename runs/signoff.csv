@@ -5,7 +5,7 @@ photinia,bench_peak_start_ns,1.40361e+06
 photinia,cell_area_um2,891808
 photinia,core_area_um2,3.89086e+06
 photinia,die_area_um2,7.26842e+06
-photinia,excepted_endpoints,9890
+photinia,excepted_endpoints,9824
 photinia,exceptions,22
 photinia,hold_slack_ns,0.071791
 photinia,max_delays_ns,48.333

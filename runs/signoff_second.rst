@@ -1,5 +1,5 @@
 Whole sign-off run of the RTL with synchronous clears
-====================================================
+=====================================================
 
 ``make signoff THREADS=6`` ran from a clean checkout of commit 6ea7af7 (a worktree of its own, with
 ``build`` linked to an empty folder): the RTL with synchronous rx and proc clears and the continuous
@@ -89,7 +89,7 @@ hold WNS, slow / typical / fast                 +0.221 / +0.115 / +0.027 ns
 core_clk insertion at slow, min / mean / max    2.448 / 2.669 / 3.012 ns, skew 0.563 ns
 power in the peak window                        58.35 mW
 static drop VDD / VSS                           0.287% (3.45 mV) / 0.269% (3.23 mV), limit 1.6%
-supply current density, clock trunk            0.186 and 0.049 of the LEF DC limit
+supply current density, clock trunk             0.186 and 0.049 of the LEF DC limit
 DRC markers, LVS                                2 (M2Fil.h, M3Fil.h); LVS 24 of 24 items pass
 cells in synthesis, cell area, utilization      44,956; 0.887 mm2; 57.5%
 gate cycles                                     4,218 (goal 5,000)
