@@ -21,8 +21,9 @@ report, a review finding or a failing test, named in its commit.
 
 Figures come from that run, run C of `runs/signoff_fifth.rst`: `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` in a clean checkout of commit c9ae907 on the 2696 um die, then the own checks
-on its files. Later commits change only documents and run records. Run B of the same record, a clean
-`make signoff` of commit 3d35623, gave the same figures apart from DRC, which its older fill missed.
+on its files. Later commits change only documents, run records and `scripts/report_worst.tcl`, which
+`make signoff` does not use. Run B of the same record, a clean `make signoff` of commit 3d35623,
+gave the same figures apart from DRC, which its older fill missed.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -122,7 +123,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 
 Other targets: `make synth floorplan place cts route gds` build the chip stage by stage under
 `build/flow`, `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and
-then the own checks on its files, `make own-checks` runs the own checks alone, and `make handoff` writes the
+then the own checks on its files (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`), `make own-checks` runs the own checks alone, and `make handoff` writes the
 hand-off views. `build/` is never committed.
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only its verdict
