@@ -52,8 +52,8 @@ gave the same figures apart from DRC, which its older fill missed.
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30 (93%), 18 of 20 (90%) | sign-off mutants |
 | Gate-level simulation, equivalence, RTL match | pass | pass (gatesim 22 of 22, equiv, rtl) | sign-off |
-| Scan shift on the final netlist | every chain | 3 chains (2,550, 2,550, 445) pass | `make own-scan` |
-| BIST on the final netlist | pass, fault reported | pass by pin and host; a stuck bit reported | `make own-bist` |
+| Scan shift on the final netlist | every chain | 3 chains of 2,550, 2,550 and 445 flip-flops, 9,947 bits shifted through unchanged | `make own-scan` |
+| BIST on the final netlist | pass, fault reported | pass by pin and by host (BIST_FAIL_ID 15); a stuck bit put on SRAM port 9 is reported as 9 | `make own-bist` |
 | No unknown control output after reset | none | pass on RTL and netlist | `make own-four-state` |
 | Only the chip reset asynchronous in core_clk | all registers | pass (the ADC FIFO's 22 by rule) | `make own-reset-domains` |
 
