@@ -160,6 +160,24 @@ The lane sits behind its clock gate and is clocked latest, about 1.4 ns after th
 costs setup on the paths from the lane to the buffer SRAMs. ``make report-clocks`` prints these
 figures for the tree's database at every corner.
 
+Each trunk runs from the p2c pin of its clock pad to the first buffer level in minimum-width wire with
+single cuts, so each wire and via allows 0.4 mA by the LEF's DC limit, and 0.16 mA at the 0.4 share
+that the grid is held to. The charging current C x V x f at 1.2 V stays far below that. Sign-off run C
+of commit c9ae907 gave these figures (Core supply and clock trunk currents of run C, Clock trunks),
+with the trunk's whole capacitance taken through every segment:
+
+========= ======= ============================ ========= ======== ========= =========
+Clock     f (MHz) Segments                     Length    C (pF)   I (mA)    Share of
+                                               (um)                         0.16 mA
+========= ======= ============================ ========= ======== ========= =========
+core_clk  120     Metal2, Metal3, Metal4       980, 101, 0.1353   0.0195    0.122
+                  0.20 um, 18 single vias      101
+adc_clk   100     Metal2, Metal3, Metal4       336, 191, 0.0689   0.0083    0.052
+                  0.20 um, 8 single vias       38
+host_clk  50      Metal2, Metal3 0.20 um,      301, 408  0.0835   0.0050    0.031
+                  5 single vias
+========= ======= ============================ ========= ======== ========= =========
+
 Routing and GDS
 ---------------
 

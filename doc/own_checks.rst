@@ -94,6 +94,9 @@ resistors, may carry 0.4 x 0.4 x 14 / 8 = 0.28 mA in each. Segments inside the p
 and pads belong to those cells' own design, so they are listed with their largest current and not
 judged. A segment that lies on no wire, via or pin of the net fails the check. The script prints the
 worst ratio for each net and layer, where it is, and the worst for each net.
+``--by-class`` adds the worst ratio for each layer, role, width, direction and zone (inside or outside
+the core), and ``--scale 1.25`` multiplies every current by 1.25 and judges it against 0.4 x 1.25 = 0.5,
+so both options leave the verdict as it was.
 
 Clock trunk current
 -------------------
@@ -108,6 +111,8 @@ same 0.4 of the DC limit as the grid, in its narrowest wire and in its smallest 
 wire (0.2 um) and a single Via1 cut both allow 0.4 x 0.4 = 0.16 mA, which ``core_clk`` reaches at
 0.16 mA / (1.2 V x 120 MHz) = 1.11 pF. ``adc_clk`` reaches it at 1.33 pF and ``host_clk`` at 2.67 pF.
 A heavier trunk needs wider wire or double cuts.
+With ``OWN_SEGMENTS=1`` the script also prints each trunk's routed shapes grouped by layer and width,
+each charged with the whole trunk's current, and its verdict does not change.
 
 Clock insertion and skew
 ------------------------

@@ -1,7 +1,7 @@
 # Clock trunk current, pad to first buffer level, against the LEF DC limit
 #
 #   OWN_DB=final.odb OWN_SPEF=typ_1p20V_25C.spef OWN_TECH_LEF=sg13g2_tech.lef \
-#   openroad -exit -no_init scripts/own/clock_trunk.tcl
+#   [OWN_SEGMENTS=1] openroad -exit -no_init scripts/own/clock_trunk.tcl
 
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -26,6 +26,7 @@ set clocks {
 set corner [setting OWN_CORNER typ_1p20V_25C]
 set volts [setting OWN_SUPPLY_V 1.2]
 set share [setting OWN_SHARE 0.4]
+set segments [setting OWN_SEGMENTS 0]
 
 # DC limits: mA per um of width on metal, mA per cut on vias
 set tech_lef [setting OWN_TECH_LEF ""]
@@ -112,6 +113,7 @@ foreach {clock pad frequency} $clocks {
     }
     set narrow {}
     set small {}
+    set rows {}
     set iterator [odb::dbWirePathItr]
     $iterator begin $wire_db
     set path [odb::dbWirePath]
@@ -136,6 +138,7 @@ foreach {clock pad frequency} $clocks {
                     give_up "cut layer $cut has no current limit"
                 }
                 set limit [expr {[dict get $limits $cut] * $cuts}]
+                dict lappend rows [list $cut "$cuts cut(s)"] [list 0.0 $limit]
                 if {$small eq "" || $limit < [lindex $small 0]} {
                     set small [list $limit "[$via getName] ($cuts x $cut)"]
                 }
@@ -146,6 +149,8 @@ foreach {clock pad frequency} $clocks {
                     give_up "layer $metal has no current limit"
                 }
                 set limit [expr {[dict get $limits $metal] * $width}]
+                set length [expr {max([$shape getDX], [$shape getDY]) / $dbu}]
+                dict lappend rows [list $metal [format "%.3f um" $width]] [list $length $limit]
                 if {$narrow eq "" || $limit < [lindex $narrow 0]} {
                     set narrow [list $limit [format "%s %.3f um" $metal $width]]
                 }
@@ -154,6 +159,25 @@ foreach {clock pad frequency} $clocks {
     }
     if {$narrow eq ""} {
         give_up "$name has no routed wire"
+    }
+
+    # segments by layer and width
+    # Each carries the whole net's charge, which holds at the pad end and overstates the rest.
+    if {$segments} {
+        dict for {key shapes} $rows {
+            lassign $key layer size
+            set length 0.0
+            set limit ""
+            foreach shape $shapes {
+                set length [expr {$length + [lindex $shape 0]}]
+                if {$limit eq "" || [lindex $shape 1] < $limit} {
+                    set limit [lindex $shape 1]
+                }
+            }
+            puts [format "%s: segment %-9s %-10s %3d shape(s) %8.2f um  C %.4f pF, I %.4f mA, limit %8.4f mA, ratio %.3f" \
+                $clock $layer $size [llength $shapes] $length $total [expr {$amperes * 1e3}] $limit \
+                [expr {$amperes * 1e3 / $limit}]]
+        }
     }
 
     foreach entry [list $narrow $small] kind {wire via} {

@@ -1,7 +1,8 @@
 # Supply current density against the technology LEF's DC limit
 #
 #   openroad -python -exit scripts/own/supply_current.py --db final.odb --ir build/signoff/photinia/ir \
-#       --tech-lef sg13g2_tech.lef [--lef more.lef ...] [--nets VDD VSS] [--share 0.4]
+#       --tech-lef sg13g2_tech.lef [--lef more.lef ...] [--nets VDD VSS] [--share 0.4] \
+#       [--by-class] [--scale 1.25]
 
 import argparse
 import csv
@@ -215,6 +216,37 @@ def judge_net(block, net_name, path, limits, cut_above):
     return judged, unjudged
 
 
+def shape_class(block, layer, kind, start, end, limit_ma, limits, via):
+    """Layer, role, width or cuts, direction and zone of a judged segment."""
+    core = block.getCoreArea()
+    inside = all(core.xMin() <= x <= core.xMax() and core.yMin() <= y <= core.yMax() for x, y in (start, end))
+    zone = "core" if inside else "outside core"
+    if via is not None:
+        return (layer, "via", f"{via['cuts']} cuts", "", zone)
+    width = limit_ma / limits[layer]
+    direction = "h" if start[1] == end[1] else ("v" if start[0] == end[0] else "")
+    return (layer, kind, f"{width:g} um", direction, zone)
+
+
+def print_classes(block, net, judged, limits, scale):
+    units = block.getDbUnitsPerMicron()
+    worst = {}
+    for number, layer, kind, start, end, amperes, limit_ma, via in judged:
+        key = shape_class(block, layer, kind, start, end, limit_ma, limits, via)
+        ratio = amperes * scale * 1e3 / limit_ma
+        if key not in worst or ratio > worst[key][0]:
+            worst[key] = (ratio, amperes * scale, limit_ma, start, number, 0)
+        worst[key] = worst[key][:5] + (worst[key][5] + 1,)
+    print(f"{net}: worst share by class at {scale:g} times the solved current")
+    print(f"{'net':4} {'layer':10} {'role':6} {'size':10} {'dir':3} {'zone':12} {'segments':>9}"
+          f" {'I (mA)':>9} {'limit (mA)':>10} {'share':>6}  where")
+    for key, (ratio, amperes, limit_ma, start, number, count) in sorted(worst.items()):
+        layer, role, size, direction, zone = key
+        print(f"{net:4} {layer:10} {role:6} {size:10} {direction:3} {zone:12} {count:9d}"
+              f" {amperes * 1e3:9.4f} {limit_ma:10.4f} {ratio:6.3f}"
+              f"  {start[0] / units:g},{start[1] / units:g} line {number}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", required=True)
@@ -223,7 +255,13 @@ def main():
     parser.add_argument("--ir", required=True)
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--share", type=float, default=0.4)
+    parser.add_argument("--by-class", action="store_true",
+                        help="also print the worst share for each layer, role, width, direction and zone")
+    parser.add_argument("--scale", type=float, default=1.0,
+                        help="multiply every current by this before judging, the allowed share with it")
     args = parser.parse_args()
+    if not args.scale > 0:
+        raise CannotRun(f"--scale {args.scale} is not a positive factor")
 
     limits = current_limits(args.tech_lef)
     database = odb.dbDatabase.create()
@@ -251,7 +289,10 @@ def main():
     for net in args.nets:
         path = f"{args.ir}/{net}.current.csv"
         judged, unjudged = judge_net(block, net, path, limits, cut_above)
+        if args.by_class:
+            print_classes(block, net, judged, limits, args.scale)
         for number, layer, kind, start, end, amperes, limit_ma, _ in judged:
+            amperes *= args.scale
             ratio = amperes * 1e3 / limit_ma
             place = f"{kind} {start[0] / 1e3:g},{start[1] / 1e3:g} line {number}"
             for table, key in ((worst_layer, (net, layer)), (worst_net, net)):
@@ -259,7 +300,7 @@ def main():
                     table[key] = (ratio, amperes, limit_ma, place)
         print(f"{net}: {len(judged)} grid segments judged")
         for kind, amperes in sorted(unjudged.items()):
-            print(f"{net}: {kind} segments not judged, largest {amperes * 1e3:.3f} mA")
+            print(f"{net}: {kind} segments not judged, largest {amperes * args.scale * 1e3:.3f} mA")
 
     print(f"{'net':6} {'layer':10} {'worst I (mA)':>13} {'limit (mA)':>11} {'ratio':>7}  where")
     for (net, layer), (ratio, amperes, limit_ma, place) in sorted(worst_layer.items()):
@@ -267,9 +308,12 @@ def main():
     for net, (ratio, amperes, limit_ma, place) in sorted(worst_net.items()):
         print(f"{net}: worst {ratio:.3f} of the limit ({amperes * 1e3:.4f} of {limit_ma:.4f} mA, {place})")
 
+    # A scaled run is judged against the share scaled alike, so its verdict is the default's.
     ratio = max(entry[0] for entry in worst_net.values())
-    verdict = "PASS" if ratio <= args.share else "FAIL"
-    print(f"{verdict} supply current density: worst {ratio:.3f} of the LEF DC limit, allowed {args.share}")
+    allowed = args.share * args.scale
+    verdict = "PASS" if ratio <= allowed else "FAIL"
+    scaled = f" at {args.scale:g} times the solved current" if args.scale != 1.0 else ""
+    print(f"{verdict} supply current density: worst {ratio:.3f} of the LEF DC limit{scaled}, allowed {allowed:g}")
     return 0 if verdict == "PASS" else 1
 
 
