@@ -29,6 +29,7 @@ run C, whole, commit c9ae907    sign-off     +0.449           0        +0.072   
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
 Run C is the signed-off chip: SIGNOFF PASS, and every own check passed on its files.
+``power_and_clock_trunks.rst`` reads its supply and clock trunk currents class by class.
 
 ``layout.png`` is the routed chip as OpenROAD drew it at the end of run C (``signoff_fifth.rst``),
 reduced with
