@@ -4,10 +4,11 @@ Own checks
 The ``signoff`` command judges timing, the power grid's drop, layout, the decks and the testbench, but
 several targets of the chip are outside it: core utilization, supply current density, the current in
 the clock trunks, clock insertion over all registers, the scan, BIST and four-state simulations of
-the final netlist, and the reset domains of its registers. We check these with the short scripts in ``scripts/own/``. They read the routed
-database and the files of a whole sign-off run in ``build/signoff/photinia/``, and each prints one
-line starting with ``PASS`` or ``FAIL`` with its figure and exits non-zero on a failure. A missing file,
-a column or section that is not there, or a line that cannot be read is a failure, never a pass.
+the final netlist, the reset domains of its registers and the supply labels of the GDS. We check
+these with the short scripts in ``scripts/own/``. They read the routed database, the GDS and the files
+of a whole sign-off run in ``build/signoff/photinia/``, and each prints one line starting with
+``PASS`` or ``FAIL`` with its figure and exits non-zero on a failure. A missing file, a column or
+section that is not there, or a line that cannot be read is a failure, never a pass.
 
 ======================= ============================= ========================= =============================================
 Check                   Script                        Make target               Limit
@@ -21,13 +22,15 @@ Memory BIST             ``bist_run.py``               ``own-bist``              
 Four-state              ``four_state.py``             ``own-four-state``        no control output X or Z after reset
 Reset domains           ``reset_domains.py``          ``own-reset-domains``     core_clk registers cleared or set by the chip
                                                                                 reset alone
+Supply labels           ``supply_labels.py``          ``own-supply-labels``     one label of its supply on every supply pad's
+                                                                                bond pad, and none elsewhere
 ======================= ============================= ========================= =============================================
 
 Running them
 ------------
 
 The Makefile includes ``flow/own_checks.mk``. After a whole sign-off run, ``make own-checks`` runs all
-eight in turn, keeps each log in ``build/ownchecks/``, prints the eight verdicts together and fails if
+nine in turn, keeps each log in ``build/ownchecks/``, prints the nine verdicts together and fails if
 one failed. ``make own-bad`` runs every script on its small bad input in ``tests/cases/own/`` and fails
 if any of them passes. The inputs default to the sign-off run's files and can be pointed elsewhere:
 
@@ -42,6 +45,7 @@ Variable             Default                                                  Us
 ``OWN_IR``           ``build/signoff/photinia/ir`` (NET.current.csv)          current density
 ``OWN_CORNERS``      the three sign-off corners                               insertion
 ``OWN_POWER_CORNER`` ``typ_1p20V_25C``, with ``OWN_SUPPLY_V`` 1.2                trunk
+``OWN_GDS``          the flow's ``photinia.gds``, which sign-off also reads     supply labels
 ==================== ======================================================== ========================================
 
 The netlist checks need a flat netlist, as the sign-off run writes it, and refuse a hierarchical one.
@@ -227,6 +231,37 @@ pads and the pad ring's fillers, are named in a note, and a reset that reaches o
 synthesized netlist is judged with
 ``make own-reset-domains OWN_NETLIST=build/flow/results/ihp-sg13g2/photinia/base/1_2_yosys.v``.
 
+Supply labels
+-------------
+
+The four supplies leave the chip only through the bond pads of their pads, so each bond pad of a
+supply pad must carry its supply's label in the GDS, and no supply label may lie anywhere else (see
+Power grid in :doc:`floorplan`). The script reads the final GDS with the klayout Python module and
+lists every text VDD, VSS, IOVDD or IOVSS of the top cell with its layer, datatype and position. A
+label passes when it is on the TopMetal2 pin text layer (134/25), inside a TopMetal2 pin shape (134/2)
+over a ``bondpad_70x70`` instance, and that bond pad belongs to a pad of the same supply:
+
+===================== ======
+Pad cell              Supply
+===================== ======
+``sg13g2_IOPadVdd``   VDD
+``sg13g2_IOPadVss``   VSS
+``sg13g2_IOPadIOVdd`` IOVDD
+``sg13g2_IOPadIOVss`` IOVSS
+===================== ======
+
+A pad's bond pad is found by its place, not by name. It is the bond pad that shares an edge with the
+pad on the side away from the die's centre, as the pad ring places it. The instance names, which the
+flow's GDS carries as property 1, are only printed (``IO_BOND_pad_west_vdd_0`` of ``pad_west_vdd_0``). The
+check fails on a supply label anywhere else (another layer, a signal pad's bond pad, the core ring),
+on a supply pad without exactly one such bond pad, and on a supply bond pad without exactly one label
+of its supply. Labels inside the kit's cells are the cells' own and are not judged, for example the
+lower-case ``vdd`` and ``iovss`` of the pads and fillers and the VDD and VSS of the SRAM bit cells.
+
+On the GDS of run C (``runs/signoff_fifth.rst``) the check passes. Its 20 labels (6 VDD, 6 VSS,
+4 IOVDD, 4 IOVSS) are all on 134/25 at the centres of their bond pads, for example VDD at
+(105, 1391) um on the west side, and the top cell has no other supply label.
+
 Bad inputs
 ----------
 
@@ -247,11 +282,15 @@ Input in ``tests/cases/own/``                    Failure
 ``reset_domains_bad.v``                          four ``core_clk`` registers on other resets: a proc reset
                                                  synchronizer that CTRL can hold, the register it clears,
                                                  and a FIFO pointer on the ``host_clk`` reset
+``supply_labels_ring.gds``                       the VDD label moved from its bond pad onto the core ring
+``supply_labels_unlabelled.gds``                 the VSS pad's bond pad without a label
 ================================================ ============================================================
 
 ``reset_domains_good.v`` is the same small chip without those registers. Its ``core_clk`` registers are
 behind a clock gate, inverters and buffers, one is set through ``SET_B`` and one has its reset tied, and
-the reset domain check passes on it.
+the reset domain check passes on it. ``make_supply_labels_bad.py`` writes the two GDS files and
+``supply_labels_good.gds``, three pads with their bond pads and a ring, on which the supply label check
+passes.
 
 Runs so far
 -----------

@@ -5,6 +5,8 @@ OWN_BUILD ?= $(BUILD)/ownchecks
 OWN_SIGNOFF ?= $(BUILD)/signoff/photinia
 OWN_ODB ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.odb) $(FLOW_RESULTS)/6_final.odb)
 OWN_NETLIST ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.v) $(FLOW_RESULTS)/6_final.v)
+# sign-off reads the GDS from the results and writes none of its own
+OWN_GDS ?= $(FLOW_RESULTS)/photinia.gds
 OWN_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
 OWN_IR ?= $(OWN_SIGNOFF)/ir
 OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -28,7 +30,7 @@ OWN_LIBERTY := $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 own_spef = $(if $(filter placement,$(OWN_PARASITICS)),placement,$(OWN_PARASITICS)/$(1).spef)
 
 .PHONY: own-checks own-bad own-utilization own-supply-current own-clock-trunk own-clock-insertion \
-        own-scan own-bist own-four-state own-reset-domains
+        own-scan own-bist own-four-state own-reset-domains own-supply-labels
 
 # each check as one shell command, for its own target and for own-checks
 own_utilization = OWN_DB=$(OWN_ODB) OWN_LEFS="$(OWN_LEFS)" $(OWN_OPENROAD) scripts/own/utilization.tcl
@@ -55,7 +57,10 @@ own_four_state = python3 scripts/own/four_state.py $(OWN_BUILD)/four_state $(OWN
 own_reset_domains = python3 scripts/own/reset_domains.py $(OWN_NETLIST) $(OWN_LIBERTY) \
     --list $(OWN_BUILD)/reset_domains.txt
 
-OWN_ALL := utilization supply_current clock_trunk clock_insertion scan bist four_state reset_domains
+own_supply_labels = python3 scripts/own/supply_labels.py $(OWN_GDS)
+
+OWN_ALL := utilization supply_current clock_trunk clock_insertion scan bist four_state reset_domains \
+           supply_labels
 
 own-utilization:
 	$(own_utilization)
@@ -81,6 +86,9 @@ own-four-state:
 own-reset-domains:
 	@mkdir -p $(OWN_BUILD)
 	$(own_reset_domains)
+
+own-supply-labels:
+	$(own_supply_labels)
 
 # every check in turn, each log kept, and the verdicts together at the end
 own-checks:
@@ -120,4 +128,6 @@ own-bad:
 	expect_fail four-state python3 scripts/own/four_state.py $(OWN_BUILD)/bad/four_state \
 	    $(OWN_CASES)/photinia_bad.v --netlist-only; \
 	expect_fail reset-domains python3 scripts/own/reset_domains.py $(OWN_CASES)/reset_domains_bad.v $(OWN_LIBERTY); \
+	expect_fail supply-labels-ring python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_ring.gds; \
+	expect_fail supply-labels-unlabelled python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_unlabelled.gds; \
 	exit $$status

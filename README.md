@@ -22,8 +22,9 @@ report, a review finding or a failing test, named in its commit.
 Figures come from that run, run C of `runs/signoff_fifth.rst`: `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` in a clean checkout of commit c9ae907 on the 2696 um die, then the own checks
 on its files. Later commits change only documents, run records, `scripts/report_worst.tcl`, which
-`make signoff` does not use, and options of two own checks that it leaves off (their default verdicts
-on run C's files were run again and are unchanged). Run B of the same record, a clean `make signoff` of commit 3d35623,
+`make signoff` does not use, options of two own checks that it leaves off (their default verdicts
+on run C's files were run again and are unchanged), and a new own check of the supply labels, which
+passed on run C's GDS. Run B of the same record, a clean `make signoff` of commit 3d35623,
 gave the same figures apart from DRC, which its older fill missed.
 
 | Target | Required | Measured | Source |
@@ -56,6 +57,7 @@ gave the same figures apart from DRC, which its older fill missed.
 | Scan shift on the final netlist | every chain | 3 chains of 2,550, 2,550 and 445 flip-flops, 9,947 bits shifted through unchanged | `make own-scan` |
 | BIST on the final netlist | pass, fault reported | pass by pin and by host (BIST_FAIL_ID 15); a stuck bit put on SRAM port 9 is reported as 9 | `make own-bist` |
 | No unknown control output after reset | none | pass on RTL and netlist | `make own-four-state` |
+| Supply labels on bonded pad terminals only | each supply pad's bond pad, nothing else | 20 labels (6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS), each on its own pad's bond pad | `make own-supply-labels` on run C's GDS |
 | Only the chip reset asynchronous in core_clk | all registers | pass (the ADC FIFO's 22 by rule) | `make own-reset-domains` |
 
 ## Closed and open
