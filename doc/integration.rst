@@ -52,6 +52,51 @@ the three clocks in phase, and the lockup latch covers the skew between the two 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty (slow, typical, fast), the final netlist, SPEF for each
-corner and the SDC for each mode under ``build/handoff/``. They are built from the committed sources and
-are never committed.
+``make handoff`` writes the views below under ``build/handoff/``, from the routed database and the
+committed constraints. ``HANDOFF_ODB`` and ``HANDOFF_GDS`` point it at another build's results. The
+views are rebuilt for each release and are never committed.
+
+The corners are those of sign-off: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C). Each corner is written in an OpenROAD session of its own, because a Liberty view written with
+several corners loaded takes the slow delays at every corner. The extracted capacitance is scaled by
+1.12 at the slow corner and by 0.88 at the fast one, as in sign-off, and the resistance is used as
+extracted.
+
+=========== ======================= ================================ ===================================
+View        File                    Used for                         Leaves out
+=========== ======================= ================================ ===================================
+Layout      ``photinia.gds``        Mask data: the die with its seal Nothing, it is the layout as signed
+                                    ring and fill, top cell          off.
+                                    ``photinia``.
+Abstract    ``photinia.lef``        Package and bond planning. The   The die's contents, which are
+                                    macro is 2696 x 2696 um with one drawn as obstructions on every
+                                    pin for each of the 68 bond      layer. These cover the pin shapes
+                                    pads. Signal pins are on         as well.
+                                    TopMetal2 and Metal5, supply
+                                    pins on TopMetal2 and marked
+                                    ``USE POWER`` or ``USE GROUND``.
+Liberty     ``photinia_slow.lib``,  Board and system timing: setup   The BIST and shift modes, so
+            ``photinia_typ.lib``,   and hold of each input, clock to ``scan_en`` and ``test_mode`` have
+            ``photinia_fast.lib``   output into 1 to 15 pF, and the  no arcs. ``rst_n``,
+                                    insertion delay of each clock.   ``bist_start`` and ``scan_in`` have
+                                                                     setup arcs only, and the reset arc
+                                                                     is written as setup, not recovery.
+                                                                     The 5% on-chip variation derate of
+                                                                     sign-off is not included, so the
+                                                                     user applies it. No power data,
+                                                                     and the supplies are plain pins.
+Netlist     ``photinia.v``          Gate-level simulation, and       Supply connections, and the cells
+                                    static timing with the kit's     with no logic view: bond pads, pad
+                                    cell, pad and SRAM libraries.    ring corners and fillers, and core
+                                                                     fill. Antenna diodes are kept.
+Parasitics  ``photinia_slow.spef``, Static timing of ``photinia.v``  The corner's name, which is given
+            ``photinia_typ.spef``,  at each corner.                  by the file name only.
+            ``photinia_fast.spef``
+Constraints ``photinia_func.sdc``,  Clocks, case analysis, port      Parasitics and corner settings,
+            ``photinia_bist.sdc``,  budgets, board load and          which come with the SPEF and the
+            ``photinia_shift.sdc``  exceptions of each mode, read    libraries.
+                                    on ``photinia.v``.
+=========== ======================= ================================ ===================================
+
+Setup and hold in the Liberty views are single values, taken at the input edge that the constraints
+assume for the board's driver. Clock to output is a table over the load.

@@ -16,15 +16,38 @@ foreach part {photinia_func board ports_func crossings} {
 }
 set_propagated_clock [all_clocks]
 
-# parasitics from the routed wires
+# Parasitics from the routed wires. Sign-off times the extracted
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
+# the SPEF and the Liberty timing built on it do the same.
+set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor $cap_scale -gndc_factor $cap_scale
 write_spef $out/photinia_$corner.spef
 read_spef $out/photinia_$corner.spef
 
 write_timing_model -library_name photinia_$corner $out/photinia_$corner.lib
 
 if {$corner eq "typ"} {
-    write_verilog $out/photinia.v
+    # Bond pads, pad ring corners and fillers and core fill have no logic
+    # or timing view and are left out. Antenna diodes stay, since the SPEF
+    # loads their pins.
+    source $::env(SCRIPTS_DIR)/util.tcl
+    write_verilog -remove_cells [lsearch -all -inline -not -glob [find_physical_only_masters] sg13g2_antenna*] \
+        $out/photinia.v
+
+    # The database pins signal ports on the bond pad's Metal5. The bond
+    # wire lands on its TopMetal2, so the LEF shows that layer as well.
+    set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                odb::dbBox_create $bpin $top_metal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
     write_abstract_lef $out/photinia.lef
 }

@@ -21,8 +21,8 @@ report, a review finding or a failing test, named in its commit.
 
 Figures come from that run, run C of `runs/signoff_fifth.rst`: `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` in a clean checkout of commit c9ae907 on the 2696 um die, then the own checks
-on its files. Later commits change only documents, run records, `scripts/report_worst.tcl`, which
-`make signoff` does not use, options of two own checks that it leaves off (their default verdicts
+on its files. Later commits change only documents, run records, `scripts/report_worst.tcl` and
+`flow/handoff.tcl`, which `make signoff` does not use, options of two own checks that it leaves off (their default verdicts
 on run C's files were run again and are unchanged), and a new own check of the supply labels, which
 passed on run C's GDS. Run B of the same record, a clean `make signoff` of commit 3d35623,
 gave the same figures apart from DRC, which its older fill missed.
