@@ -87,6 +87,9 @@ Closed:
 Open:
 
 - Nothing stands in `signoff/pending`. The items below are not sign-off misses.
+- The release (one commit with every deliverable, its own clean `make signoff`, `signoff run --release`
+  and `make handoff` from that run) has not been made. The hand-off views, the supply label check and
+  the supply and trunk current record (`runs/power_and_clock_trunks.rst`) were tried on run C's files.
 - The clutter filter's passes 2 to 4 only repeat pass 1 to within rounding, and weather at 0.4 and 0.8
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
