@@ -8,27 +8,27 @@ written to verify from. The function behind it is in :doc:`spec`.
 Ports
 -----
 
-================== ===== ===== ========== =========================================================
-Port               Dir   Side  Clock      Function
-================== ===== ===== ========== =========================================================
-``adc_clk``        in    W     (clock)    ADC sample clock, 100 MHz, forwarded with the data
-``adc_data[13:0]`` in    W     adc_clk    ADC sample, two's complement
-``adc_sync``       in    W     adc_clk    high with the sample at range zero of a pulse
-``host_rx_data``   in    N     host_clk   host to chip byte
-``host_rx_valid``  in    N     host_clk   host to chip byte valid
-``host_rx_ready``  out   N     host_clk   chip accepts a byte
-``host_tx_data``   out   E     host_clk   chip to host byte
-``host_tx_valid``  out   E     host_clk   chip to host byte valid
-``host_tx_ready``  in    E     host_clk   host accepts a byte
-``core_clk``       in    S     (clock)    core clock, 120 MHz
-``host_clk``       in    S     (clock)    host link clock, 50 MHz, shared with the host
-``rst_n``          in    S     async      chip reset, active low
-``test_mode``      in    S     static     1 selects scan test
-``scan_en``        in    S     test clock 1 shifts the scan chains (0 in functional use)
-``bist_start``     in    S     async      a rising edge starts memory BIST
-``scan_in[2:0]``   in    S     test clock scan chain inputs
-``scan_out[2:0]``  out   S     test clock scan chain outputs
-================== ===== ===== ========== =========================================================
+===================== ===== ===== ========== =========================================================
+Port                  Dir   Side  Clock      Function
+===================== ===== ===== ========== =========================================================
+``adc_clk``           in    W     (clock)    ADC sample clock, 100 MHz, forwarded with the data
+``adc_data[13:0]``    in    W     adc_clk    ADC sample, two's complement
+``adc_sync``          in    W     adc_clk    high with the sample at range zero of a pulse
+``host_rx_data[7:0]`` in    N     host_clk   host to chip byte
+``host_rx_valid``     in    N     host_clk   host to chip byte valid
+``host_rx_ready``     out   N     host_clk   chip accepts a byte
+``host_tx_data[7:0]`` out   E     host_clk   chip to host byte
+``host_tx_valid``     out   E     host_clk   chip to host byte valid
+``host_tx_ready``     in    E     host_clk   host accepts a byte
+``core_clk``          in    S     (clock)    core clock, 120 MHz
+``host_clk``          in    S     (clock)    host link clock, 50 MHz, shared with the host
+``rst_n``             in    S     async      chip reset, active low
+``test_mode``         in    S     static     1 selects scan test
+``scan_en``           in    S     test clock 1 shifts the scan chains (0 in functional use)
+``bist_start``        in    S     async      a rising edge starts memory BIST
+``scan_in[2:0]``      in    S     test clock scan chain inputs
+``scan_out[2:0]``     out   S     test clock scan chain outputs
+===================== ===== ===== ========== =========================================================
 
 Every input is sampled on the rising edge of its clock. The ADC data is valid from 1.0 ns to 4.5 ns after
 the rising edge of ``adc_clk`` at its pin, and ``adc_sync`` alike. Host inputs are valid 10 ns after the
@@ -176,8 +176,8 @@ PROC_RESET (CTRL bit 1)
   STATUS.PROC_ACTIVE reads 0, and a dwell that completes is dropped as an overrun (the reader is not
   available), from the cycle in which the processing clear rises. Gates not yet turned into moments are
   lost. A moment packet already handed to the link, or taken by it in the cycle the clear takes effect,
-  is sent whole. The receiver carries on filling. After it is written to 0 the reader is idle and the next
-  completed dwell is accepted, numbered 0, and processed from its first gate.
+  is sent whole. The receiver, the host link and the registers carry on. After it is written to 0 the
+  reader is idle and the next completed dwell is accepted, numbered 0, and processed from its first gate.
 
 BIST
   While BIST runs it holds both RX_RESET and PROC_RESET in effect, with the outcomes above, whatever CTRL
@@ -187,6 +187,9 @@ BIST
 Where requests meet
 -------------------
 
+* A host packet against an rx clear, a processing clear or BIST: the host link, its two FIFOs and the
+  registers lie outside both clears, so the packet is taken and executed as at any other time, in order.
+  A READ is answered whole, and CTRL reads back the last value written to it, also while BIST runs.
 * A register write against a dwell in flight: GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ and
   NCO_MODE are taken by the receiver at the next provisional pulse 0, PASSES and NOTCH_WIDTH by the buffer at the next bank
   swap for every gate of that dwell. A dwell in flight is never changed.
@@ -215,3 +218,7 @@ Where requests meet
 * Host back-pressure: while ``host_tx_ready`` is low the chip holds its byte. Moment packets wait in
   order, the lanes wait behind them, and when the buffer's reader cannot finish a dwell in time the next
   dwell is dropped as an overrun. No moment of an accepted dwell is lost.
+* The link stalled when a dwell completes: the dwell is accepted if the reader has already loaded every
+  gate of the dwell before into a lane, even though MOMENT packets of that dwell still wait, and it is
+  then processed behind them. If the reader is still loading, the dwell is dropped as an overrun. The
+  stall never cuts, reorders or drops a packet already written into the chip to host FIFO.

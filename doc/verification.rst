@@ -345,6 +345,85 @@ Run              Checks                                                         
                  fails the run.
 ================ ===================================================================== ===============
 
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Each outcome of "Where requests meet" in :doc:`interface` is shown by the runs below. Where the order is
+free, a run can only check that the outcome is one of the legal ones and that each is reached.
+
+=================================== ===================== ====================================================
+Case                                Run                   What is checked
+=================================== ===================== ====================================================
+Host packet against an rx clear, a  ``resets``,           STATUS and CTRL read while RX_RESET is held, STATUS
+processing clear or BIST            ``registers``,        while PROC_RESET is held and with both, CTRL 0
+                                    ``bist``,             taken in each, STATUS polled and CTRL read as 0
+                                    ``reset_timing``      while BIST runs, and every READ of ID queued
+                                                          behind a one-cycle clear answered whole
+Register write against a dwell in   ``registers``,        moments equal to the model's for the values of the
+flight, PASSES or NOTCH_WIDTH while ``clutter``           dwell's provisional pulse 0 or bank swap, with
+a lane processes the dwell before                         PASSES and NOTCH_WIDTH written while a lane holds
+                                                          the dwell before (``registers.scn``,
+                                                          ``overlap.scn``) and NCO_FREQ in pulses 15 and 7
+                                                          (``nco_write.scn``)
+READ against moment packets         ``full_gates``,       at most two MOMENT packets pass a READ_DATA on an
+                                    ``backpressure``      open link, at most one between READ_DATAs that
+                                                          wait in a stall
+WRITE followed by READ of one       ``registers``         four WRITE and READ pairs of T2_COUNT sent back to
+register                                                  back, each READ returning its WRITE
+BIST against traffic                ``bist``              a start by CTRL in pulse 3 and by the pin in pulse
+                                                          1 of a dwell: the dwell counted as dropped, the one
+                                                          being processed abandoned, the next numbered 0 and
+                                                          equal to the model's, starts during BIST ignored
+Bank swap against a slow reader     ``overrun``           DWELL_OVERRUN set, every dwell counted once, every
+                                                          accepted dwell whole and in order
+RX_RESET between the sync ending    ``reset_timing``      each dwell counted once, both outcomes reached
+PULSE 15 and the last gate's write                        (``rx_offsets.scn``)
+Dwell completing under the          ``resets``,           an overrun that sends no MOMENT
+processing clear                    ``reset_timing``
+Dwell completing as PROC_RESET is   ``reset_timing``      overrun, abandoned and whole dwells each reached
+released                                                  by held and by one-cycle clears
+                                                          (``proc_offsets.scn``)
+Link stalled when a dwell completes ``overrun``,          under stalls of 120 to 400 us dwells are both
+                                    ``backpressure``,     accepted and dropped and every accepted dwell
+                                    ``registers``         arrives whole, stalls of 2 to 60 us give no
+                                                          overrun, and a dwell completing while the one
+                                                          before is still in the lane is accepted
+                                                          (``overlap.scn``)
+=================================== ===================== ====================================================
+
+The cases not in the table are listed under "Not covered".
+
+Resets one at a time
+~~~~~~~~~~~~~~~~~~~~
+
+The adc and host reset domains of :doc:`spec` have no source of their own. The adc domain is reset by
+RX_RESET and BIST as well as by ``rst_n``, and the host domain only by ``rst_n``, so the resets that can
+be applied alone are the four below.
+
+============== ============================================ ===============================================
+Reset          Alone in mid-traffic                         First access after it ends
+============== ============================================ ===============================================
+``rst_n``      ``resets``: a MOMENT held on a stalled link, ``resets``: a READ offered from the release is
+               a WRITE half sent and samples streaming.     taken within nine ``host_clk`` edges and
+               ``host_errors``: inside a WRITE and inside   answered. Every run: ``host_rx_ready`` rises
+               a READ_DATA                                  within eight ``host_clk`` cycles
+RX_RESET       ``resets``: while a dwell is processed,      ``resets``, ``reset_timing``
+               with random back-pressure. ``framing``:      (``rx_short.scn``): a sync on the first
+               in mid-dwell                                 ``adc_clk`` after a READ shows RX_ACTIVE, also
+                                                            after one-cycle clears. ``rx_stale.scn``: a
+                                                            clear while the ADC FIFO holds a sync, which
+                                                            must not come out after it
+PROC_RESET     ``resets``: while a dwell is processed,      ``reset_timing`` (``proc_offsets.scn``): held
+               during a fill, held across a completion      and one-cycle clears released in 10 ns steps
+                                                            around a completion
+BIST           ``bist``: by CTRL and by the pin in          ``bist``: a sync on the first ``adc_clk`` after
+               mid-dwell                                    RX_ACTIVE reads 1, then the next dwell compared
+============== ============================================ ===============================================
+
+The first ``adc_clk`` after RX_ACTIVE is seen at the ports lies some 110 ns after it rises (see "Not
+covered"). After ``rst_n`` the first sync follows the reads of the reset values and the configuration,
+long after RX_ACTIVE rises, so no run offers a sync in the first ``adc_clk`` cycles after ``rst_n``.
+
 Peak window with one lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -407,6 +486,10 @@ Some rules cannot be reached from the ports in a run of reasonable length, or ca
 
 * a STATUS write that clears a bit in the same cycle as the event that sets it, and an RW0 write in
   the same cycle as an update,
+* a register write executed in the cycle in which the receiver takes its copy at PROVISIONAL or the
+  buffer at a bank swap, where the order is free,
+* BIST taking effect between the sync that ends PULSE 15 and the writing of that pulse's last gate
+  (only RX_RESET is swept across that window),
 * RX_ERRORS saturating at 65,535, DWELLS wrapping and LANEn_GATE_MAX saturating,
 * a BIST that finds an error (the behavioural SRAMs have none),
 * scan shift, which the netlist simulations cover,
