@@ -93,6 +93,10 @@ Open:
 - The clutter filter's passes 2 to 4 only repeat pass 1 to within rounding, and weather at 0.4 and 0.8
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
+- Five cases have no directed test yet (`doc/verification.rst`, Not covered and Resets one at a time):
+  a sync in the first ADC cycles after `rst_n`, a receiver register written during an rx clear, a
+  register write in the exact copy cycle, BIST taking effect across the pulse-15 window, and a dwell
+  accepted under a stall while the previous dwell's packets wait.
 - Three surviving mutants are argued equivalent and one is killed only by a unit testbench
   (`doc/verification.rst`).
 - Sign-off's equivalence check rests 29 of 19,221 compare points (bits of `autocorrelation.sq0`) on
@@ -121,7 +125,8 @@ The test command, which `.ci/run` runs, is
     make ci
 
 It took 26 minutes on 6 threads from an empty build folder with an empty HOME (`.ci/run` in a clean
-checkout of commit c9ae907, all steps passed, with a sign-off run beside it on 8 threads). It runs the reference model's self-test, the unit testbenches, the own checks on their bad inputs
+checkout of commit c9ae907, all steps passed, with a sign-off run beside it on 8 threads). Since
+then `make own-bad` has gained the supply label cases and was run again alone; it passed. It runs the reference model's self-test, the unit testbenches, the own checks on their bad inputs
 (`make own-bad`), `signoff run signoff/photinia.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it),
