@@ -124,9 +124,8 @@ The test command, which `.ci/run` runs, is
 
     make ci
 
-It took 26 minutes on 6 threads from an empty build folder with an empty HOME (`.ci/run` in a clean
-checkout of commit c9ae907, all steps passed, with a sign-off run beside it on 8 threads). Since
-then `make own-bad` has gained the supply label cases and was run again alone; it passed. It runs the reference model's self-test, the unit testbenches, the own checks on their bad inputs
+It took 22 minutes on 8 threads from an empty build folder with an empty HOME (`.ci/run` in a clean
+checkout of commit 5b1b550, all steps passed, the supply label cases of `make own-bad` included). It runs the reference model's self-test, the unit testbenches, the own checks on their bad inputs
 (`make own-bad`), `signoff run signoff/photinia.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it),
