@@ -98,5 +98,8 @@ Constraints ``photinia_func.sdc``,  Clocks, case analysis, port      Parasitics 
                                     on ``photinia.v``.
 =========== ======================= ================================ ===================================
 
-Setup and hold in the Liberty views are single values, taken at the input edge that the constraints
-assume for the board's driver. Clock to output is a table over the load.
+Setup and hold in the Liberty views are single values. Every input, the clocks included, is given the
+edge that the constraints' board driver (an ``sg13g2_buf_4``) makes at the pad: 0.40 ns rising and
+0.31 ns falling at slow, 0.26 and 0.19 at typical, 0.16 and 0.13 at fast. The driver's own delay is
+left out (0.30 ns at slow), so clock insertion and clock to output count from the edge at the chip's
+pin, and the user's board timing adds its own driver. Clock to output is a table over the load.

@@ -16,6 +16,18 @@ foreach part {photinia_func board ports_func crossings} {
 }
 set_propagated_clock [all_clocks]
 
+# Board driver as an edge only. write_timing_model would count the
+# driving cell's delay (0.30 ns at slow into a pad) into every arc, the
+# clock ports' included, so each input keeps the slew that the driver
+# gives it and the driver itself is taken off.
+foreach port [get_ports [all_inputs]] {
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+    set_input_transition -rise $rise $port
+    set_input_transition -fall $fall $port
+}
+
 # Parasitics from the routed wires. Sign-off times the extracted
 # capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
 # the SPEF and the Liberty timing built on it do the same.
