@@ -126,6 +126,15 @@ handoff:
 	done
 	ls -l $(HANDOFF)
 
+# The views read back as the chip's integrator reads them, against the
+# terminals of the routed database (its DEF) and the flow's slow Liberty
+HANDOFF_DEF ?= $(HANDOFF_ODB:.odb=.def)
+HANDOFF_LIBERTY = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+
+.PHONY: handoff-read
+handoff-read:
+	python3 scripts/own/handoff_read.py $(HANDOFF) --def $(HANDOFF_DEF) --liberty $(HANDOFF_LIBERTY) --threads 2
+
 # CI: the model's self-test, the unit benches, sign-off's checks of the
 # sources, then the flow through global placement with its own checks and
 # sign-off's early checks. The floorplan and scan check needs legal cells,

@@ -90,8 +90,10 @@ Netlist     ``photinia.v``          Gate-level simulation, and       Supply conn
                                     cell, pad and SRAM libraries.    ring corners and fillers, and core
                                                                      fill. Antenna diodes are kept.
 Parasitics  ``photinia_slow.spef``, Static timing of ``photinia.v``  The corner's name, which is given
-            ``photinia_typ.spef``,  at each corner.                  by the file name only.
-            ``photinia_fast.spef``
+            ``photinia_typ.spef``,  at each corner. The 48 signal    by the file name only.
+            ``photinia_fast.spef``  port nets have no wire (the bond
+                                    pad lies on the pad's terminal)
+                                    and carry empty ``*D_NET``\ s.
 Constraints ``photinia_func.sdc``,  Clocks, case analysis, port      Parasitics and corner settings,
             ``photinia_bist.sdc``,  budgets, board load and          which come with the SPEF and the
             ``photinia_shift.sdc``  exceptions of each mode, read    libraries.
@@ -103,3 +105,22 @@ edge that the constraints' board driver (an ``sg13g2_buf_4``) makes at the pad: 
 0.31 ns falling at slow, 0.26 and 0.19 at typical, 0.16 and 0.13 at fast. The driver's own delay is
 left out (0.30 ns at slow), so clock insertion and clock to output count from the edge at the chip's
 pin, and the user's board timing adds its own driver. Clock to output is a table over the load.
+
+Before a release, ``make handoff-read`` reads the views back as an integrator would (see Hand-off
+views in :doc:`own_checks`). It checks the LEF pins against the bond pads' terminals in the routed
+database, each Liberty view against the netlist's ports and its corner, each SPEF against the
+netlist and the corner's capacitance scale, and times each mode's SDC on ``photinia.v`` with the slow
+SPEF. Every arc it requires in the Liberty views is against ``core_clk``, ``adc_clk`` or ``host_clk``:
+
+======================= ===========================================================================
+Class of port           Ports, and the Liberty arcs required
+======================= ===========================================================================
+Clock                   ``core_clk``, ``adc_clk`` and ``host_clk``. No arc, but the pin must be
+                        marked as a clock.
+Output                  Every output (``host_rx_ready``, ``host_tx_valid``, ``host_tx_data``,
+                        ``scan_out``). Clock to output, with rise and fall delay tables.
+Synchronous input       Every input not named in the other classes (``adc_data``, ``adc_sync``,
+                        ``host_rx_data``, ``host_rx_valid``, ``host_tx_ready``). Setup and hold.
+Setup only              ``rst_n``, ``bist_start`` and ``scan_in``. Setup.
+Test control            ``scan_en`` and ``test_mode``. No arc.
+======================= ===========================================================================

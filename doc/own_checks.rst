@@ -4,7 +4,8 @@ Own checks
 The ``signoff`` command judges timing, the power grid's drop, layout, the decks and the testbench, but
 several targets of the chip are outside it: core utilization, supply current density, the current in
 the clock trunks, clock insertion over all registers, the scan, BIST and four-state simulations of
-the final netlist, the reset domains of its registers and the supply labels of the GDS. We check
+the final netlist, the reset domains of its registers, the supply labels of the GDS and the hand-off
+views as an integrator reads them. We check
 these with the short scripts in ``scripts/own/``. They read the routed database, the GDS and the files
 of a whole sign-off run in ``build/signoff/photinia/``, and each prints one line starting with
 ``PASS`` or ``FAIL`` with its figure and exits non-zero on a failure. A missing file, a column or
@@ -24,6 +25,8 @@ Reset domains           ``reset_domains.py``          ``own-reset-domains``     
                                                                                 reset alone
 Supply labels           ``supply_labels.py``          ``own-supply-labels``     one label of its supply on every supply pad's
                                                                                 bond pad, and none elsewhere
+Hand-off views          ``handoff_read.py``,          ``handoff-read``          every view readable, complete and consistent
+                        ``handoff_sdc.tcl``                                     with the netlist, no negative slack
 ======================= ============================= ========================= =============================================
 
 Running them
@@ -32,7 +35,9 @@ Running them
 The Makefile includes ``flow/own_checks.mk``. After a whole sign-off run, ``make own-checks`` runs all
 nine in turn, keeps each log in ``build/ownchecks/``, prints the nine verdicts together and fails if
 one failed. ``make own-bad`` runs every script on its small bad input in ``tests/cases/own/`` and fails
-if any of them passes. The inputs default to the sign-off run's files and can be pointed elsewhere:
+if any of them passes. ``make handoff-read`` reads the views that ``make handoff`` writes and is run on
+its own, not by ``make own-checks``. The other inputs default to the sign-off run's files and can be
+pointed elsewhere:
 
 ==================== ======================================================== ========================================
 Variable             Default                                                  Used by
@@ -262,6 +267,62 @@ On the GDS of run C (``runs/signoff_fifth.rst``) the check passes. Its 20 labels
 4 IOVDD, 4 IOVSS) are all on 134/25 at the centres of their bond pads, for example VDD at
 (105, 1391) um on the west side, and the top cell has no other supply label.
 
+Hand-off views
+--------------
+
+Before a release we read the hand-off views (see Hand-off views in :doc:`integration`) the way the
+chip's integrator will. ``make handoff-read`` runs ``handoff_read.py`` on ``build/handoff/``, or on
+``HANDOFF``. It compares the LEF with the terminals in the DEF of the routed database,
+``HANDOFF_DEF``, which defaults to the ``6_final.def`` that the flow writes beside ``6_final.odb``.
+The kit's Liberty is the flow's ``SLOW_LIB_FILES`` (cells, pads and SRAMs at the slow corner), as
+ORFS prints it. The script prints a verdict for each view, and one for all of them, and runs OpenSTA
+(``sta``) with at most two threads and 15 minutes a session.
+
+========= ===========================================================================================
+View      The check fails unless
+========= ===========================================================================================
+LEF       there is exactly one macro, ``photinia``, of the die's size. Every port of the netlist's top
+          module and every supply (VDD, VSS, IOVDD, IOVSS) has a pin, with the netlist's direction,
+          and the supply pins are ``USE POWER`` or ``USE GROUND``. The TopMetal2 rectangles of each pin
+          are exactly the rectangles of its terminal in the DEF (the bond pad), whatever the
+          terminal's layer, and a supply pin has one for each of its pads. A shape on any other layer
+          must be a terminal shape on that layer.
+Liberty   each corner's file parses, loads in OpenSTA without a warning, has a pin for every port with
+          the netlist's direction, and carries the arcs of Hand-off views in :doc:`integration`.
+          ``nom_voltage`` and ``nom_temperature`` are those of the corner in the file's name.
+SPEF      each corner's ``*DESIGN`` is ``photinia``, and every net with a load in the netlist (an
+          input or inout pin of a cell, or an output port) has a ``*D_NET``. No ``*D_NET`` may name a net that
+          the netlist does not have. The total capacitance at slow and fast is 1.12 and 0.88 times the
+          typical one, within 1%.
+SDC       each mode's file reads on ``photinia.v`` with the kit's Liberty without any warning or error
+          (an object that matches nothing is a warning), and with the slow SPEF the worst setup and
+          hold slack of the mode are not negative. One OpenSTA session is run for each mode.
+========= ===========================================================================================
+
+The SDC of a mode sets no clock latency, so the session propagates the clocks, as for any routed
+netlist. The loads of a net are found from the pin directions in the kit's Liberty, and a cell without
+Liberty in the netlist is a failure. The GDS is only checked for its presence and its GDSII header.
+
+On the first views written from run C's routed database the LEF, Liberty and SDC checks passed, and
+the SPEF check failed at every corner. None of the three SPEF files had a ``*D_NET`` for the 48 signal
+port nets, which join each port to its pad's ``pad`` pin through the bond pad and have no routed wire,
+so extraction writes nothing for them, and an integrator's timing tool reports them as not annotated::
+
+    FAIL handoff SPEF slow: 48 nets with a load have no *D_NET, 48 of them port nets: adc_clk, adc_data[0], ...
+
+``flow/handoff.tcl`` now appends an empty ``*D_NET`` with its connections for each port net without a
+wire. On the views written again from the same database every check passes::
+
+    PASS handoff LEF: macro photinia 2696 x 2696 um, 48 signal and 4 supply pins, 68 TopMetal2 shapes
+    PASS handoff Liberty slow: 1.08 V 125 C, 52 pins (3 clock, 13 output, 25 setup and hold, 5 setup, 2 no arcs)
+    PASS handoff SPEF slow: 57489 nets, 838.6 pF, 1.1200 of typical, 57489 nets with a load
+    PASS handoff SDC func: 3 clocks, worst slack setup 0.449 ns, hold 0.279 ns with the slow SPEF
+    PASS handoff SDC shift: 3 clocks, worst slack setup 1.714 ns, hold 0.279 ns with the slow SPEF
+    PASS handoff views: 11 checks in build/handoff (56 s)
+
+The total capacitance is 838.6, 748.7 and 658.9 pF, 1.1200 and 0.8800 of typical, and the slacks equal
+sign-off's worst at slow. The whole check takes about a minute.
+
 Bad inputs
 ----------
 
@@ -284,6 +345,11 @@ Input in ``tests/cases/own/``                    Failure
                                                  and a FIFO pointer on the ``host_clk`` reset
 ``supply_labels_ring.gds``                       the VDD label moved from its bond pad onto the core ring
 ``supply_labels_unlabelled.gds``                 the VSS pad's bond pad without a label
+``handoff_bad/lef_moved/``                        LEF pin ``host_tx_valid`` 100 um off its terminal
+``handoff_bad/lef_layer/``                        LEF pin VDD on TopMetal1 in place of TopMetal2
+``handoff_bad/lib_arc/``                          no clock to output arc on ``host_tx_valid`` at slow
+``handoff_bad/spef_corner/``                      slow SPEF at the typical capacitance (1.00 of typical)
+``handoff_bad/sdc_object/``                       a functional SDC that names a port ``host_strobe``
 ================================================ ============================================================
 
 ``reset_domains_good.v`` is the same small chip without those registers. Its ``core_clk`` registers are
@@ -291,6 +357,10 @@ behind a clock gate, inverters and buffers, one is set through ``SET_B`` and one
 the reset domain check passes on it. ``make_supply_labels_bad.py`` writes the two GDS files and
 ``supply_labels_good.gds``, three pads with their bond pads and a ring, on which the supply label check
 passes.
+
+``make_handoff_bad.py`` writes ``handoff_bad/``: the views of a small chip of ten signal ports and four
+supply pads in ``good/``, on which the hand-off check passes, each bad case as a copy of them with one
+file changed, and ``photinia.def``, the terminals that all of them are compared with.
 
 Runs so far
 -----------

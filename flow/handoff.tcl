@@ -11,6 +11,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(PHOTINIA_ODB)
+source $::env(SCRIPTS_DIR)/util.tcl
 foreach part {photinia_func board ports_func crossings} {
     read_sdc [file join $::env(PHOTINIA_CONSTRAINTS) $part.sdc]
 }
@@ -36,6 +37,32 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor $cap_scale -gndc_factor $cap_scale
 write_spef $out/photinia_$corner.spef
+
+# Port nets
+# A signal port reaches its pad through the bond pad, which lies on the
+# pad's terminal, so its net has no wire and write_spef leaves it out.
+# Each gets an empty D_NET, so that every loaded net is annotated.
+set spef [open $out/photinia_$corner.spef a]
+set physical [lsearch -all -inline -not -glob [find_physical_only_masters] sg13g2_antenna*]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    set name [$bterm getName]
+    set direction [dict get {INPUT I OUTPUT O INOUT B} [$bterm getIoType]]
+    puts $spef "\n*D_NET $name 0\n\n*CONN\n*P $name $direction"
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $physical} {
+            continue
+        }
+        set direction [dict get {INPUT I OUTPUT O INOUT B} [$iterm getIoType]]
+        puts $spef "*I [$inst getName]:[[$iterm getMTerm] getName] $direction"
+    }
+    puts $spef "\n*END"
+}
+close $spef
 read_spef $out/photinia_$corner.spef
 
 write_timing_model -library_name photinia_$corner $out/photinia_$corner.lib
@@ -44,8 +71,7 @@ if {$corner eq "typ"} {
     # Bond pads, pad ring corners and fillers and core fill have no logic
     # or timing view and are left out. Antenna diodes stay, since the SPEF
     # loads their pins.
-    source $::env(SCRIPTS_DIR)/util.tcl
-    write_verilog -remove_cells [lsearch -all -inline -not -glob [find_physical_only_masters] sg13g2_antenna*] \
+    write_verilog -remove_cells $physical \
         $out/photinia.v
 
     # The database pins signal ports on the bond pad's Metal5. The bond

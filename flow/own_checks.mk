@@ -130,4 +130,8 @@ own-bad:
 	expect_fail reset-domains python3 scripts/own/reset_domains.py $(OWN_CASES)/reset_domains_bad.v $(OWN_LIBERTY); \
 	expect_fail supply-labels-ring python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_ring.gds; \
 	expect_fail supply-labels-unlabelled python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_unlabelled.gds; \
+	for case in lef_moved lef_layer lib_arc spef_corner sdc_object; do \
+	    expect_fail handoff-$$case python3 scripts/own/handoff_read.py $(OWN_CASES)/handoff_bad/$$case \
+	        --def $(OWN_CASES)/handoff_bad/photinia.def --liberty $(HANDOFF_LIBERTY) --threads 1; \
+	done; \
 	exit $$status
