@@ -55,7 +55,8 @@
       "+test=overrun",
       "+test=backpressure",
       "+test=registers",
-      "+test=reset_timing"
+      "+test=reset_timing",
+      "+test=bist_offsets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,7 +14,7 @@ Clocks
   ``core_clk`` takes its period from ``+period_ns`` (8.333 ns by default), ``adc_clk`` runs at 10 ns and
   ``host_clk`` at 20 ns. The three start at unrelated offsets, so their edges never line up in a fixed
   pattern. ``scan_en`` and ``scan_in`` stay 0, ``test_mode`` is raised only in the last step of the
-  ``registers`` run, and ``bist_start`` is used only by the ``bist`` run.
+  ``registers`` run, and ``bist_start`` is used only by the ``bist`` and ``bist_offsets`` runs.
 
 ADC stimulus
   One sample is driven 2.5 ns after every rising edge of ``adc_clk``, inside the 1.0 to 4.5 ns window of
@@ -343,6 +343,15 @@ Run              Checks                                                         
                  follow the framing table at every checkpoint, so a sync replayed
                  from before the reset, which would make the next sync pulse 1,
                  fails the run.
+``bist_offsets`` BIST started by the pin against two syncs that end pulse 15 with the  BIST
+                 last gate still due (``bist_offsets.scn``, one gate, a T2 interval
+                 of exactly 100 G), 200 ns and 450 ns after the sync reaches the
+                 pins. Each dwell must be counted once, accepted or dropped,
+                 DWELL_DROPPED must be set exactly when it was dropped, DWELL_OVERRUN
+                 never, a dropped dwell must send no MOMENT and an accepted one at
+                 most its one gate (BIST abandons it), and both outcomes must occur.
+                 BIST must pass each time. The dwell after the second BIST must be
+                 accepted, numbered 0 and equal to the model's.
 ================ ===================================================================== ===============
 
 Requests that meet
@@ -378,6 +387,9 @@ Bank swap against a slow reader     ``overrun``           DWELL_OVERRUN set, eve
                                                           accepted dwell whole and in order
 RX_RESET between the sync ending    ``reset_timing``      each dwell counted once, both outcomes reached
 PULSE 15 and the last gate's write                        (``rx_offsets.scn``)
+BIST between the sync ending PULSE  ``bist_offsets``      each dwell counted once, both outcomes reached,
+15 and the last gate's write                              nothing sent for a dropped dwell
+                                                          (``bist_offsets.scn``)
 Dwell completing under the          ``resets``,           an overrun that sends no MOMENT
 processing clear                    ``reset_timing``
 Dwell completing as PROC_RESET is   ``reset_timing``      overrun, abandoned and whole dwells each reached
@@ -417,7 +429,8 @@ PROC_RESET     ``resets``: while a dwell is processed,      ``reset_timing`` (``
                during a fill, held across a completion      and one-cycle clears released in 10 ns steps
                                                             around a completion
 BIST           ``bist``: by CTRL and by the pin in          ``bist``: a sync on the first ``adc_clk`` after
-               mid-dwell                                    RX_ACTIVE reads 1, then the next dwell compared
+               mid-dwell. ``bist_offsets``: by the pin      RX_ACTIVE reads 1, then the next dwell compared
+               just after a dwell's last sync
 ============== ============================================ ===============================================
 
 The first ``adc_clk`` after RX_ACTIVE is seen at the ports lies some 110 ns after it rises (see "Not
@@ -456,7 +469,7 @@ bench through the sign-off tool::
     python3 model/gen_cases.py --lanes 1 tests/cases/*.scn
     signoff run signoff/photinia.toml --only lock,design,bench
 
-``design.json`` lists the eleven runs. With one lane they simulate about 23 ms together, in about 20 s of
+``design.json`` lists the twelve runs. With one lane they simulate about 24 ms together, in about 22 s of
 Verilator time on a quiet machine:
 
 ================ ============== ============
@@ -473,6 +486,7 @@ Run              Simulated      Verilator
 ``backpressure`` 1.8 ms         1.5 s
 ``registers``    0.45 ms        0.4 s
 ``reset_timing`` 2.4 ms         2.3 s
+``bist_offsets`` 0.98 ms        0.9 s
 ================ ============== ============
 
 Mutants and coverage are measured with ``--only mutants`` and ``--only coverage``. The last mutant
@@ -488,8 +502,6 @@ Some rules cannot be reached from the ports in a run of reasonable length, or ca
   the same cycle as an update,
 * a register write executed in the cycle in which the receiver takes its copy at PROVISIONAL or the
   buffer at a bank swap, where the order is free,
-* BIST taking effect between the sync that ends PULSE 15 and the writing of that pulse's last gate
-  (only RX_RESET is swept across that window),
 * RX_ERRORS saturating at 65,535, DWELLS wrapping and LANEn_GATE_MAX saturating,
 * a BIST that finds an error (the behavioural SRAMs have none),
 * scan shift, which the netlist simulations cover,
@@ -503,6 +515,12 @@ drives the FIR into saturation.
 
 PROC_RESET is released as close before a dwell's completion as the host link allows (about 50 samples)
 rather than in the exact cycle before it.
+
+BIST lasts 0.39 ms, so the ``bist_offsets`` run places only two starts in the pulse-15 window rather
+than sweeping it in small steps. The two were chosen from a sweep of 20 starts from 100 ns before to
+850 ns after the sync, 50 ns apart, which is not part of the bench: every start up to 300 ns dropped
+the dwell and every start from 350 ns on accepted it, each counted once. The ports do not show where
+the window begins, so the run cannot tell a drop inside the window from one before the sync is taken.
 
 The ports do not show in which core_clk cycle a completion meets the processing clear, so the
 ``reset_timing`` run checks only that every outcome is a legal one and that the sweeps reach all of

@@ -3193,6 +3193,105 @@ module photinia_tb;
   // -------------------------------------------------------------------------
   // Main
 
+  // BIST by the pin around the syncs that complete a dwell with its last gate still due. The dwell is
+  // accepted or dropped and counted once, and the dwell after the last BIST is numbered 0 and whole.
+  real bist_offsets_ns [$] = '{200.0, 450.0};
+
+  task automatic run_bist_offsets();
+    bit [31:0] counts_then;
+    bit [31:0] counts_now;
+    bit [31:0] status;
+    bit ok;
+    int trial;
+    int accepted;
+    int dropped;
+    int accepted_seen;
+    int dropped_seen;
+    int moments_then;
+    realtime sync_due;
+    realtime started;
+    watchdog_ns = 1.0e6 + 500000.0 * bist_offsets_ns.size();
+    read_timeout_ns = 400000.0;
+    start_chip(100.0);
+    load_case("bist_offsets");
+    configure();
+    check(gates_effective == 1, "the bist_offsets case needs one gate a dwell");
+    count_dwell = -1;
+    count_gate = 0;
+    count_whole = 0;
+    moment_mode = 3;
+    adc_begin(pulse_count);
+    reg_write(STATUS, 32'h3);
+
+    trial = 0;
+    accepted_seen = 0;
+    dropped_seen = 0;
+    for (int k = 1; k < pulse_count; k++) begin
+      if (!(pl_flags[k] & FLAG_BIST))
+        continue;
+      wait_adc(k - 8, 4);
+      reg_read(DWELLS, counts_then);
+      moments_then = moments_done;
+
+      // the sync of line k is sent 30 samples after this edge
+      wait_adc(k - 1, pl_interval[k - 1] - 30);
+      sync_due = $realtime + adc_skew_ns + 300.0;
+      #(sync_due + bist_offsets_ns[trial] - $realtime);
+      bist_start = 1'b1;
+      started = $realtime;
+      repeat (6) @(posedge core_clk);
+      #1.1;
+      bist_start = 1'b0;
+
+      poll_status(32'h20, 32'h20, 600000.0, status, ok);
+      check(adc_sync_time[k] == sync_due,
+            $sformatf("sync %0d sent at %0.1f ns, expected %0.1f ns", k, adc_sync_time[k], sync_due));
+      check(ok && status[BIST_PASS] && status[11:8] == 4'hF, $sformatf("STATUS 0x%08h after BIST", status));
+      await_rx_active(k, 1'b1);
+      reg_read(DWELLS, counts_now);
+      reg_read(STATUS, status);
+      accepted = counts_now[15:0] - counts_then[15:0];
+      dropped = counts_now[31:16] - counts_then[31:16];
+      check(accepted + dropped == 1,
+            $sformatf("BIST at %0.0f ns from the sync ending pulse 15: %0d accepted, %0d dropped", started - sync_due,
+                      accepted, dropped));
+      check(status[DWELL_DROPPED] == (dropped > 0) && status[DWELL_OVERRUN] == 1'b0,
+            $sformatf("STATUS 0x%08h after %0d dropped", status, dropped));
+      // an accepted dwell is abandoned by BIST and may send its gate or not, a dropped one sends nothing
+      check(moments_done - moments_then <= accepted,
+            $sformatf("%0d MOMENT packets of a dwell %s at BIST", moments_done - moments_then,
+                      accepted ? "accepted" : "dropped"));
+      note($sformatf("BIST at %0.0f ns from sync %0d ending pulse 15: %0d accepted, %0d dropped, %0d MOMENT",
+                     started - sync_due, k, accepted, dropped, moments_done - moments_then));
+      accepted_seen += accepted;
+      dropped_seen += dropped;
+      if (status[DWELL_DROPPED])
+        reg_write(STATUS, 32'h1);
+      count_dwell = -1;
+      trial++;
+    end
+    check(trial == bist_offsets_ns.size(), $sformatf("the bist_offsets case has %0d BIST lines, the run %0d offsets",
+                                                     trial, bist_offsets_ns.size()));
+    check(accepted_seen > 0 && dropped_seen > 0, "the BIST offsets around the syncs ending pulse 15 gave one outcome only");
+
+    // the dwell after the last BIST
+    reg_read(DWELLS, counts_then);
+    moments_then = moments_done;
+    wait_adc(pulse_count, 200);
+    adc_end();
+    #(processing_ns());
+    reg_read(DWELLS, counts_now);
+    reg_read(STATUS, status);
+    check(counts_now[15:0] - counts_then[15:0] == 1 && counts_now[31:16] == counts_then[31:16],
+          $sformatf("DWELLS 0x%08h after the dwell that follows BIST (was 0x%08h)", counts_now, counts_then));
+    check(status[1:0] == 2'b00, $sformatf("STATUS 0x%08h after the dwell that follows BIST", status));
+    check(moments_done - moments_then == 1 && last_moment == expected[expected_end - 1],
+          $sformatf("after BIST: %0d MOMENT, last %s", moments_done - moments_then, moment_text(last_moment)));
+    if (last_moment != expected[expected_end - 1] && !finished)
+      $display("               expected %s", moment_text(expected[expected_end - 1]));
+    moment_mode = 0;
+  endtask
+
   int run_number = 0;
   bit run_ended = 1'b0;
 
@@ -3264,6 +3363,12 @@ module photinia_tb;
   end
 
   initial begin
+    wait (run_number == 12);
+    run_bist_offsets();
+    run_ended = 1'b1;
+  end
+
+  initial begin
     int seed;
     bytes_t text;
     bit [7:0] crc;
@@ -3294,6 +3399,7 @@ module photinia_tb;
       "backpressure": run_number = 9;
       "registers":    run_number = 10;
       "reset_timing": run_number = 11;
+      "bist_offsets": run_number = 12;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         run_ended = 1'b1;
