@@ -5,10 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. They worked concrete cases through it and reported the faults they could
 show. The table keeps each finding with its severity, the fix (or the reason for none) and the test or
 run that covers it. Run names are those of the testbench (:doc:`verification`) and of the flow runs
-under ``runs/``. The eleven testbench runs passed in the last sign-off run (``runs/signoff_fifth.rst``),
-and the model's self-test and the unit benches in ``make ci`` at commit c9ae907, so rows covered by
-those alone name no run record. The RTL has not changed since the whole sign-off run of commit
-6ea7af7, so the netlist checks of the last three sign-off runs all judge the same RTL.
+under ``runs/``. The twelve testbench runs passed in the release run (``runs/release_1_0.rst``), and
+the model's self-test and the unit benches in ``make ci`` at commit ed83821, so rows covered by those
+alone name no run record. The RTL has not changed since the whole sign-off run of commit 6ea7af7, so
+the netlist checks of every later sign-off run, the release run included, judge the same RTL.
 
 Plan review
 -----------

@@ -162,8 +162,9 @@ figures for the tree's database at every corner.
 
 Each trunk runs from the p2c pin of its clock pad to the first buffer level in minimum-width wire with
 single cuts, so each wire and via allows 0.4 mA by the LEF's DC limit, and 0.16 mA at the 0.4 share
-that the grid is held to. The charging current C x V x f at 1.2 V stays far below that. Sign-off run C
-of commit c9ae907 gave these figures (Core supply and clock trunk currents of run C, Clock trunks),
+that the grid is held to. The charging current C x V x f at 1.2 V stays far below that. The release
+run E of commit ed83821 gave these figures, equal to run C's (Core supply and clock trunk currents of
+the release run, Clock trunks),
 with the trunk's whole capacitance taken through every segment:
 
 ========= ======= ============================ ========= ======== ========= =========

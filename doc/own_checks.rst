@@ -263,7 +263,7 @@ on a supply pad without exactly one such bond pad, and on a supply bond pad with
 of its supply. Labels inside the kit's cells are the cells' own and are not judged, for example the
 lower-case ``vdd`` and ``iovss`` of the pads and fillers and the VDD and VSS of the SRAM bit cells.
 
-On the GDS of run C (``runs/signoff_fifth.rst``) the check passes. Its 20 labels (6 VDD, 6 VSS,
+On the GDS of run C (``runs/signoff_fifth.rst``) and of the release run E (``runs/release_1_0.rst``) the check passes. Its 20 labels (6 VDD, 6 VSS,
 4 IOVDD, 4 IOVSS) are all on 134/25 at the centres of their bond pads, for example VDD at
 (105, 1391) um on the west side, and the top cell has no other supply label.
 
@@ -321,7 +321,7 @@ wire. On the views written again from the same database every check passes::
     PASS handoff views: 11 checks in build/handoff (56 s)
 
 The total capacitance is 838.6, 748.7 and 658.9 pF, 1.1200 and 0.8800 of typical, and the slacks equal
-sign-off's worst at slow. The whole check takes about a minute.
+sign-off's worst at slow. The views of the release run E gave the same lines (``runs/release_1_0.rst``). The whole check takes about a minute.
 
 Bad inputs
 ----------

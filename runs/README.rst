@@ -26,12 +26,15 @@ corrected ECO, route onward     sign-off     +0.449           0        +0.072   
 run B, whole, commit 3d35623    sign-off     +0.449           0        +0.072    0                1 (deck)   0.892 mm2, 56.3%        ``signoff_fifth.rst``
 new fill on that chip           DRC          n/a              n/a      n/a       n/a              0 (deck)   n/a                     ``signoff_fifth.rst``
 run C, whole, commit c9ae907    sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``signoff_fifth.rst``
+run D, rehearsal, fd44d25       sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``release_1_0.rst``
+run E, release 1.0, ed83821     sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``release_1_0.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
-Run C is the signed-off chip: SIGNOFF PASS, and every own check passed on its files.
+Run E is the release run of Release 1.0: SIGNOFF PASS under the release bars, every own check passed
+on its files, and its hand-off views read back clean. It rebuilt run C's chip unchanged.
 ``power_and_clock_trunks.rst`` reads its supply and clock trunk currents class by class.
 
-``layout.png`` is the routed chip as OpenROAD drew it at the end of run C (``signoff_fifth.rst``),
+``layout.png`` is the routed chip as OpenROAD drew it at the end of run E (``release_1_0.rst``),
 reduced with
 ImageMagick (``convert final_all.webp.png -resize 560x560 -colors 64 layout.png``). ``placed.png`` is the
 first placement, drawn by ``scripts/layout_picture.py``.

@@ -1,11 +1,13 @@
-Core supply and clock trunk currents of run C
-=============================================
+Core supply and clock trunk currents of the release run
+========================================================
 
 This record gives the drop and the current density of the core supplies, class by class, and the
-current in the three clock trunks, all from the files of run C of commit c9ae907 (Whole sign-off runs
-on the 2696 um die with the ECO). Nothing was rebuilt. The sign-off ``ir`` results and the own checks
-were read again with the options described in Own checks, Supply current density and Clock trunk
-current.
+current in the three clock trunks, all from the files of run E of commit ed83821, the release run of
+Release 1.0 (``release_1_0.rst``). The sign-off ``ir`` results and the own checks were read again
+with the options described in Own checks, Supply current density and Clock trunk current. The figures
+were first taken from run C of commit c9ae907 (``signoff_fifth.rst``). Run E rebuilt the same chip,
+its solved voltages and currents (``ir/VDD.current.csv`` and the rest) are equal to run C's file for
+file, and both options printed the same lines on run E's files as on run C's.
 
 Peak window
 -----------

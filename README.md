@@ -1,4 +1,4 @@
-# Photinia-RSP
+# Photinia-RSP Release 1.0
 
 Photinia-RSP is the range processor of a staggered-PRT X-band weather radar, built as a packaged chip
 in IHP SG13G2 at a 120 MHz core clock. It takes 14-bit ADC samples at 100 MS/s, forms 256 range gates
@@ -10,22 +10,21 @@ byte-wide valid/ready link. The chip is one flat level, `photinia`, with 68 pads
 
 ![Layout](runs/layout.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit c9ae907, with the
-ECO stage, gave `SIGNOFF PASS photinia: 29 passed`, and every own check passed on that run's files
-(`runs/signoff_fifth.rst`). See "Closed and open".
+**Status: Release 1.0, signed off.** The release run, one `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` from a clean checkout of commit ed83821, gave `SIGNOFF PASS photinia: 30
+passed` under the release bars, every own check passed on its files, and the hand-off views that
+`make handoff` wrote from its routed database passed `make handoff-read` (`runs/release_1_0.rst`,
+run E). The release commit adds only this README, run records and documents to ed83821. See "Closed
+and open".
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 6d4f471. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from that run, run C of `runs/signoff_fifth.rst`: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean checkout of commit c9ae907 on the 2696 um die, then the own checks
-on its files. Later commits change only documents, run records, `scripts/report_worst.tcl` and
-`flow/handoff.tcl`, which `make signoff` does not use, options of two own checks that it leaves off (their default verdicts
-on run C's files were run again and are unchanged), and a new own check of the supply labels, which
-passed on run C's GDS. Run B of the same record, a clean `make signoff` of commit 3d35623,
-gave the same figures apart from DRC, which its older fill missed.
+Figures come from the release run, run E of `runs/release_1_0.rst`, and equal those of run C
+(`runs/signoff_fifth.rst`, commit c9ae907) to the digits printed. The flow rebuilt the same chip in
+runs C, D and E, whose netlists and DEFs are equal.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -50,14 +49,15 @@ gave the same figures apart from DRC, which its older fill missed.
 | Power in the peak window | (reported) | 58.27 mW at typical | sign-off power |
 | Supply current density | <= 0.4 of the LEF DC limit | 0.271 (VSS Metal1 rail) | `make own-supply-current` |
 | Clock trunk current | <= 0.4 of the LEF DC limit | 0.049 | `make own-clock-trunk` |
-| Testbench | at most 12 runs, under 40 s | 11 of 11 pass | sign-off bench |
+| Testbench | at most 12 runs, under 40 s | 12 of 12 pass | sign-off bench |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30 (93%), 18 of 20 (90%) | sign-off mutants |
-| Gate-level simulation, equivalence, RTL match | pass | pass (gatesim 22 of 22, equiv, rtl) | sign-off |
+| Gate-level simulation, equivalence, RTL match | pass | pass (gatesim 24 of 24, equiv, rtl) | sign-off |
 | Scan shift on the final netlist | every chain | 3 chains of 2,550, 2,550 and 445 flip-flops, 9,947 bits shifted through unchanged | `make own-scan` |
 | BIST on the final netlist | pass, fault reported | pass by pin and by host (BIST_FAIL_ID 15); a stuck bit put on SRAM port 9 is reported as 9 | `make own-bist` |
 | No unknown control output after reset | none | pass on RTL and netlist | `make own-four-state` |
-| Supply labels on bonded pad terminals only | each supply pad's bond pad, nothing else | 20 labels (6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS), each on its own pad's bond pad | `make own-supply-labels` on run C's GDS |
+| Supply labels on bonded pad terminals only | each supply pad's bond pad, nothing else | 20 labels (6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS), each on its own pad's bond pad | `make own-supply-labels` on run E's GDS |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC that an integrator can read | 11 of 11 reading checks pass (LEF pins on the bond pads, Liberty arcs by port, every loaded net in the SPEF, each SDC clean with no negative slack) | `make handoff-read` on run E's views |
 | Only the chip reset asynchronous in core_clk | all registers | pass (the ADC FIFO's 22 by rule) | `make own-reset-domains` |
 
 ## Closed and open
@@ -68,11 +68,12 @@ Closed:
   second plan review with the review of its answers), reference model and the full RTL at one lane.
 - The rx and proc resets are synchronous clears inside core_clk, and the NCO runs on across syncs
   (NCO_MODE.RESTART for transmitters that restart their IF); both are tested by directed cases.
-- The testbench passes all eleven runs, with coverage and mutants above their bars; gate-level
+- The testbench passes all twelve runs, with coverage and mutants above their bars; gate-level
   simulation, equivalence and the RTL match pass on the final netlist.
 - `make signoff` builds the chip from a clean checkout to a merged GDS with seal ring and fill, with
   the ECO stage, and runs every check in all three modes at the slow, typical and fast corners, then
-  the own checks. Run C of commit c9ae907 gave SIGNOFF PASS, with setup, hold, slew, load, routing,
+  the own checks. The release run E of commit ed83821 gave SIGNOFF PASS under the release bars, as
+  run C of commit c9ae907 did before it, with setup, hold, slew, load, routing,
   antenna, DRC, LVS, IR drop, power, clocks, crossings, constraints and exceptions all passing. The
   worst setup paths are logic depth inside the estimator; the lane to buffer SRAM enable path, which
   missed by 0.905 ns before the ECO existed, has +0.589 ns.
@@ -82,26 +83,37 @@ Closed:
   synchronizer's own clock are timed (removal +0.402 ns at fast), and every startpoint is listed in
   `doc/constraints.rst`.
 - The ADC capture clock is judged against bounds derived from the ADC window (`doc/own_checks.rst`).
+- Release 1.0: the release run, the hand-off views built from it and read back by `make handoff-read`,
+  the supply label check on its GDS, the per-rail drop and current density and the clock trunk
+  currents from its files (`runs/power_and_clock_trunks.rst`), and the scan and BIST simulations of
+  its final netlist (`runs/release_1_0.rst`).
+- BIST started by the pin from 200 ns and 450 ns after the sync that ends pulse 15 drops and accepts
+  that dwell, counting it once either way (bench run `bist_offsets`).
 - CI (`make ci`) passes in a clean checkout with an empty HOME.
 
 Open:
 
 - Nothing stands in `signoff/pending`. The items below are not sign-off misses.
-- The release (one commit with every deliverable, its own clean `make signoff`, `signoff run --release`
-  and `make handoff` from that run) has not been made. The hand-off views, the supply label check and
-  the supply and trunk current record (`runs/power_and_clock_trunks.rst`) were tried on run C's files.
 - The clutter filter's passes 2 to 4 only repeat pass 1 to within rounding, and weather at 0.4 and 0.8
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
-- Five cases have no directed test yet (`doc/verification.rst`, Not covered and Resets one at a time):
-  a sync in the first ADC cycles after `rst_n`, a receiver register written during an rx clear, a
-  register write in the exact copy cycle, BIST taking effect across the pulse-15 window, and a dwell
-  accepted under a stall while the previous dwell's packets wait.
+- Four cases have no directed test (`doc/verification.rst`, Not covered and Resets one at a time): a
+  sync in the first ADC cycles after `rst_n`, a receiver register written during an rx clear, a
+  register write in the exact copy cycle, and a dwell accepted under a stall while the previous
+  dwell's packets wait. The bench has its twelve runs, the most allowed, so they must join existing
+  runs. `doc/interface.rst` does not state how soon STATUS.RX_ACTIVE rises after `rst_n`, so a test of
+  the first case could only accept a lost or a taken sync.
+- The BIST sweep across the pulse-15 window has two points in the bench, since each BIST takes
+  0.39 ms. A 20-point sweep from -100 to +850 ns in a scratch copy of the bench was run once and not
+  kept.
 - Three surviving mutants are argued equivalent and one is killed only by a unit testbench
   (`doc/verification.rst`).
 - Sign-off's equivalence check rests 29 of 19,221 compare points (bits of `autocorrelation.sq0`) on
   20,000 random cycles rather than a proof, and the kit's extra DRC rules are not run on a design of
-  this size; a separate script checked the fill rules among them (`runs/signoff_fifth.rst`).
+  this size (the release run notes it); a separate script checked the fill rules among them on run C
+  (`runs/signoff_fifth.rst`).
+- The hand-off Liberty views leave out the 5% on-chip variation derate, and the test modes' arcs
+  (`doc/integration.rst`).
 
 ## Documents
 
@@ -124,8 +136,9 @@ The test command, which `.ci/run` runs, is
 
     make ci
 
-It took 22 minutes on 8 threads from an empty build folder with an empty HOME (`.ci/run` in a clean
-checkout of commit 5b1b550, all steps passed, the supply label cases of `make own-bad` included). It runs the reference model's self-test, the unit testbenches, the own checks on their bad inputs
+It took 31 minutes on 4 threads from an empty build folder with an empty HOME, beside the release
+run (`.ci/run` in a clean checkout of commit ed83821, all steps passed, the hand-off bad cases of
+`make own-bad` included), and 22 minutes on 8 threads alone at commit 5b1b550. It runs the reference model's self-test, the unit testbenches, the own checks on their bad inputs
 (`make own-bad`), `signoff run signoff/photinia.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it),
@@ -133,8 +146,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 
 Other targets: `make synth floorplan place cts route gds` build the chip stage by stage under
 `build/flow`, `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and
-then the own checks on its files (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`), `make own-checks` runs the own checks alone, and `make handoff` writes the
-hand-off views. `build/` is never committed.
+then the own checks on its files (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges by the release bars), `make own-checks` runs the own checks alone, `make handoff` writes the
+hand-off views, and `make handoff-read` reads them back. `build/` is never committed.
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only its verdict
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
