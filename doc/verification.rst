@@ -275,6 +275,15 @@ Run              Checks                                                         
                  input, compared with the model: no packet lost, corrupted or out of
                  order, and no overrun. Three READs sent while the link is held shut
                  must come back with at most one MOMENT packet between each pair.
+                 Then two dwells of two gates (``overlap.scn``) with the link held
+                 shut from the middle of dwell 0's last interval until 5 us after
+                 dwell 1 completes. When dwell 1 completes no MOMENT may have left
+                 and one must be waiting at the port. Two gates fit in the input
+                 regions of a lane, so the reader has loaded all of dwell 0 and
+                 dwell 1 must be accepted: a DWELLS READ sent under the stall must
+                 show both accepted and no drop, DWELL_OVERRUN must stay 0, DWELLS
+                 must not change afterwards, and both dwells must arrive whole and
+                 in order, equal to the model's.
 ``registers``    Reset values of the whole map (CONFIG and NCO_MODE included), CYCLES  registers, S10,
                  from reset, five patterns in every RW register with unused bits       L2, L5, C12
                  reading 0, CTRL's RX_RESET and PROC_RESET seen in STATUS, STATUS
@@ -293,6 +302,10 @@ Run              Checks                                                         
                  it had at its bank swap (``overlap_notch0.scn`` for the second). A
                  TOLERANCE above T1_COUNT and T2_COUNT (``wide_tolerance.scn``) gives
                  lower bounds of 0, and a dwell of short intervals must be accepted.
+                 Its GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ and NCO_MODE are
+                 written while RX_RESET is held, over other values of each, and must
+                 read back before the clear is released. The dwell after it must match
+                 the model for the new values.
                  Last, in test mode the clears are kept out of the ADC side's
                  asynchronous resets, but the synchronous clears of the core still
                  act. STATUS must show RX_ACTIVE and PROC_ACTIVE after reset,
@@ -366,8 +379,11 @@ Case                                Run                   What is checked
 Host packet against an rx clear, a  ``resets``,           STATUS and CTRL read while RX_RESET is held, STATUS
 processing clear or BIST            ``registers``,        while PROC_RESET is held and with both, CTRL 0
                                     ``bist``,             taken in each, STATUS polled and CTRL read as 0
-                                    ``reset_timing``      while BIST runs, and every READ of ID queued
-                                                          behind a one-cycle clear answered whole
+                                    ``reset_timing``      while BIST runs, every READ of ID queued behind a
+                                                          one-cycle clear answered whole, and the six
+                                                          receiver registers written under RX_RESET read
+                                                          back and used by the first dwell after it
+                                                          (``wide_tolerance.scn``)
 Register write against a dwell in   ``registers``,        moments equal to the model's for the values of the
 flight, PASSES or NOTCH_WIDTH while ``clutter``           dwell's provisional pulse 0 or bank swap, with
 a lane processes the dwell before                         PASSES and NOTCH_WIDTH written while a lane holds
@@ -398,9 +414,12 @@ released                                                  by held and by one-cyc
 Link stalled when a dwell completes ``overrun``,          under stalls of 120 to 400 us dwells are both
                                     ``backpressure``,     accepted and dropped and every accepted dwell
                                     ``registers``         arrives whole, stalls of 2 to 60 us give no
-                                                          overrun, and a dwell completing while the one
+                                                          overrun, a dwell completing while the one
                                                           before is still in the lane is accepted
-                                                          (``overlap.scn``)
+                                                          (``overlap.scn``), and so is a dwell completing
+                                                          on a shut link while the MOMENT packets of the
+                                                          one before (two gates) wait, counted once and
+                                                          both arriving whole and in order
 =================================== ===================== ====================================================
 
 The cases not in the table are listed under "Not covered".
@@ -483,7 +502,7 @@ Run              Simulated      Verilator
 ``bist``         1.5 ms         1.3 s
 ``host_errors``  0.19 ms        0.2 s
 ``overrun``      0.80 ms        0.7 s
-``backpressure`` 1.8 ms         1.5 s
+``backpressure`` 2.0 ms         1.8 s
 ``registers``    0.45 ms        0.4 s
 ``reset_timing`` 2.4 ms         2.3 s
 ``bist_offsets`` 0.98 ms        0.9 s
@@ -512,6 +531,11 @@ The compensation FIR's saturation is not reached by the shared stimulus, whose t
 gates. With the model's receiver, the largest gate part found from full-scale targets of whole gates is
 32,274. Only a waveform that changes sign sample by sample, following the filters' impulse response,
 drives the FIR into saturation.
+
+The depth of the chip to host FIFO is not given in :doc:`interface`, so under a stall the number of a
+dwell's gates that the reader can load while that dwell's MOMENT packets wait is known only up to the two
+input regions of each lane. The ``backpressure`` run therefore shows an accepted dwell on a shut link
+only behind a dwell of two gates. Behind a longer dwell the outcome depends on that depth.
 
 PROC_RESET is released as close before a dwell's completion as the host link allows (about 50 samples)
 rather than in the exact cycle before it.

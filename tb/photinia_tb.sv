@@ -2598,6 +2598,66 @@ module photinia_tb;
     tx_mode = 0;
     reg_read(STATUS, status);
     check(status[DWELL_OVERRUN] == 1'b0, "DWELL_OVERRUN set by back-pressure alone");
+    run_stalled_accept();
+  endtask
+
+  // Dwell 1 completes with the link shut since before dwell 0 completed, so every MOMENT of dwell 0 is
+  // still in the chip. Two gates fit in the two input regions of one lane, so the reader has loaded all
+  // of dwell 0 by then and dwell 1 must be accepted, not dropped as an overrun.
+  task automatic run_stalled_accept();
+    bit [31:0] dwells_then;
+    bit [31:0] data;
+    bit [31:0] counted;
+    int ticket [2];
+    int moments_before;
+    bit ok;
+    load_case("overlap");
+    check(gates_effective <= 2 && expected_end == 2 * gates_effective,
+          "the stalled completion needs two whole dwells of at most two gates");
+    configure();
+    reg_write(CTRL, 32'h2);
+    reg_write(CTRL, 32'h0);
+    predict_framing(pulse_count);
+    reg_read(DWELLS, dwells_then);
+    moments_before = moments_done;
+    expect_moments(0, expected_end);
+    count_checks = 1'b0;
+    host_gap_max = 0;
+    fork
+      begin : shut_before_dwell_0
+        wait (adc_on);
+        wait_adc(15, pl_interval[15] / 2);
+        tx_hold_low = 1'b1;
+      end
+    join_none
+    play(pulse_count);
+
+    // dwell 1 done, dwell 0 waiting at the port
+    check(tx_hold_low, "the link was not shut before dwell 0 completed");
+    check(moments_done == moments_before,
+          $sformatf("%0d MOMENT packets left before dwell 1 completed", moments_done - moments_before));
+    check(host_tx_valid === 1'b1, "no MOMENT of dwell 0 waiting on the shut link when dwell 1 completed");
+    ticket[0] = read_issue(DWELLS);
+    ticket[1] = read_issue(STATUS);
+    #(5000);
+    tx_hold_low = 1'b0;
+    read_collect(ticket[0], counted, ok);
+    check(ok && counted[15:0] == dwells_then[15:0] + 2 && counted[31:16] == dwells_then[31:16],
+          $sformatf("DWELLS 0x%08h after a completion on the shut link, expected two more accepted than 0x%08h",
+                    counted, dwells_then));
+    read_collect(ticket[1], data, ok);
+    check(ok && data[DWELL_OVERRUN] == 1'b0, $sformatf("STATUS 0x%08h after a completion on the shut link", data));
+
+    // both dwells whole and in order, each counted once
+    wait_moments(processing_ns());
+    adc_end();
+    count_checks = 1'b1;
+    check(frame_done[pulse_count] == 2 && frame_dropped[pulse_count] == 0, "the overlap case frames two dwells");
+    reg_read(DWELLS, data);
+    check(data == counted, $sformatf("DWELLS 0x%08h once the link opened, 0x%08h under the stall", data, counted));
+    reg_read(STATUS, data);
+    check(data[DWELL_OVERRUN] == 1'b0, "DWELL_OVERRUN set by a completion on the shut link");
+    note($sformatf("dwell 1 completed on the shut link behind dwell 0, DWELLS 0x%08h", counted));
   endtask
 
   // Reset values, every RW register, RW0 and W1C, ordering, and writes against a dwell in flight
@@ -2801,12 +2861,39 @@ module photinia_tb;
     expect_reg(ID, CHIP_ID, "READ after the cut answers in test mode");
   endtask
 
-  // TOLERANCE above T1_COUNT and T2_COUNT: the lower bounds are 0, so short intervals match
+  // TOLERANCE above T1_COUNT and T2_COUNT: the lower bounds are 0, so short intervals match. The receiver
+  // registers are written while RX_RESET is held, over the overlap case's values and an NCO_FREQ and
+  // NCO_MODE set just before, so the dwell matches the model only if the receiver takes the new ones.
   task automatic run_wide_tolerance();
     bit [31:0] data;
     bit [31:0] dwells_then;
+    bit [31:0] status;
     load_case("wide_tolerance");
-    configure();
+    reg_write(PASSES, sc_passes);
+    reg_write(NOTCH_WIDTH, sc_notch);
+    reg_write(NCO_FREQ, sc_nco ^ NCO_ALTERNATE);
+    reg_write(NCO_MODE, !sc_nco_restart);
+
+    // receiver registers under the rx clear
+    reg_write(CTRL, 32'h1);
+    reg_write(GATES, sc_gates);
+    reg_write(T1_COUNT, sc_t1);
+    reg_write(T2_COUNT, sc_t2);
+    reg_write(TOLERANCE, sc_tolerance);
+    reg_write(NCO_FREQ, sc_nco);
+    reg_write(NCO_MODE, sc_nco_restart);
+    expect_reg(GATES, sc_gates & 32'h1FF, "written under RX_RESET");
+    expect_reg(T1_COUNT, sc_t1 & 32'h1FFFF, "written under RX_RESET");
+    expect_reg(T2_COUNT, sc_t2 & 32'h1FFFF, "written under RX_RESET");
+    expect_reg(TOLERANCE, sc_tolerance & 32'h3FF, "written under RX_RESET");
+    expect_reg(NCO_FREQ, sc_nco, "written under RX_RESET");
+    expect_reg(NCO_MODE, sc_nco_restart, "written under RX_RESET");
+    reg_read(STATUS, status);
+    check(status[RX_ACTIVE] == 1'b0, $sformatf("STATUS 0x%08h while the receiver registers are written", status));
+    expect_reg(CTRL, 32'h1, "CTRL while the receiver registers are written");
+    reg_write(CTRL, 32'h0);
+    rx_hunting = 1'b1;
+
     reg_write(CTRL, 32'h2);
     reg_write(CTRL, 32'h0);
     predict_framing(pulse_count);

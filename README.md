@@ -90,6 +90,13 @@ Closed:
 - BIST started by the pin from 200 ns and 450 ns after the sync that ends pulse 15 drops and accepts
   that dwell, counting it once either way (bench run `bist_offsets`).
 - CI (`make ci`) passes in a clean checkout with an empty HOME.
+- After the release, two directed checks joined existing bench runs: a dwell completing and accepted
+  while the link is shut and the previous dwell's packets wait (`backpressure`), and the receiver
+  registers written while RX_RESET is held, read back and taken by the first dwell after it
+  (`registers`). Each was seen to fail on a fault planted in a scratch copy of the RTL. At that
+  commit `signoff run --only lock,design,bench,coverage,mutants` passed (coverage and mutants
+  unchanged, bench 25.7 s) and `--only gatesim` passed 24 of 24 on the release run's netlists. The
+  release commit itself does not contain them.
 
 Open:
 
@@ -97,12 +104,13 @@ Open:
 - The clutter filter's passes 2 to 4 only repeat pass 1 to within rounding, and weather at 0.4 and 0.8
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
-- Four cases have no directed test (`doc/verification.rst`, Not covered and Resets one at a time): a
-  sync in the first ADC cycles after `rst_n`, a receiver register written during an rx clear, a
-  register write in the exact copy cycle, and a dwell accepted under a stall while the previous
-  dwell's packets wait. The bench has its twelve runs, the most allowed, so they must join existing
-  runs. `doc/interface.rst` does not state how soon STATUS.RX_ACTIVE rises after `rst_n`, so a test of
-  the first case could only accept a lost or a taken sync.
+- Two cases have no directed test (`doc/verification.rst`, Not covered and Resets one at a time): a
+  sync in the first ADC cycles after `rst_n`, and a register write in the exact copy cycle. The bench
+  has its twelve runs, the most allowed, so they must join existing runs. `doc/interface.rst` does not
+  state how soon STATUS.RX_ACTIVE rises after `rst_n`, so a test of the first case could only accept a
+  lost or a taken sync. The documents give no depth for the chip to host FIFO, so acceptance of a dwell
+  on a stalled link is tested only behind a previous dwell of two gates, which the reader has loaded
+  whole.
 - The BIST sweep across the pulse-15 window has two points in the bench, since each BIST takes
   0.39 ms. A 20-point sweep from -100 to +850 ns in a scratch copy of the bench was run once and not
   kept.
