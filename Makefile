@@ -3,43 +3,79 @@
 SHELL := /bin/bash
 PROJECT := $(abspath .)
 BUILD := $(PROJECT)/build
-DESIGN_JSON ?= $(PROJECT)/design.json
-THREADS ?= 8
 
-FLOW_WORK := $(BUILD)/flow
+# Two builds: base is release 1.0, compact the derivative on two 2048x64
+# buffer SRAMs. VARIANT picks one; make signoff without it runs both side
+# by side at thread counts that together fit the machine.
+VARIANT ?= base
+THREADS_base ?= 8
+THREADS_compact ?= 6
+THREADS ?= $(THREADS_$(VARIANT))
+ifeq ($(VARIANT),compact)
+VARIANT_BUILD := $(BUILD)/compact
+DESIGN_JSON ?= $(PROJECT)/design_compact.json
+FLOW_CONFIG := $(PROJECT)/flow/config_compact.mk
+SIGNOFF_CONFIG := signoff/photinia_compact.toml
+SIGNOFF_NAME := photinia-compact
+CONSTRAINTS := $(VARIANT_BUILD)/constraints
+else ifeq ($(VARIANT),base)
+VARIANT_BUILD := $(BUILD)
+DESIGN_JSON ?= $(PROJECT)/design.json
+FLOW_CONFIG := $(PROJECT)/flow/config.mk
+SIGNOFF_CONFIG := signoff/photinia.toml
+SIGNOFF_NAME := photinia
+CONSTRAINTS := $(PROJECT)/constraints
+else
+$(error VARIANT must be base or compact, not $(VARIANT))
+endif
+
+FLOW_WORK := $(VARIANT_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/photinia/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/photinia/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-    DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-    DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(THREADS)
+    DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+    DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(THREADS) $(if $(filter compact,$(VARIANT)),COMPACT_CONSTRAINTS=$(CONSTRAINTS))
 export TMPDIR := /tmp
+
+# The derivative's func and bist constraints are release 1.0's with the
+# buffer's two-cycle read path added, written where its flow reads them.
+COMPACT_PARTS := board ports_func ports_shift crossings photinia_shift
+.PHONY: constraints
+constraints:
+ifeq ($(VARIANT),compact)
+	mkdir -p $(CONSTRAINTS)
+	for part in $(COMPACT_PARTS); do cp constraints/$$part.sdc $(CONSTRAINTS)/$$part.sdc; done
+	for mode in func bist; do \
+	    cat constraints/photinia_$$mode.sdc constraints/compact_buffer.sdc > $(CONSTRAINTS)/photinia_$$mode.sdc; \
+	done
+endif
 
 .PHONY: synth floorplan place cts route final gds ci-flow check-floorplan report-place \
         report-clocks signoff-early signoff clean
 
 # flow stages, each leaving its database in build/flow/results
-synth:
+synth: constraints
 	$(ORFS) synth
 
-floorplan:
+floorplan: constraints
 	$(ORFS) floorplan
 
-place:
+place: constraints
 	$(ORFS) place
 
-cts:
+cts: constraints
 	$(ORFS) cts
 
-route:
+route: constraints
 	$(ORFS) route
 
 # routed database, netlist, DEF and SPEF
-final:
+final: constraints
 	$(ORFS) finish
 
 # CI: through global placement, then the flow's own checks. A name in
 # the SDC that matches nothing shows as an STA warning in the check's log.
-ci-flow:
+ci-flow: constraints
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	    PHOTINIA_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
@@ -50,9 +86,12 @@ ci-flow:
 
 # floorplan and scan targets on the placed design, or on CHECK_DB
 CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_MACROS_base := RM_IHPSG13_1P_512x64_c2_bm_bist {8 8} RM_IHPSG13_2P_256x32_c2_bm_bist {1 3}
+CHECK_MACROS_compact := RM_IHPSG13_1P_2048x64_c2_bm_bist {2 2} RM_IHPSG13_2P_256x32_c2_bm_bist {1 1}
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
-	    RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(abspath $(CHECK_DB))
+	    RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(abspath $(CHECK_DB)) \
+	    CHECK_MACROS="$(CHECK_MACROS_$(VARIANT))"
 
 # cell counts and slack by mode at the slow and fast corners, on the
 # placed design or on REPORT_DB; propagated clocks once the tree is built
@@ -72,15 +111,15 @@ report-clocks:
 	done
 
 signoff-early:
-	signoff run signoff/photinia.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb \
-	    --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb \
+	    --out $(VARIANT_BUILD)/signoff-early
 
 # Chip GDS: the flow's merge of cells, pads and SRAMs, then the kit's seal
 # ring around the die, our Activ, GatPoly and Metal1 to Metal5 fill, and the
 # kit's TopMetal fill
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
-DIE_SIDE := $(shell sed -n 's/^export DIE_AREA = 0 0 \([0-9.]*\) .*/\1/p' flow/config.mk)
+DIE_SIDE := $(shell sed -n 's/^export DIE_AREA = 0 0 \([0-9.]*\) .*/\1/p' $(FLOW_CONFIG))
 CHIP_GDS := $(FLOW_RESULTS)/photinia.gds
 gds:
 	$(ORFS) gds
@@ -93,24 +132,39 @@ gds:
 # A full build from a clean tree, then every sign-off check and our own
 # checks on its files; the verdict of either fails the target
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# Without VARIANT on the command line both builds run side by side, each
+# with its own log in build/.
 SIGNOFF_FLAGS ?=
+ifeq ($(origin VARIANT),command line)
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	status=0; signoff run signoff/photinia.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
+else
+signoff:
+	mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) signoff VARIANT=base THREADS=$(THREADS_base) > $(BUILD)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) signoff VARIANT=compact THREADS=$(THREADS_compact) > $(BUILD)/signoff-compact.log 2>&1 & compact=$$!; \
+	wait $$base || status=1; wait $$compact || status=1; \
+	for variant in base compact; do \
+	    echo "== $$variant"; grep -hE "^SIGNOFF |^(PASS|FAIL) " $(BUILD)/signoff-$$variant.log; \
+	done; \
+	exit $$status
+endif
 
 clean:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) $(if $(filter compact,$(VARIANT)),$(CONSTRAINTS))
 
 # hand-off views of the routed chip: GDS, LEF, Liberty and SPEF for each
 # corner, the netlist, and the SDC of each mode
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(VARIANT_BUILD)/handoff
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(CHIP_GDS)
 
 .PHONY: handoff
-handoff:
+handoff: constraints
 	@test -f $(HANDOFF_ODB) || { echo "handoff: $(HANDOFF_ODB) is missing, route the chip first" >&2; exit 1; }
 	@test -f $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is missing" >&2; exit 1; }
 	mkdir -p $(HANDOFF)
@@ -121,8 +175,8 @@ handoff:
 	cp $(HANDOFF_GDS) $(HANDOFF)/photinia.gds
 	for mode in func bist shift; do \
 	    ports=$$([ $$mode = shift ] && echo ports_shift || echo ports_func); \
-	    cat constraints/photinia_$$mode.sdc constraints/board.sdc constraints/$$ports.sdc \
-	        constraints/crossings.sdc > $(HANDOFF)/photinia_$$mode.sdc; \
+	    cat $(CONSTRAINTS)/photinia_$$mode.sdc $(CONSTRAINTS)/board.sdc $(CONSTRAINTS)/$$ports.sdc \
+	        $(CONSTRAINTS)/crossings.sdc > $(HANDOFF)/photinia_$$mode.sdc; \
 	done
 	ls -l $(HANDOFF)
 
@@ -163,5 +217,8 @@ ci:
 	    --out $(BUILD)/signoff-early
 	$(MAKE) place
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/photinia_compact.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(BUILD)/signoff-ci-compact
+	$(MAKE) ci-flow VARIANT=compact
 
 include flow/own_checks.mk

@@ -222,3 +222,21 @@ Where requests meet
   gate of the dwell before into a lane, even though MOMENT packets of that dwell still wait, and it is
   then processed behind them. If the reader is still loading, the dwell is dropped as an overrun. The
   stall never cuts, reorders or drops a packet already written into the chip to host FIFO.
+
+Derivative photinia-compact
+---------------------------
+
+photinia-compact has the ports, packets, registers and resets of this page. Only the numbering of the
+failing memory in STATUS.BIST_FAIL_ID changes, because the buffer is two SRAMs, one a bank:
+
+============= ==============================
+BIST_FAIL_ID  First failing memory port
+============= ==============================
+0             buffer SRAM of bank 0
+1             buffer SRAM of bank 1
+8 + 2L        lane L port A
+9 + 2L        lane L port B
+15            none
+============= ==============================
+
+Values 2 to 7 are not used. A BIST run takes 46,117 ``core_clk`` cycles with one lane (:doc:`spec`).

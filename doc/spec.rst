@@ -475,3 +475,100 @@ sums to ``mom_calc`` on ``acc_valid``/``acc_ready`` and holds them until ``acc_r
 ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr[8:0]``, ``bist_din[63:0]`` with one enable per
 macro port (``rgb_bist_en[7:0]``, ``lane_bist_en_a[LANES-1:0]``, ``lane_bist_en_b[LANES-1:0]``), and the
 DOUT of the enabled port back (``rgb_bist_dout[63:0]``, ``lane_bist_dout[32*LANES-1:0]``).
+
+Derivative photinia-compact
+---------------------------
+
+photinia-compact is the same chip with the range-gate buffer on two RM_IHPSG13_1P_2048x64 SRAMs, one a
+bank, in place of eight 512x64. Everything seen at the ports is unchanged, and the testbench's twelve
+runs give the same moments bit for bit. Its core is ``rtl/compact/photinia_core.v``, which instantiates
+``rgb_ctrl_compact`` (with two ``rgb_sram_compact``) as ``buffer`` and ``mbist_compact`` as
+``memory_test``. The other units are those of release 1.0, and ``design_compact.json`` lists the files.
+
+Buffer layout
+~~~~~~~~~~~~~
+
+Pulse p of gate g lies at address ``{g[7:0], p[1], p[3:2]}`` of the bank's SRAM, in bits 31 to 0 for
+even p and 63 to 32 for odd p, and the receiver writes one 32-bit half with the bit mask. Word k of a
+gate (address ``{g, k}``) therefore holds two pulses that follow each other on the load bus, which keeps
+the load bus order of release 1.0:
+
+====== ======= ======= ======= ======= ======= ======= ======= =======
+Word k 0       1       2       3       4       5       6       7
+====== ======= ======= ======= ======= ======= ======= ======= =======
+Pulses 0, 1    4, 5    8, 9    12, 13  2, 3    6, 7    10, 11  14, 15
+====== ======= ======= ======= ======= ======= ======= ======= =======
+
+The reader reads the eight words of a gate in order, one every other cycle, and each word feeds two
+pulses to the load bus register. Besides the DOUT register it keeps the word before in a 64-bit side
+register, which is loaded from the DOUT register whenever a new word arrives. Word k is read only once
+the pulses of word k - 2 have all gone to the load bus, so no word is overwritten while a pulse of it
+still waits. With that rule the lane can refuse the load bus at any pulse and for any time, and when it
+takes every pulse the bus still carries one pulse a cycle.
+
+Access rule
+~~~~~~~~~~~
+
+An access of the 2048x64 takes 9.05 ns at the slow corner, longer than the 8.333 ns clock period. Its
+Liberty has no minimum period, so timing analysis cannot see two accesses on consecutive edges. Every
+access to a buffer SRAM, on its functional port and on its BIST port, follows these rules:
+
+* the memory enable (``A_MEN``, ``A_BIST_MEN``) is high at one edge only, and every access, read or write,
+  is followed by an edge at which it is low,
+* the address, write data, bit mask, write enable and read enable are the same at the access edge and
+  at the edge after it,
+* the DOUT register takes the read data at the second edge after the read and at no other edge. It has
+  an enable, because the SRAM's output may still be changing at the first edge.
+
+The rule holds at a bank swap. The last fill write of a bank and the first read of that bank as the new
+read bank lie at least two edges apart, so a gate start waits one cycle more when the swap comes right
+after a write. Fill writes need no stall of their own, because the framer delivers at most one gate
+in 100 ADC samples and never two on consecutive cycles (``rx_pulse`` and ``rgb_ctrl_compact`` assert
+it). Each bank keeps its own copy of the write address, data and mask, so a write to the fill bank
+never changes the inputs of a read in the other bank. The processing clear blocks reads in the cycle
+it is high, so that a read's address holds while the reader resets.
+
+``rgb_sram_compact`` checks the rule at its macro pins with immediate assertions, which print ERROR in
+Icarus Verilog when they fail. They cover:
+
+* the memory enable high at two consecutive edges, on either port,
+* an address, enable, data or mask change between an access edge and the next edge, on either port.
+
+``constraints/compact_buffer.sdc`` gives the path from each buffer SRAM through ``A_DOUT`` to its DOUT
+register two cycles for setup and keeps the hold check at the launch edge. It is read in the func and
+bist modes of the derivative.
+
+Reader timing
+~~~~~~~~~~~~~
+
+The first word of a gate reaches the DOUT register two edges after its read, one edge later than in
+release 1.0, so the first pulse of a gate leaves four cycles after the gate start in place of three. A
+gate that its lane takes without a stall occupies the reader for 20 cycles in place of 19. The swap
+and overrun decisions, ``dwell_accepted``, ``dwell_overrun`` and ``reader_busy`` follow the same rules
+as in release 1.0, and ``reader_busy`` falls with the last pulse of the dwell. The gate time is not
+affected, since loading is not part of it, and the workload run gives ``gate_cycles`` 4,218 as before.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist_compact`` runs March C- first on both buffer SRAMs together and then on port A and port B of
+each lane, with the elements, data and guard cycles of release 1.0. On the buffer SRAMs the march takes
+one step every other cycle on bank 0's SRAM, and bank 1's SRAM sees the same step one cycle later from
+a copy of the bus delayed by a register. Each SRAM is thus accessed every other edge with its own held
+address and data, and the two together take one operation a cycle. A buffer read is compared in the
+cycle after its DOUT register takes it, and each buffer SRAM has its own compare.
+
+=============================== ============
+Part                            Cycles
+=============================== ============
+Start and clears                2
+Buffer SRAMs, 2 x 2048 x 10     40,959 + 12
+Lane 0 port A, 256 x 10         2,560 + 12
+Lane 0 port B, 256 x 10         2,560 + 12
+Total with one lane             46,117
+=============================== ============
+
+The 12 cycles added to each part are the idle bus around its enable changes, and the buffer's last
+operation needs no idle cycle of its own. The run takes 0.384 ms at 120 MHz, against 46,202 cycles
+for release 1.0, and the testbench accepts 46,080 to 50,688. The failing SRAM is reported in
+STATUS.BIST_FAIL_ID (:doc:`interface`).

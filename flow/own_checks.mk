@@ -1,8 +1,8 @@
 # Our own checks of the targets that signoff does not measure, on the
 # routed design and a whole sign-off run's files (doc/own_checks.rst)
 
-OWN_BUILD ?= $(BUILD)/ownchecks
-OWN_SIGNOFF ?= $(BUILD)/signoff/photinia
+OWN_BUILD ?= $(VARIANT_BUILD)/ownchecks
+OWN_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 OWN_ODB ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.odb) $(FLOW_RESULTS)/6_final.odb)
 OWN_NETLIST ?= $(firstword $(wildcard $(OWN_SIGNOFF)/layout/final.v) $(FLOW_RESULTS)/6_final.v)
 # sign-off reads the GDS from the results and writes none of its own
@@ -12,18 +12,22 @@ OWN_IR ?= $(OWN_SIGNOFF)/ir
 OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 OWN_POWER_CORNER ?= typ_1p20V_25C
 OWN_SUPPLY_V ?= 1.2
-OWN_FUNC_SDC ?= constraints/photinia_func.sdc constraints/board.sdc constraints/ports_func.sdc \
-                constraints/crossings.sdc
+OWN_FUNC_SDC ?= $(CONSTRAINTS)/photinia_func.sdc $(CONSTRAINTS)/board.sdc $(CONSTRAINTS)/ports_func.sdc \
+                $(CONSTRAINTS)/crossings.sdc
 OWN_THREADS ?= 2
 OWN_CASES := tests/cases/own
 
 OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OWN_MACROS_base := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+OWN_MACROS_compact := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export OWN_MACROS := $(OWN_MACROS_$(VARIANT))
+export OWN_DESIGN := $(DESIGN_JSON)
 OWN_TECH_LEF := $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 OWN_LEFS := $(OWN_TECH_LEF) $(OWN_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(OWN_KIT)/sg13g2_io/lef/sg13g2_io.lef
 OWN_OPENROAD := openroad -exit -no_init -threads $(OWN_THREADS)
 OWN_LIBERTY := $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-               $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+               $(foreach macro,$(OWN_MACROS_$(VARIANT)), \
                    $(OWN_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
 # OWN_PARASITICS=placement estimates parasitics on a placed database, for trials only

@@ -105,6 +105,9 @@ foreach macro $macros {
     }
 }
 set wanted [dict create RM_IHPSG13_1P_512x64_c2_bm_bist {8 8} RM_IHPSG13_2P_256x32_c2_bm_bist {1 3}]
+if {[info exists ::env(CHECK_MACROS)] && $::env(CHECK_MACROS) ne ""} {
+    set wanted $::env(CHECK_MACROS)
+}
 dict for {master range} $wanted {
     set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
     if {$found < [lindex $range 0] || $found > [lindex $range 1]} {

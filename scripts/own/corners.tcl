@@ -1,4 +1,4 @@
-# Liberty views of the sign-off corners, as signoff/photinia.toml lists them
+# Liberty views of the sign-off corners, as the sign-off configurations list them
 
 set kit_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_views {
@@ -17,7 +17,11 @@ proc read_corner {corner} {
     # their Liberty, an older revision than the kit's.
     set files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib \
         $kit_views/sg13g2_io/lib/sg13g2_io_$pads.lib]
-    foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+    if {[info exists ::env(OWN_MACROS)]} {
+        set macros $::env(OWN_MACROS)
+    }
+    foreach macro $macros {
         lappend files $kit_views/sg13g2_sram/lib/${macro}_$srams.lib
     }
     foreach file $files {

@@ -7,7 +7,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parents[2]
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 MACRO_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]
 
 
@@ -43,9 +43,9 @@ def cell_models(folder):
 
 
 def rtl_files():
-    """The design's sources, from design.json."""
+    """The design's sources, from design.json or the file list in OWN_DESIGN."""
     import json
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads((PROJECT / os.environ.get("OWN_DESIGN", "design.json")).read_text())
     return [PROJECT / name for name in design["files"]]
 
 

@@ -1,0 +1,18 @@
+# ORFS settings for photinia-compact: release 1.0's settings with the buffer
+# on two 2048x64 SRAMs, its own die, macro places and grid
+
+DESIGN_JSON ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/design_compact.json
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+SRAMS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The derivative's func and bist constraints add the buffer's two-cycle
+# read path. The build writes them into its own folder (Makefile).
+COMPACT_CONSTRAINTS ?= $(PROJECT_DIR)/build/compact/constraints
+export PHOTINIA_CONSTRAINTS = $(COMPACT_CONSTRAINTS)
+
+# floorplan: die from the derivative's routed cell area (doc/floorplan.rst)
+export DIE_AREA = 0 0 2576 2576
+export CORE_AREA = 360 360 2216 2216
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_compact.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_compact.tcl
