@@ -6,8 +6,8 @@
 # A_DOUT to that register therefore has two core_clk cycles, and its hold
 # check stays at the launch edge.
 foreach bank {0 1} {
-    set read_data [get_pins "core.buffer.g_bank\\\[$bank\\\].sram.macro/A_DOUT*"]
-    set read_register [get_cells "core.buffer.g_bank\\\[$bank\\\].sram.dout\\\[*"]
+    set read_data [get_pins "core.buffer.g_bank\[$bank\].sram.macro/A_DOUT*"]
+    set read_register [get_cells "core.buffer.g_bank\[$bank\].sram.dout\[*"]
     set_multicycle_path -setup 2 -through $read_data -to $read_register
     set_multicycle_path -hold 1 -through $read_data -to $read_register
 }

@@ -54,7 +54,9 @@ own_clock_insertion = status=0; for corner in $(OWN_CORNERS); do \
 
 own_scan = python3 scripts/own/scan_shift.py $(OWN_NETLIST) $(OWN_BUILD)/scan
 
-own_bist = python3 scripts/own/bist_run.py $(OWN_NETLIST) $(OWN_BUILD)/bist
+# the derivative's stuck bit goes on the bank 1 buffer SRAM
+OWN_BIST_FAULT_compact := 1
+own_bist = python3 scripts/own/bist_run.py $(OWN_NETLIST) $(OWN_BUILD)/bist $(OWN_BIST_FAULT_$(VARIANT))
 
 own_four_state = python3 scripts/own/four_state.py $(OWN_BUILD)/four_state $(OWN_NETLIST)
 

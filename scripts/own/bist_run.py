@@ -1,6 +1,8 @@
 # Memory BIST simulation of the chip netlist: pin start, host start, and a stuck DOUT bit
 #
-#   python3 scripts/own/bist_run.py NETLIST BUILD_FOLDER
+#   python3 scripts/own/bist_run.py NETLIST BUILD_FOLDER [FAULT_ID]
+#
+# The stuck bit goes on the last port in test order, or on port FAULT_ID.
 
 import re
 import subprocess
@@ -13,15 +15,20 @@ import simulate
 from netlist import Netlist
 from simulate import CannotRun
 
-WORDS = {"RM_IHPSG13_1P_512x64_c2_bm_bist": (512, ["A"]), "RM_IHPSG13_2P_256x32_c2_bm_bist": (256, ["A", "B"])}
+WORDS = {"RM_IHPSG13_1P_512x64_c2_bm_bist": (512, ["A"]), "RM_IHPSG13_1P_2048x64_c2_bm_bist": (2048, ["A"]),
+         "RM_IHPSG13_2P_256x32_c2_bm_bist": (256, ["A", "B"])}
 FAULT_BIT = 5
 
 
 def port_id(name, port):
-    """BIST_FAIL_ID of a macro port: 0 to 7 buffer SRAMs, 8 + 2L lane L port A, 9 + 2L port B."""
+    """BIST_FAIL_ID of a macro port: 0 to 7 buffer SRAMs (0 and 1 on the compact buffer's one SRAM a
+    bank), 8 + 2L lane L port A, 9 + 2L port B."""
     buffer = re.search(r"g_bank\[(\d+)\][./]g_sram\[(\d+)\]", name)
     if buffer:
         return 4 * int(buffer.group(1)) + int(buffer.group(2))
+    bank = re.search(r"g_bank\[(\d+)\][./]sram[./]", name)
+    if bank:
+        return int(bank.group(1))
     lane = re.search(r"lane_slot\[(\d+)\]", name)
     if lane:
         return 8 + 2 * int(lane.group(1)) + (port == "B")
@@ -37,7 +44,7 @@ def runs(lines):
     return found
 
 
-def main(netlist_path, folder):
+def main(netlist_path, folder, fault_choice=None):
     netlist_path = Path(netlist_path)
     folder = Path(folder)
     if not netlist_path.exists():
@@ -53,7 +60,13 @@ def main(netlist_path, folder):
     # the fault: one DOUT bit of the last port in test order, stuck at 1
     if macros:
         ports = [(port_id(name, port), name, port) for name in macros for port in WORDS[design.cell(name)][1]]
-        fault_id, fault_macro, fault_port = max(ports)
+        if fault_choice is None:
+            fault_id, fault_macro, fault_port = max(ports)
+        else:
+            chosen = [port for port in ports if port[0] == int(fault_choice)]
+            if not chosen:
+                raise CannotRun(f"no SRAM port has BIST_FAIL_ID {fault_choice}; ports {sorted(p[0] for p in ports)}")
+            fault_id, fault_macro, fault_port = chosen[0]
         fault = f"dut.\\{fault_macro} .{fault_port}_DOUT[{FAULT_BIT}]"
         print(f"{len(macros)} SRAMs, {len(ports)} ports, {words} words; "
               f"fault on {fault_macro} {fault_port}_DOUT[{FAULT_BIT}], port {fault_id}")
@@ -107,7 +120,7 @@ def main(netlist_path, folder):
 
 if __name__ == "__main__":
     try:
-        status = main(*sys.argv[1:3])
+        status = main(*sys.argv[1:4])
     except (CannotRun, ValueError, TypeError, subprocess.TimeoutExpired) as error:
         print(f"FAIL memory BIST: cannot run: {error}")
         status = 1
