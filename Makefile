@@ -205,8 +205,10 @@ unit:
 	        || { echo "unit: $$name FAILED, see $(BUILD)/unit-$$name.log" >&2; exit 1; }; \
 	done
 
+# The derivative's flow runs beside the base's checks, on 4 threads.
 ci:
 	mkdir -p $(BUILD)
+	$(MAKE) ci-flow VARIANT=compact THREADS=4 > $(BUILD)/ci-flow-compact.log 2>&1 & echo $$! > $(BUILD)/ci-flow-compact.pid
 	python3 model/test_model.py
 	$(MAKE) unit
 	$(MAKE) own-bad
@@ -219,6 +221,13 @@ ci:
 	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/photinia_compact.toml --only lock,design,bench -j $(THREADS) \
 	    --out $(BUILD)/signoff-ci-compact
-	$(MAKE) ci-flow VARIANT=compact
+	@pid=$$(cat $(BUILD)/ci-flow-compact.pid); while kill -0 $$pid 2>/dev/null; do sleep 10; done; \
+	tail -n 5 $(BUILD)/ci-flow-compact.log; grep -q "^ci-flow: passed" $(BUILD)/ci-flow-compact.log
 
 include flow/own_checks.mk
+
+# the compact buffer's read path and the worst paths, on REPORT_DB
+.PHONY: report-buffer
+report-buffer:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_buffer.tcl RUN_LOG_NAME_STEM=report_buffer \
+	    PHOTINIA_ODB=$(abspath $(REPORT_DB))

@@ -228,3 +228,30 @@ registers outside any ``reset_sync``). It now takes only the D pin. Sign-off its
 
     OWN_DB=6_final.odb OWN_SPEF=6_final.spef OWN_CORNER=fast_1p32V_m40C \
     openroad -exit -no_init -threads 4 scripts/own/reset_startpoints.tcl
+
+Derivative photinia-compact
+---------------------------
+
+The derivative keeps every file above and adds ``compact_buffer.sdc`` to the func and bist modes. Its
+build writes each of those two modes' first file as release 1.0's file followed by
+``compact_buffer.sdc`` into ``build/compact/constraints``, where its flow, hand-off and own checks read
+them, and ``signoff/photinia_compact.toml`` lists the file for both modes. Shift is unchanged, since
+no macro is read in a shift.
+
+The one exception is the buffer's read path. A 2048x64 access takes 9.05 ns at the slow corner, longer
+than the 8.333 ns period, so each macro is accessed on one edge in two with its inputs held through
+the next edge, and its DOUT register is enabled only at the second edge after a read (``doc/spec.rst``,
+derivative section). The path from the macro's clock through ``A_DOUT`` to the 64 DOUT registers of
+each bank is therefore given two cycles for setup, with hold still checked at the launch edge:
+
+============================================== ============ ============================================
+Paths                                          Exception    Shown by
+============================================== ============ ============================================
+``core.buffer.g_bank[b].sram.macro/A_DOUT*``   setup 2,     assertions in ``rgb_sram_compact``, fired
+to ``core.buffer.g_bank[b].sram.dout[*]``,     hold 1       and quiet in ``tests/unit/run_rgb_compact.sh``
+b = 0, 1
+============================================== ============ ============================================
+
+The DOUT register's enable comes from two registers behind the macro's own enable pins, so nothing
+but a read two edges earlier can load it. The exception names only the ``A_DOUT`` pins and the DOUT
+registers of the same bank, so no other path is widened.

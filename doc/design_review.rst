@@ -256,3 +256,59 @@ ADC side is a race of untimed reset paths, which a zero-delay simulation does no
 from the clear alone is wrong for about 95 ns, less than the bench's fastest STATUS read and sync. The
 first is caught by the ``rgb_ctrl`` unit bench. The other two rest on the RTL as written and are not
 covered by any test.
+
+Derivative review
+-----------------
+
+The plan for ``photinia-compact``, the same chip with one 2048x64 buffer SRAM a bank and a smaller die,
+was reviewed before its RTL was written, with these findings:
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Failing case                                           Severity Fix                                       Covered by
+===== ====================================================== ======== ========================================= ==========================================
+D1    With ``A_MEN`` held through both cycles of a           high     ``A_MEN`` is high for one edge only,      unit bench ``rgb_compact``: the
+      two-cycle read, a second access starts 8.33 ns into             every access is followed by an idle       assertion fires on five illegal accesses
+      a 9.05 ns one. The same happens at a bank swap and in           edge, and address and data are held.      and is quiet through fill, swaps, reads
+      BIST. Neither timing (no minimum period on the clock            The wrapper asserts the rule.             and BIST; the two-cycle path in
+      pin) nor the bench (the model updates DOUT at once)                                                       ``compact_buffer.sdc`` (func, bist)
+      sees it.
+D2    March C- with two-cycle accesses takes 61,440 to       high     The two buffer macros are tested          bench runs ``bist`` and ``bist_offsets``
+      81,920 cycles on the buffer, above the bench's bound            interleaved, one operation a cycle        on the derivative (46,117 cycles); unit
+      of 50,688.                                                      alternating between them. Each macro      bench ``mbist_compact`` (fail ids 0 and
+                                                                      keeps its own compare and fail id.        1); ``make own-bist VARIANT=compact``
+D3    The 1024x64's read data at 7.70 ns with the derate     high     The 1024x64 is not used.                  the read path's slack after the clock
+      leaves about 0.07 ns before clock skew, so a trial                                                        tree, in ``runs/compact_first.rst``
+      with ideal clocks would pass a design that fails
+      after the tree.
+D4    Decap in every free site before routing leaves the     medium   No decap fill. Rows are filled after the  the derivative's DRC, antenna and timing
+      post-route ECO no room, and the kit's decap cells               ECO as in release 1.0.                    in its sign-off run
+      break M1.b next to routed Metal1.
+D5    Making the buffer organisation a parameter of 1.0's    high     1.0's module files, constraints and       a clean ``make signoff`` whose base build
+      modules changes its netlist, so plain ``make                    scripts stay byte for byte. The           equals run E's netlist and DEF and whose
+      signoff`` fails the record check, and the derivative            derivative has its own modules, file      derivative build gives SIGNOFF PASS
+      is left outside the run that signs the chip off.                list and configuration, and ``make
+                                                                      signoff`` signs off both.
+===== ====================================================== ======== ========================================= ==========================================
+
+The RTL of the derivative was then reviewed by working concrete cases through it, by hand and in
+scratch simulations: the swap in the cycle of the last fill write and one to three cycles after it, a
+processing clear while a read is in flight, load-bus backpressure at every beat, an rx clear during a
+fill write, BIST started with a gate read in flight, the guard edges on both buffer macros and the lane
+ports, stuck bits on each buffer macro, the hold side of the two-cycle path and scan and reset. A
+scratch bench that ran release 1.0's reader beside the derivative's on the same writes and random
+lane readiness gave the same load-bus sequence in five seeds. One fault was found:
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Failing case                                           Severity Fix                                       Covered by
+===== ====================================================== ======== ========================================= ==========================================
+CR1   The two-cycle constraint named the DOUT registers with high     The register pattern is written without   the derivative's flow logs and sign-off
+      escaped brackets, which OpenROAD's database does not            escapes, which matches 64 registers a     ``sdc`` (no name that matches nothing);
+      match, so no exception was set and placement timed              bank in the database and in a netlist     ``make ci-flow VARIANT=compact`` fails
+      the read path as one cycle (-1.905 ns on 128                    read by STA.                              on STA-0349
+      endpoints).
+===== ====================================================== ======== ========================================= ==========================================
+
+The unit bench of the derivative's BIST found that its compare treats an unknown read word as a pass,
+because an unknown mismatch is not taken as a failure. This matters in simulation only, where a model
+that drives X could hide a fault, and the unit bench drives a wrong constant instead. The same compare
+is in release 1.0's ``mbist``. It is listed here and not changed.

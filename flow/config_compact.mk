@@ -12,7 +12,7 @@ COMPACT_CONSTRAINTS ?= $(PROJECT_DIR)/build/compact/constraints
 export PHOTINIA_CONSTRAINTS = $(COMPACT_CONSTRAINTS)
 
 # floorplan: die from the derivative's routed cell area (doc/floorplan.rst)
-export DIE_AREA = 0 0 2576 2576
-export CORE_AREA = 360 360 2216 2216
+export DIE_AREA = 0 0 2560 2560
+export CORE_AREA = 360 360 2200 2200
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_compact.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_compact.tcl
