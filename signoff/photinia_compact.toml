@@ -17,18 +17,18 @@ gds = "$results/photinia.gds"
 # stubs on either side of each VDD and VSS pad (scripts/supply_sources.tcl on
 # the derivative's floorplan).
 [power]
-sources.VDD = [["TopMetal2", 1203.99, 280.00], ["TopMetal2", 1439.99, 280.00],
-               ["TopMetal2", 1675.99, 2296.00], ["TopMetal2", 1911.99, 2296.00],
-               ["TopMetal2", 2296.00, 1675.99], ["TopMetal2", 2296.00, 1911.99],
-               ["TopMetal2", 2296.00, 614.00], ["TopMetal2", 2296.00, 850.00],
-               ["TopMetal2", 280.00, 1219.99], ["TopMetal2", 280.00, 1411.99],
-               ["TopMetal2", 614.00, 2296.00], ["TopMetal2", 850.00, 2296.00]]
-sources.VSS = [["TopMetal2", 1039.65, 300.00], ["TopMetal2", 1112.65, 300.00],
-               ["TopMetal2", 1629.65, 2276.00], ["TopMetal2", 1702.65, 2276.00],
-               ["TopMetal2", 2276.00, 1629.65], ["TopMetal2", 2276.00, 1702.65],
-               ["TopMetal2", 2276.00, 803.65], ["TopMetal2", 2276.00, 876.65],
-               ["TopMetal2", 300.00, 1054.65], ["TopMetal2", 300.00, 1150.65],
-               ["TopMetal2", 803.65, 2276.00], ["TopMetal2", 876.65, 2276.00]]
+sources.VDD = [["TopMetal2", 1195.99, 280.00], ["TopMetal2", 1429.99, 280.00],
+               ["TopMetal2", 1663.99, 2280.00], ["TopMetal2", 1897.99, 2280.00],
+               ["TopMetal2", 2280.00, 1663.99], ["TopMetal2", 2280.00, 1897.99],
+               ["TopMetal2", 2280.00, 611.00], ["TopMetal2", 2280.00, 845.00],
+               ["TopMetal2", 280.00, 1209.99], ["TopMetal2", 280.00, 1399.99],
+               ["TopMetal2", 611.00, 2280.00], ["TopMetal2", 845.00, 2280.00]]
+sources.VSS = [["TopMetal2", 1033.65, 300.00], ["TopMetal2", 1105.65, 300.00],
+               ["TopMetal2", 1618.65, 2260.00], ["TopMetal2", 1690.65, 2260.00],
+               ["TopMetal2", 2260.00, 1618.65], ["TopMetal2", 2260.00, 1690.65],
+               ["TopMetal2", 2260.00, 799.65], ["TopMetal2", 2260.00, 871.65],
+               ["TopMetal2", 300.00, 1046.65], ["TopMetal2", 300.00, 1141.65],
+               ["TopMetal2", 799.65, 2260.00], ["TopMetal2", 871.65, 2260.00]]
 
 # The extra rules take over an hour on this die; a release leaves them out
 # above 10,000 cells as well.
