@@ -231,3 +231,10 @@ include flow/own_checks.mk
 report-buffer:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_buffer.tcl RUN_LOG_NAME_STEM=report_buffer \
 	    PHOTINIA_ODB=$(abspath $(REPORT_DB))
+
+# congestion map of REPORT_DB as CSV and picture
+.PHONY: report-congestion
+report-congestion:
+	QT_QPA_PLATFORM=offscreen PHOTINIA_ODB=$(abspath $(REPORT_DB)) PHOTINIA_CSV=$(VARIANT_BUILD)/congestion.csv \
+	    openroad -gui -threads 2 flow/report_congestion.tcl > $(VARIANT_BUILD)/congestion.log 2>&1
+	python3 scripts/congestion_picture.py $(VARIANT_BUILD)/congestion.csv $(VARIANT_BUILD)/congestion.png
