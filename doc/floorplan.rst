@@ -229,3 +229,54 @@ side, a supply pad count that differs from the table, a routing layer above Meta
 not a scan flop, and a chain that does not run from its scan input to its scan output.
 ``tests/cases/floorplan_bad.def`` is a small layout that breaks most of these rules:
 ``make check-floorplan CHECK_DB=tests/cases/floorplan_bad.def`` must fail.
+
+Derivative photinia-compact
+---------------------------
+
+The derivative has the same pad ring, pad order, grid and clocking as above, on a smaller die, with
+one 2048x64 buffer SRAM a bank instead of four 512x64. Its own files are ``flow/config_compact.mk``
+(which takes every setting of ``flow/config.mk`` and changes the SRAM list, die, core, macro script
+and grid script), ``flow/macro_place_compact.tcl``, ``flow/pdn_compact.tcl`` (1.0's grid with the
+2048x64 in the SRAM grid) and the derivative's func and bist constraints, which the build writes from
+1.0's files and ``constraints/compact_buffer.sdc``. Everything else in ``flow/`` and ``constraints/``
+is shared and unchanged, and so are the RTL files outside ``rtl/compact/``. The derivative builds in
+``build/compact``.
+
+Die size
+~~~~~~~~
+
+The SRAMs take 2 x 784.48 x 626.70 um (0.983 mm2) for the buffer and 0.096 mm2 for the lane, 1.080 mm2
+in all. A first trial on a 2576 um die, sized from the plan's estimate of 0.85 mm2 of standard cells,
+had 0.804 mm2 of cells after the clock tree, 54.8% of its core. Release 1.0 gained 1.5% of cell area
+from the tree's database to the routed one, so the routed design would have been near 55.2%, at the
+edge of the allowed band. The core was therefore sized again from the tree's cell area with that
+growth: (0.816 + 1.080) / 0.56 = 3.386 mm2, a square of 1.840 mm, and a die of 1.840 + 2 x 0.36 =
+2.560 mm. The core is set to 360 to 2200 um, and the rows snap it to 1839.84 x 1837.08 um. The pad
+ring would need 2.24 mm, so the die is still core-limited. The die is 6,553,600 um2, 9.8% less than
+release 1.0's 7,268,416 um2.
+
+Macros
+~~~~~~
+
+Bank 0's SRAM lies along the north edge in R0 and bank 1's along the south edge in MX, both centred,
+so their pins face each other across a band of 1572.48 - (362.88 + 626.70) = 582.9 um. The lane SRAM
+stands in R0 in that band, 20 um above its centre line. West and east of the buffer SRAMs are columns
+of 528 um, the west one for the ADC capture and receiver, the east one for the estimators and host
+transmit logic.
+
+============================ ============== ===================== =========================
+SRAM                         Orientation    Lower left (um)       Pins face
+============================ ============== ===================== =========================
+``buffer.g_bank[0].sram``    R0             887.94, 1572.48       the band (south)
+``buffer.g_bank[1].sram``    MX             887.94, 362.88        the band (north)
+``lane_slot[0].lane.store``  R0             928.40, 1300.32       the band below it
+============================ ============== ===================== =========================
+
+The read bus is 64 bits a bank. Both banks' DOUT registers are placed in the band, bank 1's along its
+SRAM's pin edge (y from 1005 to 1085 um) and bank 0's spread from its pin edge down past the lane
+SRAM (y from 1126 to 1497 um), close to the load-bus register at the band's centre. The two-cycle
+read path leaves room for that distance. The keep-out of 10 um round every SRAM is kept.
+
+The grid, pad ring and clock entry points are those of release 1.0. The supply feed points of the
+drop analysis are printed again by ``scripts/supply_sources.tcl`` from the derivative's floorplan
+into ``signoff/photinia_compact.toml``.

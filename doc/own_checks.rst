@@ -457,3 +457,16 @@ folder, same day), the check passes::
 
 Before the exception for ``rx_fifo_reset`` was added it failed on that synchronizer's two registers,
 and the small bad netlist still fails on 3 of its 10 registers.
+
+Derivative photinia-compact
+---------------------------
+
+``make own-checks VARIANT=compact`` runs the same scripts on the derivative's files: its routed database
+and netlist under ``build/compact/flow``, its sign-off run in ``build/signoff/photinia-compact``, its
+GDS, its func constraints (with ``compact_buffer.sdc``) and its SRAM views. Three things differ. The
+SRAM Liberty that the scripts read is the 2048x64's, chosen by ``OWN_MACROS``. The four-state check
+simulates the derivative's RTL, chosen by ``OWN_DESIGN``. And ``scripts/own/bist_run.py`` puts its
+stuck DOUT bit on bank 1's buffer SRAM, whose BIST_FAIL_ID is 1, rather than on the last lane port,
+since the derivative's own BIST change is on the buffer. March C- over the derivative's ports is
+46,080 operations, the same as release 1.0's, so the cycle bounds of that check are unchanged. The
+utilization check holds the derivative to the same 55% to 57%.

@@ -602,3 +602,36 @@ cycle with ``scan_en`` high, and stops again after it.
   same ``gate_end`` that makes it idle. So the first word of the next load into region 0 comes at
   that start edge at the earliest, where the start still takes the old width. Loads and runs alternate
   between the regions, so region 1 cannot be waiting while region 0 is free for any other reason.
+
+Derivative photinia-compact
+---------------------------
+
+The locked testbench runs unchanged on the derivative's file list (``design_compact.json``), with the
+same twelve runs and expected files, through ``signoff run signoff/photinia_compact.toml``. All twelve
+pass. A gate's first pulse leaves the buffer one cycle later than in release 1.0 (four cycles after
+the gate is taken instead of three), which no run can see at the ports, and ``gate_cycles`` stays at
+4,218. BIST takes 46,117 cycles against 46,202.
+
+The bench is compiled without assertions, so the buffer wrapper's access rule is not checked in its
+runs. Two unit benches cover the derivative's own modules:
+
+* ``tests/unit/rgb_compact_tb.sv`` (``run_rgb_compact.sh``) drives one ``rgb_sram_compact`` with five
+  illegal accesses (a read followed by a write, the same read on two edges and an address change on
+  the edge after a write, on the functional port, and the last two on the BIST port), and the runner
+  passes only if the wrapper's assertion fires in each. It then runs ``rgb_ctrl_compact`` with its two
+  wrappers, ``lane_sched`` and ``mbist_compact`` through fills of random length, more than 200 bank
+  swaps (some on the edge after the last fill write), gate reads under random backpressure, clears,
+  overruns and a BIST, and checks every pulse against what was written and that the assertion stays
+  quiet. Its macro model drives a wrong word until 9.05 ns after each read edge, so a DOUT register
+  loaded at the first edge fails it.
+* ``tests/unit/mbist_compact_tb.sv`` (``run_mbist_compact.sh``) checks a passing BIST (fail id 15,
+  46,080 to 50,688 cycles at one lane), five writes and five reads of every word, and a stuck bit
+  reported as 0 on bank 0's SRAM, 1 on bank 1's and 8 or 9 on the lane ports.
+
+Each check of both benches was seen to fail on a deliberately broken scratch copy of the RTL (16
+copies, none kept). The BIST compare treats an unknown read word as a pass, as release 1.0's does; the
+unit bench therefore models the slow read with a wrong constant rather than X.
+
+Coverage and mutants on the derivative: 99.4% of lines and 98.9% of branches, 28 of 30 mutants and 18
+of 20 control mutants killed, the four survivors being release 1.0's (``signoff run
+signoff/photinia_compact.toml --only coverage,mutants`` at commit e1d36e4).
