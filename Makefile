@@ -121,7 +121,7 @@ KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 DIE_SIDE := $(shell sed -n 's/^export DIE_AREA = 0 0 \([0-9.]*\) .*/\1/p' $(FLOW_CONFIG))
 CHIP_GDS := $(FLOW_RESULTS)/photinia.gds
-gds:
+gds: constraints
 	$(ORFS) gds
 	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	    -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_RESULTS)/6_sealed.gds
