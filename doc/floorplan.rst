@@ -280,3 +280,29 @@ read path leaves room for that distance. The keep-out of 10 um round every SRAM 
 The grid, pad ring and clock entry points are those of release 1.0. The supply feed points of the
 drop analysis are printed again by ``scripts/supply_sources.tcl`` from the derivative's floorplan
 into ``signoff/photinia_compact.toml``.
+
+Clocking of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks enter at 1.0's pads and are built by the same tree settings and hook. ``core_clk`` runs
+from the south pad up the middle of the die, between the two buffer SRAMs, to the band, where most of
+its 4,820 sinks sit. ``make report-clocks VARIANT=compact`` on the tree's database gave, with placement
+parasitics:
+
+===================================================== ====================================
+Item                                                  Value
+===================================================== ====================================
+``core_clk`` insertion at slow, min / mean / max      2.13 / 2.56 / 2.76 ns
+``adc_clk`` capture registers after the clock pad      0.75 ns at slow (0.54 ns at typical)
+buffer SRAM clocks against their DOUT registers       SRAM 2.55 ns, registers about 2.28 ns
+lane SRAM clock against its read registers            within 0.03 ns
+worst clock pin slew, typical corner                  0.082 ns
+===================================================== ====================================
+
+The DOUT registers are clocked about 0.28 ns before their SRAM, which costs only the two-cycle read
+path's margin. The clock trunks from the pads carry at most 0.067 of the LEF's DC current limit in
+the routed chip (``make own-clock-trunk``).
+
+``runs/compact_layout.png`` is the routed derivative as OpenROAD drew it, and
+``runs/compact_congestion.png`` the global router's congestion map after the tree
+(``runs/compact_first.rst``).

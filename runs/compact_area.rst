@@ -1,0 +1,39 @@
+Area: release 1.0 against photinia-compact
+==========================================
+
+Release 1.0's figures come from its release run E (commit ed83821), the derivative's from its first
+whole run (``compact_first.rst``). The standard-cell classes are counted by
+``scripts/area_by_class.tcl`` on each routed database (``6_final.odb``). SRAM input buffers are the
+buffers that drive an SRAM input pin; hold and repair buffers are the other buffers and delay cells;
+the clock tree counts the tree's buffers and the clock gates. The kit needs no taps, so there are none.
+Power, wire and slack are sign-off's figures.
+
+====================================== ================== ===================== ==========
+Item                                   Release 1.0        photinia-compact      Change
+====================================== ================== ===================== ==========
+buffer SRAMs                           8 x 512x64         2 x 2048x64
+macro area (with the lane SRAM)        1,297,086 um2      1,079,534 um2         -16.8%
+logic                                  330,415 um2        327,020 um2           -1.0%
+registers                              364,638 um2        348,528 um2           -4.4%
+clock tree                             72,104 um2         55,178 um2            -23.5%
+hold and repair buffers                84,714 um2         62,230 um2            -26.5%
+SRAM input buffers                     22,979 um2 (2,533) 7,566 um2 (834)       -67.1%
+ties                                   15,662 um2         12,831 um2            -18.1%
+antenna diodes                         1,295 um2          457 um2               -64.7%
+taps                                   0                  0
+standard cells                         891,808 um2        813,811 um2           -8.7%
+core                                   3,890,865 um2      3,379,933 um2         -13.1%
+die                                    7,268,416 um2      6,553,600 um2         -9.8%
+die side                               2696 um            2560 um
+utilization                            56.3%              56.0%
+wire length                            4.350 m            3.063 m               -29.6%
+power in the peak window (typical)     58.27 mW           49.24 mW              -15.5%
+worst setup (slow, func and bist)      +0.449 ns          +0.740 ns
+worst hold (fast)                      +0.072 ns          +0.041 ns
+====================================== ================== ===================== ==========
+
+The registers fall by 16,110 um2 because release 1.0's 512 DOUT registers, one word for each of its
+eight SRAMs, become 128 in the derivative, with a 64-bit side register and the two banks' write
+registers beside them: 5,261 scan flip-flops against 5,545. The clock tree falls with those registers
+and the smaller die, and clock power in the peak window is 19.55 mW against 27.41 mW, most of the
+difference in total power.
