@@ -124,3 +124,16 @@ Synchronous input       Every input not named in the other classes (``adc_data``
 Setup only              ``rst_n``, ``bist_start`` and ``scan_in``. Setup.
 Test control            ``scan_en`` and ``test_mode``. No arc.
 ======================= ===========================================================================
+
+The derivative photinia-compact
+-------------------------------
+
+``photinia-compact`` has the same pads, pad order, pins, packets, registers, clocks and timing at its
+ports as ``photinia``, on a die of 2560 um instead of 2696 um. Its pads keep their order and spacing
+rule along each side, so their positions differ from 1.0's, and a package or board must use its own
+LEF. Only the memory numbering of STATUS.BIST_FAIL_ID changes: 0 and 1 name the buffer SRAMs of bank 0
+and 1, and 8 and 9 the lane's ports as before (:doc:`interface`). Its BIST takes 46,117 core cycles
+against 1.0's 46,202.
+``make handoff VARIANT=compact`` writes its views under ``build/compact/handoff/``, under the same
+names and with the same contents as listed above, and ``make handoff-read VARIANT=compact`` reads them
+back.
