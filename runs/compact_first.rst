@@ -29,17 +29,20 @@ have routed near 55.2%. The die was sized again from that figure to 2560 um (``d
 and the flow rerun from the floorplan.
 
 =================================== ================= =================== ============================
-On the 2560 um die                   Placement         Clock tree          Routed, sign-off extraction
+On the 2560 um die                  Placement         Clock tree          Routed
 =================================== ================= =================== ============================
-setup, func slow                    +0.135 ns         +0.297 ns           +0.740 ns
-hold, worst corner                  (not repaired)    +0.100 ns (fast)    +0.041 ns (fast)
-read path, bank 0 / bank 1          +5.963 / +6.375   +5.820 / +6.249     see below
-macro inputs (A_MEN), bank 0 / 1    +2.997 / +3.420   +2.882 / +2.560     
+setup, func slow (sign-off)         +0.135 ns         +0.297 ns           +0.740 ns
+hold, worst corner (sign-off)       (not repaired)    +0.100 ns (fast)    +0.041 ns (fast)
+read path, bank 0 / bank 1          +5.963 / +6.375   +5.820 / +6.249     +5.970 / +6.344
+macro inputs (A_MEN), bank 0 / 1    +2.997 / +3.420   +2.882 / +2.560     +4.545 / +4.189
 utilization                         (no tree)         55.7%               56.0%
 =================================== ================= =================== ============================
 
 The first two columns are ``make report-buffer`` and ``make report-place`` with placement parasitics
-(clocks propagated after the tree). At the tree the DOUT registers are clocked 0.28 ns before their
+(clocks propagated after the tree). In the routed column, setup and hold are sign-off's, with its
+extraction and the 5% derate, and the buffer rows are ``make report-buffer`` on the routed database
+with the flow's extraction and no derate, which puts the moment calculator's worst path at +2.056 ns
+rather than sign-off's +0.740 ns, so those rows are the looser figure. At the tree the DOUT registers are clocked 0.28 ns before their
 SRAM, which the two-cycle path absorbs. The five worst setup endpoints after the tree are all in the
 moment calculator, as in release 1.0::
 
