@@ -31,8 +31,8 @@ and the flow rerun from the floorplan.
 =================================== ================= =================== ============================
 On the 2560 um die                  Placement         Clock tree          Routed
 =================================== ================= =================== ============================
-setup, func slow (sign-off)         +0.135 ns         +0.297 ns           +0.740 ns
-hold, worst corner (sign-off)       (not repaired)    +0.100 ns (fast)    +0.041 ns (fast)
+setup, func slow                    +0.135 ns         +0.297 ns           +0.740 ns
+hold, worst corner                  (not repaired)    +0.100 ns (fast)    +0.041 ns (fast)
 read path, bank 0 / bank 1          +5.963 / +6.375   +5.820 / +6.249     +5.970 / +6.344
 macro inputs (A_MEN), bank 0 / 1    +2.997 / +3.420   +2.882 / +2.560     +4.545 / +4.189
 utilization                         (no tree)         55.7%               56.0%
