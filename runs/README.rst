@@ -28,13 +28,19 @@ new fill on that chip           DRC          n/a              n/a      n/a      
 run C, whole, commit c9ae907    sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``signoff_fifth.rst``
 run D, rehearsal, fd44d25       sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``release_1_0.rst``
 run E, release 1.0, ed83821     sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``release_1_0.rst``
-compact trial, 2576 um die     clock tree   +0.105 (place)   0        n/a       n/a              n/a        0.804 mm2, 54.8%        ``compact_first.rst``
-compact, 2560 um, 0b80f15      sign-off     +0.740           0        +0.041    0                0 (deck)   0.814 mm2, 56.0%        ``compact_first.rst``
+compact trial, 2576 um die      clock tree   +0.105 (place)   0        n/a       n/a              n/a        0.804 mm2, 54.8%        ``compact_first.rst``
+compact, 2560 um, 0b80f15       sign-off     +0.740           0        +0.041    0                0 (deck)   0.814 mm2, 56.0%        ``compact_first.rst``
+run G, release 1.1, base        sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``release_1_1.rst``
+run G, release 1.1, compact     sign-off     +0.740           0        +0.041    0                0 (deck)   0.814 mm2, 56.0%        ``release_1_1.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
 Run E is the release run of Release 1.0: SIGNOFF PASS under the release bars, every own check passed
 on its files, and its hand-off views read back clean. It rebuilt run C's chip unchanged.
 ``power_and_clock_trunks.rst`` reads its supply and clock trunk currents class by class.
+
+Run G is the release run of Release 1.1 (commit bd857e5): both builds at SIGNOFF PASS under the
+release bars from one ``make signoff``, with every own check passed on each build's files and the
+derivative's hand-off views read back clean. Its base rebuilt run E's chip.
 
 The compact rows are the derivative ``photinia-compact`` (one 2048x64 buffer SRAM a bank);
 ``compact_area.rst`` sets its areas, power and slack beside release 1.0's.

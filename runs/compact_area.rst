@@ -2,7 +2,9 @@ Area: release 1.0 against photinia-compact
 ==========================================
 
 Release 1.0's figures come from its release run E (commit ed83821), the derivative's from its first
-whole run (``compact_first.rst``). The standard-cell classes are counted by
+whole run (``compact_first.rst``). Release 1.1's run G (``release_1_1.rst``) gave the same figures for
+both builds to the digits printed here: sign-off's, and the class areas counted again on run G's two
+databases. The standard-cell classes are counted by
 ``scripts/area_by_class.tcl`` on each routed database (``6_final.odb``). SRAM input buffers are the
 buffers that drive an SRAM input pin; hold and repair buffers are the other buffers and delay cells;
 the clock tree counts the tree's buffers and the clock gates. The kit needs no taps, so there are none.

@@ -1,4 +1,4 @@
-# Photinia-RSP Release 1.0
+# Photinia-RSP Release 1.1
 
 Photinia-RSP is the range processor of a staggered-PRT X-band weather radar, built as a packaged chip
 in IHP SG13G2 at a 120 MHz core clock. It takes 14-bit ADC samples at 100 MS/s, forms 256 range gates
@@ -8,19 +8,33 @@ sends power, clutter ratio, spectrum width and unfolded velocity for every gate 
 byte-wide valid/ready link. The chip is one flat level, `photinia`, with 68 pads, nine SRAMs (eight
 512x64 for the buffer and one 256x32 for the single clutter-filter lane) and about 42,000 logic cells.
 
+Two builds come from this repository. `photinia` is release 1.0. `photinia-compact` is the derivative
+of release 1.1: the same chip, pads and function, with one 2048x64 SRAM for each bank of the range-gate
+buffer instead of four 512x64, and a die of 2560 um instead of 2696 um (9.8% less area). Its buffer
+SRAM is read in two cycles, and its memory BIST tests the two buffer SRAMs interleaved
+(`doc/spec.rst`, derivative section).
+
 ![Layout](runs/layout.png)
 
-**Status: Release 1.0, signed off.** The release run, one `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` from a clean checkout of commit ed83821, gave `SIGNOFF PASS photinia: 30
-passed` under the release bars, every own check passed on its files, and the hand-off views that
-`make handoff` wrote from its routed database passed `make handoff-read` (`runs/release_1_0.rst`,
-run E). The release commit adds only this README, run records and documents to ed83821. See "Closed
-and open".
+**Status: Release 1.1, both builds signed off.** The release run, run G, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit bd857e5, built and signed off both builds side by
+side (the base on 8 threads, the derivative on 6). It gave `SIGNOFF PASS photinia: 30 passed` and `SIGNOFF PASS photinia-compact: 30 passed` under the release
+bars, and every own check passed on each build's files. The base rebuilt release 1.0's chip:
+every figure of its sign-off report named in release 1.0's table equals run E's (the
+comparison of its netlist and DEF with a rebuild of run E's commit is not yet recorded). The hand-off views that `make handoff VARIANT=compact` wrote from the derivative's routed
+database passed `make handoff-read VARIANT=compact` (11 of 11 checks). The record is `runs/release_1_1.rst`. The
+release commit adds only this README, run records and documents to bd857e5. See "Closed and open".
 
-RTL freeze: the RTL under `rtl/` is frozen at commit 6d4f471. A later RTL change needs a reason from a
+Release 1.0 was signed off by run E of commit ed83821 (`runs/release_1_0.rst`); its table below is
+that run's.
+
+RTL freeze: release 1.0's RTL under `rtl/` is frozen at commit 6d4f471, and the derivative's own files
+under `rtl/compact/` at commit e1d36e4. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
+
+### Release 1.0, `photinia`
 
 Figures come from the release run, run E of `runs/release_1_0.rst`, and equal those of run C
 (`runs/signoff_fifth.rst`, commit c9ae907) to the digits printed. The flow rebuilt the same chip in
@@ -60,7 +74,56 @@ runs C, D and E, whose netlists and DEFs are equal.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC that an integrator can read | 11 of 11 reading checks pass (LEF pins on the bond pads, Liberty arcs by port, every loaded net in the SPEF, each SDC clean with no negative slack) | `make handoff-read` on run E's views |
 | Only the chip reset asynchronous in core_clk | all registers | pass (the ADC FIFO's 22 by rule) | `make own-reset-domains` |
 
+### Release 1.1, `photinia-compact`
+
+Figures come from the release run, run G of commit bd857e5 (`runs/release_1_1.rst`). The targets are
+release 1.0's; the die is the derivative's own target, sized from its routed cell area at 56%
+(`doc/floorplan.rst`, derivative section).
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C, 5% OCV; at least +0.2 ns at slow for this build | setup WNS +0.740 ns slow, +3.551 typical, +4.770 fast in func and bist, TNS 0 | sign-off slack |
+| Hold, every mode and corner | >= 0 | +0.204 ns slow, +0.108 typical, +0.041 ns fast | sign-off slack |
+| Scan shift | >= 0 | setup +2.705 ns at slow, hold as above | sign-off slack, mode shift |
+| ADC inputs (valid 1.0 to 4.5 ns after adc_clk) | >= 0 | setup +4.029 ns, hold +0.468 ns at slow (adc_data); adc_sync +4.617 / +0.520 | sign-off slack |
+| Buffer read path (two cycles, macro clock to DOUT register) | >= 0 | +5.970 ns bank 0, +6.344 ns bank 1 routed (flow extraction, no derate); +5.820 / +6.249 after the tree (`runs/compact_first.rst`) | `make report-buffer VARIANT=compact` on the routed database |
+| Gate time at four passes | <= 5,000 cycles | 4,218 (chip, workload run) | bench, `FIGURE gate_cycles` |
+| BIST | within the bench's bound of 50,688 cycles | 46,117 cycles (46,080 planned) | bench runs `bist`, `bist_offsets` |
+| ADC capture clock insertion | inside the bounds of the ADC window | 1.072 ns slow (hold bound 1.395 ns), 0.677 typical, 0.444 fast | `make own-clock-insertion VARIANT=compact` |
+| Clock edges | <= 150 ps at typical | 71.8 ps worst clock pin | sign-off clocks |
+| Utilization | 56% (55% to 57%) | 56.0% on the 2560 um die | `make own-utilization VARIANT=compact` |
+| Die area | <= 7,268,416 um2; smaller than release 1.0 | 6,553,600 um2 (2560 um square), 9.8% less | sign-off goals |
+| Cells | about 32,000 planned, ceiling 1.5 times | 44,095 cells in synthesis, 40,979 without buffers and ties | sign-off size |
+| SRAMs | 10 planned | 3 (two 2048x64 for the buffer, one 256x32 for the lane) | `doc/floorplan.rst` |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
+| Routing rules | clean | 0 markers | sign-off routing |
+| Antenna | clean | 0 nets | sign-off antenna |
+| DRC | clean | 0 markers (591 rules and density) | sign-off drc |
+| LVS | clean | 24 of 24 items pass, pads and SRAMs included | sign-off lvs |
+| IR drop | <= 1.6% per rail at the peak | VDD 0.280% (3.36 mV), VSS 0.207% (2.48 mV) | sign-off ir |
+| Power in the peak window | (reported) | 49.24 mW at typical | sign-off power |
+| Supply current density | <= 0.4 of the LEF DC limit | 0.253 | `make own-supply-current VARIANT=compact` |
+| Clock trunk current | <= 0.4 of the LEF DC limit | 0.067 | `make own-clock-trunk VARIANT=compact` |
+| Testbench | at most 12 runs, under 40 s | 12 of 12 pass, 37.2 s | sign-off bench |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30 (93%), 18 of 20 (90%) | sign-off mutants |
+| Gate-level simulation, equivalence, RTL match | pass | pass (gatesim 24 of 24, equiv, rtl) | sign-off |
+| Scan shift on the final netlist | every chain | 3 chains of 2,408, 2,408 and 445 flip-flops, 9,379 bits shifted through unchanged | `make own-scan VARIANT=compact` |
+| BIST on the final netlist | pass, fault reported by its id | pass by pin and by host (BIST_FAIL_ID 15); a stuck bit put on bank 1's SRAM is reported as 1 | `make own-bist VARIANT=compact` |
+| No unknown control output after reset | none | pass on RTL and netlist | `make own-four-state VARIANT=compact` |
+| Supply labels on bonded pad terminals only | each supply pad's bond pad, nothing else | 20 labels (6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS), each on its own pad's bond pad | `make own-supply-labels VARIANT=compact` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC that an integrator can read | 11 of 11 reading checks pass (LEF pins on the bond pads of the 2560 um die, Liberty arcs by port, every loaded net in the SPEF, each SDC clean with no negative slack) | `make handoff-read VARIANT=compact` on run G's views |
+| Only the chip reset asynchronous in core_clk | all registers | pass (4,816 registers; the ADC FIFO's 22 by rule) | `make own-reset-domains VARIANT=compact` |
+
+`runs/compact_area.rst` sets the derivative's macro and cell areas by class, core, die, wire, power and
+slack beside release 1.0's.
+
 ## Closed and open
+
+Nothing stands in `signoff/pending` for either build; the items listed as open are not sign-off
+misses.
+
+### Release 1.0, `photinia`
 
 Closed:
 
@@ -100,7 +163,6 @@ Closed:
 
 Open:
 
-- Nothing stands in `signoff/pending`. The items below are not sign-off misses.
 - The clutter filter's passes 2 to 4 only repeat pass 1 to within rounding, and weather at 0.4 and 0.8
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
@@ -123,6 +185,48 @@ Open:
 - The hand-off Liberty views leave out the 5% on-chip variation derate, and the test modes' arcs
   (`doc/integration.rst`).
 
+### Release 1.1, `photinia-compact`
+
+Closed:
+
+- The derivative's own files: its buffer controller, SRAM wrapper and BIST under `rtl/compact/`, its
+  file list `design_compact.json`, flow configuration, macro placement, grid and sign-off
+  configuration `signoff/photinia_compact.toml` with the locked limits. Release 1.0's module files,
+  constraints and flow scripts are unchanged (`doc/floorplan.rst` lists what the builds share).
+- The two-cycle access rule of the 2048x64 (review D1) is stated in `doc/spec.rst`, asserted in the
+  wrapper, and the unit bench `tests/unit/run_rgb_compact.sh` shows the assertion firing on five
+  illegal accesses and quiet through fills, more than 200 bank swaps, gate reads and a BIST. The read
+  path's two cycles are a multicycle path of func and bist with that rule as its reason
+  (`doc/constraints.rst`).
+- March C- on the two buffer SRAMs interleaved (review D2): 46,117 cycles with the working store in the
+  locked bench, each macro with its own compare and fail id (0 and 1, `doc/interface.rst`), and a stuck
+  bit put on bank 1's SRAM in the final netlist reported as 1 by `make own-bist VARIANT=compact`.
+- The floorplan was judged at placement and after the tree (review D3): the read path from the macro's
+  clock pin to its DOUT registers, the five worst paths and the congestion map are in
+  `runs/compact_first.rst`. The die was sized once from the tree's cell area and fixed at 2560 um.
+- Rows are filled after the post-route ECO, with no decap (review D4).
+- The locked testbench runs unchanged on the derivative: twelve of twelve, with coverage and mutants
+  above their bars. Its figures are recorded under their own name in `runs/signoff.csv`.
+- Release 1.1's run G signed off both builds from one clean checkout (review D5), with every own check
+  on each, and the derivative's hand-off views read back.
+- CI runs sign-off's lock, design and bench checks of the derivative and its flow through global
+  placement beside the base's checks.
+
+Open:
+
+- The locked testbench is compiled without assertions, so the wrapper's access rule is checked only in
+  the unit bench, not in the twelve chip runs or at gate level.
+- The BIST compare treats an unknown read word as a pass, in the derivative as in release 1.0 (design
+  review, derivative RTL review); it matters in simulation only, and is not changed.
+- `rtl/compact/photinia_core.v` repeats release 1.0's core but for the buffer and BIST instances, so a
+  later change to the core must be made in both files.
+- Sign-off's equivalence check rests 30 of 16,714 compare points on 20,000 random cycles rather than a proof,
+  and the kit's extra DRC rules are not run on a design of this size, as for release 1.0. No separate
+  fill-rule script was run on the derivative.
+- The hand-off Liberty views leave out the 5% on-chip variation derate and the test modes' arcs, as
+  release 1.0's do.
+- The four directed cases open for release 1.0 are open for the derivative too.
+
 ## Documents
 
 | Page | Contents |
@@ -144,18 +248,27 @@ The test command, which `.ci/run` runs, is
 
     make ci
 
-It took 31 minutes on 4 threads from an empty build folder with an empty HOME, beside the release
-run (`.ci/run` in a clean checkout of commit ed83821, all steps passed, the hand-off bad cases of
-`make own-bad` included), and 22 minutes on 8 threads alone at commit 5b1b550. It runs the reference model's self-test, the unit testbenches, the own checks on their bad inputs
-(`make own-bad`), `signoff run signoff/photinia.toml
---only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it),
-`signoff run --early` on the placed database, and the floorplan and scan check.
+It took 33 minutes on 4 threads from an empty build folder with an empty HOME, beside a routing run on
+6 threads (`.ci/run` in a clean checkout of commit 5e1719f, all steps passed, the hand-off bad cases
+of `make own-bad` included); CI on commit bd857e5 is not yet recorded. It runs the reference model's self-test, the unit
+testbenches (release 1.0's and the derivative's), the own checks on their bad inputs (`make
+own-bad`), `signoff run signoff/photinia.toml --only lock,design,bench,coverage,mutants`, the flow
+through global placement with its checks (an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply fails it), `signoff run --early` on the placed
+database, the floorplan and scan check, `signoff run signoff/photinia_compact.toml --only
+lock,design,bench`, and the derivative's flow through global placement with its checks, which runs on
+4 threads of its own in the background from the start.
 
-Other targets: `make synth floorplan place cts route gds` build the chip stage by stage under
-`build/flow`, `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and
-then the own checks on its files (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges by the release bars), `make own-checks` runs the own checks alone, `make handoff` writes the
-hand-off views, and `make handoff-read` reads them back. `build/` is never committed.
+`VARIANT=base` (the default) or `VARIANT=compact` picks the build for every target below; the
+derivative builds under `build/compact`. Targets: `make synth floorplan place cts route gds` build the
+chip stage by stage under `build/flow` (`build/compact/flow`), `make signoff` without `VARIANT`
+rebuilds both builds from a clean checkout side by side, the base on 8 threads and the derivative on
+6, and runs each one's whole sign-off and then its own checks on its files (`SIGNOFF_FLAGS=--record`
+writes the figures to `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` judges by the release bars); with
+`VARIANT` it builds and signs off that one. `make own-checks` runs the own checks alone, `make
+handoff` writes the hand-off views, `make handoff-read` reads them back, and `make report-buffer` and
+`make report-congestion` report the derivative's read path and the congestion map of `REPORT_DB`.
+`build/` is never committed.
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only its verdict
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
