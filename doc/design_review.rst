@@ -290,6 +290,9 @@ D5    Making the buffer organisation a parameter of 1.0's    high     1.0's modu
                                                                       signoff`` signs off both.
 ===== ====================================================== ======== ========================================= ==========================================
 
+D5's run is release 1.1's run G (``runs/release_1_1.rst``): one clean ``make signoff`` gave SIGNOFF PASS
+for both builds, and the base's netlist and DEF are byte for byte those of a rebuild of run E's commit.
+
 The RTL of the derivative was then reviewed by working concrete cases through it, by hand and in
 scratch simulations: the swap in the cycle of the last fill write and one to three cycles after it, a
 processing clear while a read is in flight, load-bus backpressure at every beat, an rx clear during a

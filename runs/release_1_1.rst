@@ -57,8 +57,15 @@ The base's figures in run G's report equal run E's (``release_1_0.rst``): setup 
 hold +0.071791 ns, 891,808 um2 of cells, 56.3%, 4,349,904 um of wire and 398,527 vias, 58.27 mW,
 IR drop 0.282% (3.383 mV), and every own check printed the same line as in run E.
 
-A rebuild of commit ed83821 (run E's) through ``make final`` on 8 threads, to compare its netlist and
-DEF with run G's base, had not finished when this record was first written.
+Run E's own files did not survive a change of build machine, so its commit ed83821 was built again
+through ``make final`` on 8 threads, as in run E, in a worktree of its own (02:00 to 03:49, beside the
+end of run G and CI). Its ``6_final.v`` and ``6_final.def`` are identical to run G's base, byte for
+byte, date lines included. The flow's stage table names the same database checksum for every stage
+from synthesis to the routed and filled design but one: the global-route database ``5_1_grt.odb``
+differs (``83062e85`` in run G, ``02e1955e`` in the rebuild), while the detailed route written from it
+(``5_2_route``, ``250edd3a``) and everything after are the same. The difference was not traced further.
+Runs C, D and E had already rebuilt the same netlist and DEF from their commits (``release_1_0.rst``),
+so release 1.0's chip came out of the base build a fifth time.
 
 Derivative: figures
 -------------------
@@ -146,8 +153,12 @@ and was not read from the views. The views of the base were not written again in
 CI
 --
 
-``.ci/run`` in a clean checkout of commit bd857e5 with an empty HOME, on 3 threads beside that
-rebuild, had not finished when this record was first written.
+``.ci/run`` in a clean checkout of commit bd857e5 with an empty HOME and ``THREADS=3`` passed every
+step in 51 min 26 s, beside the 8-thread rebuild of commit ed83821 described above; the derivative's flow through
+global placement ran in it on 4 threads of its own. The base's early sign-off, floorplan and scan
+check passed on its placed database (53.4% before the tree), and ``signoff run
+signoff/photinia_compact.toml --only lock,design,bench`` passed 3 of 3 with the bench in 43 s of
+wall time.
 
 Not run
 -------

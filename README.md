@@ -16,12 +16,15 @@ SRAM is read in two cycles, and its memory BIST tests the two buffer SRAMs inter
 
 ![Layout](runs/layout.png)
 
+![Layout of photinia-compact](runs/compact_layout.png)
+
 **Status: Release 1.1, both builds signed off.** The release run, run G, one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit bd857e5, built and signed off both builds side by
 side (the base on 8 threads, the derivative on 6). It gave `SIGNOFF PASS photinia: 30 passed` and `SIGNOFF PASS photinia-compact: 30 passed` under the release
 bars, and every own check passed on each build's files. The base rebuilt release 1.0's chip:
-every figure of its sign-off report named in release 1.0's table equals run E's (the
-comparison of its netlist and DEF with a rebuild of run E's commit is not yet recorded). The hand-off views that `make handoff VARIANT=compact` wrote from the derivative's routed
+every figure of its sign-off report named in release 1.0's table equals run E's, and its
+netlist and DEF are identical, byte for byte, to those of a rebuild of run E's commit ed83821 on 8
+threads. The hand-off views that `make handoff VARIANT=compact` wrote from the derivative's routed
 database passed `make handoff-read VARIANT=compact` (11 of 11 checks). The record is `runs/release_1_1.rst`. The
 release commit adds only this README, run records and documents to bd857e5. See "Closed and open".
 
@@ -250,7 +253,8 @@ The test command, which `.ci/run` runs, is
 
 It took 33 minutes on 4 threads from an empty build folder with an empty HOME, beside a routing run on
 6 threads (`.ci/run` in a clean checkout of commit 5e1719f, all steps passed, the hand-off bad cases
-of `make own-bad` included); CI on commit bd857e5 is not yet recorded. It runs the reference model's self-test, the unit
+of `make own-bad` included); at the release run's commit bd857e5 it passed in 51 minutes on 3 threads, with the
+derivative's flow on 4 more, beside an 8-thread flow run (`runs/release_1_1.rst`). It runs the reference model's self-test, the unit
 testbenches (release 1.0's and the derivative's), the own checks on their bad inputs (`make
 own-bad`), `signoff run signoff/photinia.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its checks (an unconstrained endpoint, a constraint that matches
