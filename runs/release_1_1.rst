@@ -160,6 +160,10 @@ check passed on its placed database (53.4% before the tree), and ``signoff run
 signoff/photinia_compact.toml --only lock,design,bench`` passed 3 of 3 with the bench in 43 s of
 wall time.
 
+The same in a clean checkout of commit 3ba1cbc (this record's first version, with bd857e5's code)
+with ``THREADS=4`` and nothing else on the machine passed every step in 42 min 32 s, a little over
+the 40 minutes that CI aims at. Which steps take the time was not measured.
+
 Not run
 -------
 

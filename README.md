@@ -228,7 +228,8 @@ Open:
   fill-rule script was run on the derivative.
 - The hand-off Liberty views leave out the 5% on-chip variation derate and the test modes' arcs, as
   release 1.0's do.
-- The four directed cases open for release 1.0 are open for the derivative too.
+- The cases that have no directed test in release 1.0, and its two-point BIST sweep across the
+  pulse-15 window, are open for the derivative too: it runs the same locked bench.
 
 ## Documents
 
@@ -253,8 +254,10 @@ The test command, which `.ci/run` runs, is
 
 It took 33 minutes on 4 threads from an empty build folder with an empty HOME, beside a routing run on
 6 threads (`.ci/run` in a clean checkout of commit 5e1719f, all steps passed, the hand-off bad cases
-of `make own-bad` included); at the release run's commit bd857e5 it passed in 51 minutes on 3 threads, with the
-derivative's flow on 4 more, beside an 8-thread flow run (`runs/release_1_1.rst`). It runs the reference model's self-test, the unit
+of `make own-bad` included); at commit 3ba1cbc, whose code is the release run's, it passed in 42.5 minutes on 4 threads
+with the derivative's flow on 4 more and nothing else running, a little over the 40 minutes
+aimed at, and at bd857e5 in 51 minutes on 3 threads beside an 8-thread flow run
+(`runs/release_1_1.rst`). It runs the reference model's self-test, the unit
 testbenches (release 1.0's and the derivative's), the own checks on their bad inputs (`make
 own-bad`), `signoff run signoff/photinia.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its checks (an unconstrained endpoint, a constraint that matches
