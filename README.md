@@ -228,6 +228,8 @@ Open:
   fill-rule script was run on the derivative.
 - The hand-off Liberty views leave out the 5% on-chip variation derate and the test modes' arcs, as
   release 1.0's do.
+- CI with the derivative's checks took 42.5 minutes on 4 threads alone, a little over the 40 minutes
+  aimed at (see Building and testing); where its time goes was not measured.
 - The cases that have no directed test in release 1.0, and its two-point BIST sweep across the
   pulse-15 window, are open for the derivative too: it runs the same locked bench.
 
