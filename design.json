@@ -39,7 +39,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "photinia_tb",
-    "files": ["tb/photinia_tb.sv"],
+    "files": ["tb/photinia_build_base.sv", "tb/photinia_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

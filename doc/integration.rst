@@ -33,13 +33,21 @@ Start-up
 
 1. Hold ``rst_n`` low for at least three cycles of the slowest clock after all clocks run.
 2. Release ``rst_n``. The host may send its first byte as soon as ``host_rx_ready`` is high.
-3. Read ID (0x52535001) and CONFIG if needed, write GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ,
-   PASSES and NOTCH_WIDTH, and read STATUS until RX_ACTIVE and PROC_ACTIVE are 1.
+3. Read ID, and CONFIG if needed, write GATES, T1_COUNT, T2_COUNT, TOLERANCE, NCO_FREQ, PASSES and
+   NOTCH_WIDTH, and read STATUS until RX_ACTIVE and PROC_ACTIVE are 1.
 4. The first dwell starts at the first ``adc_sync`` that opens a T1 interval. MOMENT packets follow in gate
    order once a dwell has been processed.
 
 Memory BIST can be run at any time by a write of CTRL.BIST_START or a rising edge of ``bist_start``. It
 takes about 0.43 ms, during which no dwell is accepted. Poll STATUS for BIST_DONE and BIST_PASS.
+
+Host software should read ID before anything else and take the build from its bits 7:4, because the
+two builds name their memories differently in STATUS.BIST_FAIL_ID. With build 0 (release 1.0) a fail id
+is read with the STATUS table in :doc:`interface`, section Registers. With build 1 (photinia-compact) it
+is read with the table in section Derivative photinia-compact of the same document. For example, fail
+id 1 is the second buffer SRAM of bank 0 in release 1.0, but the buffer SRAM of bank 1 in
+photinia-compact. The metal revision in bits 3:0 can change with a metal-only fix, so software should
+accept any revision.
 
 Scan test
 ---------
@@ -131,9 +139,9 @@ The derivative photinia-compact
 ``photinia-compact`` has the same pads, pad order, pins, packets, registers, clocks and timing at its
 ports as ``photinia``, on a die of 2560 um instead of 2696 um. Its pads keep their order and spacing
 rule along each side, so their positions differ from 1.0's, and a package or board must use its own
-LEF. Only the memory numbering of STATUS.BIST_FAIL_ID changes: 0 and 1 name the buffer SRAMs of bank 0
-and 1, and 8 and 9 the lane's ports as before (:doc:`interface`). Its BIST takes 46,117 core cycles
-against 1.0's 46,202.
+LEF. Its ID holds build 1, and the memory numbering of STATUS.BIST_FAIL_ID changes: 0 and 1 name the
+buffer SRAMs of bank 0 and 1, and 8 and 9 the lane's ports as before (:doc:`interface`). Its BIST takes
+46,117 core cycles against 1.0's 46,202.
 ``make handoff VARIANT=compact`` writes its views under ``build/compact/handoff/``, under the same
 names and with the same contents as listed above, and ``make handoff-read VARIANT=compact`` reads them
 back.

@@ -103,7 +103,7 @@ Addresses are 8 bits and data 32 bits. Unused bits read 0 and are ignored on wri
 ======= ================== ======= ============= ===========================================================
 Address Name               Access  Reset         Contents
 ======= ================== ======= ============= ===========================================================
-0x00    ID                 RO      0x52535001    identification
+0x00    ID                 RO      by build      product, build and metal revision, see below
 0x01    CTRL               RW      0             bit 0 RX_RESET, bit 1 PROC_RESET (each held while 1); bit 2
                                                  BIST_START (writing 1 starts BIST, reads 0)
 0x02    STATUS             RO/W1C  0             see below
@@ -131,6 +131,19 @@ Address Name               Access  Reset         Contents
 
 RW0 registers are cleared by any write. The rows of an absent lane stay valid addresses and read 0. The reset values are those after ``rst_n``. No other reset
 changes a register, except that PROC_RESET and BIST clear nothing here and the counters keep counting.
+
+ID:
+
+===== ========= ==================================================================================
+Bits  Field     Value
+===== ========= ==================================================================================
+31:8  PRODUCT   0x525350, "RSP" in ASCII
+7:4   BUILD     0 release 1.0 (``photinia``), 1 ``photinia-compact``
+3:0   REVISION  metal revision, 1 at first masks
+===== ========= ==================================================================================
+
+At first masks ID reads 0x52535001 in release 1.0 and 0x52535011 in photinia-compact. In
+photinia-compact the revision bits are driven by tie cells, so a metal-only change can raise them.
 
 STATUS:
 
@@ -226,8 +239,9 @@ Where requests meet
 Derivative photinia-compact
 ---------------------------
 
-photinia-compact has the ports, packets, registers and resets of this page. Only the numbering of the
-failing memory in STATUS.BIST_FAIL_ID changes, because the buffer is two SRAMs, one a bank:
+photinia-compact has the ports, packets, registers and resets of this page. Its ID holds build 1, and
+apart from that only the numbering of the failing memory in STATUS.BIST_FAIL_ID changes, because the
+buffer is two SRAMs, one a bank:
 
 ============= ==============================
 BIST_FAIL_ID  First failing memory port

@@ -607,8 +607,10 @@ Derivative photinia-compact
 ---------------------------
 
 The locked testbench runs unchanged on the derivative's file list (``design_compact.json``), with the
-same twelve runs and expected files, through ``signoff run signoff/photinia_compact.toml``. All twelve
-pass. A gate's first pulse leaves the buffer one cycle later than in release 1.0 (four cycles after
+same twelve runs and expected files, through ``signoff run signoff/photinia_compact.toml``. The ID that
+the testbench expects comes from the package listed ahead of it, ``tb/photinia_build_compact.sv``
+(0x52535011, build 1 in bits 7:4) here and ``tb/photinia_build_base.sv`` (0x52535001) in the base.
+All twelve pass. A gate's first pulse leaves the buffer one cycle later than in release 1.0 (four cycles after
 the gate is taken instead of three), which no run can see at the ports, and ``gate_cycles`` stays at
 4,218. BIST takes 46,117 cycles against 46,202.
 

@@ -4,10 +4,13 @@
 // host_rx dropped are counted in RX_ERRORS and get no answer.
 
 module cfg_regs #(
-    parameter LANES = 2
+    parameter LANES = 2,
+    parameter [31:0] CHIP_ID = 32'h52535001,
+    parameter REVISION_FROM_PINS = 0
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire [3:0]            id_revision,
 
     input  wire                  cmd_valid,
     input  wire [1:0]            cmd_kind,
@@ -65,8 +68,6 @@ module cfg_regs #(
     localparam [7:0] ADDR_CONFIG = 8'h0D;
     localparam [7:0] ADDR_NCO_MODE = 8'h0E;
 
-    localparam [31:0] CHIP_ID = 32'h52535001;
-
     // command decode
     wire execute = cmd_valid & cmd_ready;
     wire kind_write = (cmd_kind == 2'd0);
@@ -92,8 +93,7 @@ module cfg_regs #(
     assign cmd_ready = ~rsp_valid;
 
     // configuration
-    reg ctrl_rx_reset;
-    reg ctrl_proc_reset;
+    reg ctrl_rx_reset, ctrl_proc_reset;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -259,7 +259,7 @@ module cfg_regs #(
 
     always @(*) begin
         case (cmd_addr)
-            ADDR_ID: read_value = CHIP_ID;
+            ADDR_ID: read_value = REVISION_FROM_PINS ? {CHIP_ID[31:4], id_revision} : CHIP_ID;
             ADDR_CTRL: read_value = {30'd0, ctrl_proc_reset, ctrl_rx_reset};
             ADDR_STATUS: read_value = status;
             ADDR_GATES: read_value = {23'd0, cfg_gates};

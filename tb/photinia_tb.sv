@@ -34,7 +34,7 @@ module photinia_tb;
   localparam bit [7:0] LANE1_GMAX  = 8'h15;
   localparam bit [7:0] LANE2_GMAX  = 8'h16;
 
-  localparam bit [31:0] CHIP_ID = 32'h52535001;
+  localparam bit [31:0] CHIP_ID = photinia_build::CHIP_ID;
 
   // one term a cycle: F1 needs only the 80 terms at measured slots in pass 1, 200 in later passes
   localparam int FOUR_PASS_TERMS = (80 + 320 + 200 + 320) + 3 * (200 + 320 + 200 + 320);

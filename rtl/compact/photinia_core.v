@@ -499,11 +499,29 @@ module photinia_core #(
     wire       bist_pass;
     wire [3:0] bist_fail_id;
 
+    // ID metal revision, 1 at first masks
+    // Every bit has the opposite tie placed beside it with its output open,
+    // so a metal-only revision can flip the bit by moving its net over. The
+    // flow keeps all eight cells (flow/id_revision.tcl).
+    wire [3:0] id_revision;
+
+    (* keep *) sg13g2_tiehi id_revision_bit0 (.L_HI(id_revision[0]));
+    (* keep *) sg13g2_tielo id_revision_bit0_other (.L_LO());
+    (* keep *) sg13g2_tielo id_revision_bit1 (.L_LO(id_revision[1]));
+    (* keep *) sg13g2_tiehi id_revision_bit1_other (.L_HI());
+    (* keep *) sg13g2_tielo id_revision_bit2 (.L_LO(id_revision[2]));
+    (* keep *) sg13g2_tiehi id_revision_bit2_other (.L_HI());
+    (* keep *) sg13g2_tielo id_revision_bit3 (.L_LO(id_revision[3]));
+    (* keep *) sg13g2_tiehi id_revision_bit3_other (.L_HI());
+
     cfg_regs #(
-        .LANES(LANES)
+        .LANES(LANES),
+        .CHIP_ID(32'h52535011),
+        .REVISION_FROM_PINS(1)
     ) registers (
         .clk(core_clk),
         .rst_n(core_rst_n),
+        .id_revision(id_revision),
         .cmd_valid(cmd_valid),
         .cmd_kind(cmd_kind),
         .cmd_addr(cmd_addr),

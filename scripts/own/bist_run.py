@@ -1,9 +1,11 @@
 # Memory BIST simulation of the chip netlist: pin start, host start, and a stuck DOUT bit
 #
-#   python3 scripts/own/bist_run.py NETLIST BUILD_FOLDER [FAULT_ID]
+#   python3 scripts/own/bist_run.py NETLIST BUILD_FOLDER [FAULT_ID] [--id HEX]
 #
 # The stuck bit goes on the last port in test order, or on port FAULT_ID.
+# The ID register must read HEX, by default the base's 52535001.
 
+import argparse
 import re
 import subprocess
 import sys
@@ -18,6 +20,7 @@ from simulate import CannotRun
 WORDS = {"RM_IHPSG13_1P_512x64_c2_bm_bist": (512, ["A"]), "RM_IHPSG13_1P_2048x64_c2_bm_bist": (2048, ["A"]),
          "RM_IHPSG13_2P_256x32_c2_bm_bist": (256, ["A", "B"])}
 FAULT_BIT = 5
+BASE_ID = "52535001"
 
 
 def port_id(name, port):
@@ -44,7 +47,19 @@ def runs(lines):
     return found
 
 
-def main(netlist_path, folder, fault_choice=None):
+def parse_id(text):
+    try:
+        value = int(text, 16)
+    except ValueError:
+        raise CannotRun(f"ID {text!r} is not hexadecimal")
+    if not 0 <= value < 1 << 32:
+        raise CannotRun(f"ID {text} is wider than 32 bits")
+    return value
+
+
+def main(netlist_path, folder, fault_choice=None, expected_id=BASE_ID):
+    chip_id = parse_id(expected_id)
+    print(f"ID must read {chip_id:08x}")
     netlist_path = Path(netlist_path)
     folder = Path(folder)
     if not netlist_path.exists():
@@ -76,12 +91,14 @@ def main(netlist_path, folder, fault_choice=None):
     models = simulate.cell_models(folder)
     bench = simulate.PROJECT / "tests" / "own" / "bist_tb.v"
     sources = [bench, netlist_path] + models
-    images = [(simulate.build(folder / "clean", "bist_tb", sources, parameters={"EXPECT_ID": 15}), "+start=both")]
+    images = [(simulate.build(folder / "clean", "bist_tb", sources,
+                              parameters={"EXPECT_ID": 15, "CHIP_ID": f"32'h{chip_id:08x}"}), "+start=both")]
     if macros:
         (folder / "fault").mkdir(parents=True, exist_ok=True)
         (folder / "fault" / "bist_fault.vh").write_text(f"force {fault} = 1'b1;\n")
         images.append((simulate.build(folder / "fault", "bist_tb", sources, defines=["FAULT"],
-                                      parameters={"EXPECT_ID": fault_id}, includes=[folder / "fault"]),
+                                      parameters={"EXPECT_ID": fault_id, "CHIP_ID": f"32'h{chip_id:08x}"},
+                                      includes=[folder / "fault"]),
                        "+start=pin"))
 
     # both benches at once, one thread each
@@ -104,7 +121,8 @@ def main(netlist_path, folder, fault_choice=None):
             if not least <= cycles <= most:
                 failed.append(f"{label} took {cycles} cycles")
         if simulate.bench_verdict(lines) != "PASS":
-            failed.append(f"{image.parent.name} bench")
+            stopped = [line.split(": ", 1)[1] for line in lines if line.startswith("FAIL memory BIST bench: ")]
+            failed.append(f"{image.parent.name} bench" + (f" ({stopped[0]})" if stopped else ""))
     expected = 2 + (1 if macros else 0)
     if len(seen) < expected:
         failed.append(f"{len(seen)} of {expected} runs reported")
@@ -113,14 +131,20 @@ def main(netlist_path, folder, fault_choice=None):
     if failed:
         print(f"FAIL memory BIST: {'; '.join(failed)}")
         return 1
-    print(f"PASS memory BIST: pin and host starts pass with fail_id 15, "
+    print(f"PASS memory BIST: ID {chip_id:08x}, pin and host starts pass with fail_id 15, "
           f"a stuck bit on port {fault_id} is reported as {fault_id}")
     return 0
 
 
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="memory BIST simulation of the chip netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("folder")
+    parser.add_argument("fault", nargs="?")
+    parser.add_argument("--id", default=BASE_ID, help="hexadecimal value that the ID register must read")
+    arguments = parser.parse_args()
     try:
-        status = main(*sys.argv[1:4])
+        status = main(arguments.netlist, arguments.folder, arguments.fault, arguments.id)
     except (CannotRun, ValueError, TypeError, subprocess.TimeoutExpired) as error:
         print(f"FAIL memory BIST: cannot run: {error}")
         status = 1

@@ -4,6 +4,8 @@
 module bist_tb;
 
     parameter EXPECT_ID = 15;
+    // left unknown so that a build without the chip's ID fails
+    parameter [31:0] CHIP_ID = 32'hx;
 
     localparam CTRL = 8'h01;
     localparam STATUS = 8'h02;
@@ -234,8 +236,8 @@ module bist_tb;
         rst_n = 1'b1;
         repeat (20) @(posedge host_clk);
         read_register(8'h00, value);
-        if (value !== 32'h52535001) begin
-            $display("FAIL memory BIST bench: ID reads %h", value);
+        if (value !== CHIP_ID) begin
+            $display("FAIL memory BIST bench: ID reads %h, expected %h", value, CHIP_ID);
             $finish;
         end
         read_register(STATUS, status);
