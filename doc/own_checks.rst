@@ -51,6 +51,9 @@ Variable             Default                                                  Us
 ``OWN_CORNERS``      the three sign-off corners                               insertion
 ``OWN_POWER_CORNER`` ``typ_1p20V_25C``, with ``OWN_SUPPLY_V`` 1.2                trunk
 ``OWN_GDS``          the flow's ``photinia.gds``, which sign-off also reads     supply labels
+``OWN_SPARES``       ``flow/spare_clusters_compact.txt`` in the derivative,   reset domains
+                     empty in the base
+``OWN_BIST_ID``      the build's ID, 52535001 (base) or 52535011 (compact)    BIST
 ==================== ======================================================== ========================================
 
 The netlist checks need a flat netlist, as the sign-off run writes it, and refuse a hierarchical one.
@@ -187,15 +190,19 @@ Memory BIST
 
 ``tests/own/bist_tb.v`` runs the netlist in functional mode with the three clocks at 120, 100 and
 50 MHz, the ADC idle and ``host_tx_ready`` high. It talks to the chip over the host link with the
-packets of :doc:`interface` and checks every packet's CRC. After reading ID and a clear STATUS, it
-starts BIST by a rising edge on ``bist_start`` held for ten core cycles, then polls STATUS every 5 us
-until BIST_DONE. It then starts BIST again by a WRITE of 0x4 to CTRL, checks that STATUS shows
-BIST_BUSY and not BIST_DONE right after, and polls again. Both runs must end with BIST_PASS and
-BIST_FAIL_ID 15. A second build forces bit 5 of the DOUT of the last macro port in test order to 1
-inside the SRAM model (lane 0 port B with one lane, BIST_FAIL_ID 9), and that run must end without
-BIST_PASS and with that port's number. Every run must take at least the 10 operations a word of March
-C- over all ports and at most 1.25 times that plus 1,000 core cycles, so a BIST that skips a memory
-fails. The two builds run at once.
+packets of :doc:`interface` and checks every packet's CRC. It first reads ID, which must hold the
+build's value (0x52535001 in the base, 0x52535011 in photinia-compact, where bits 7:4 give the build).
+``bist_run.py`` passes that value to the bench with ``--id``, and the make target takes it from
+``OWN_BIST_ID``. Setting that variable on the make command line makes the check expect another value,
+for example ``OWN_BIST_ID=52535001`` for a derivative netlist built before its ID changed. After ID
+and a clear STATUS have been read, it starts BIST by a rising edge on ``bist_start`` held for ten core
+cycles, then polls STATUS every 5 us until BIST_DONE. It then starts BIST again by a WRITE of 0x4 to
+CTRL, checks that STATUS shows BIST_BUSY and not BIST_DONE right after, and polls again. Both runs
+must end with BIST_PASS and BIST_FAIL_ID 15. A second build forces bit 5 of the DOUT of the last macro
+port in test order to 1 inside the SRAM model (lane 0 port B with one lane, BIST_FAIL_ID 9), and that
+run must end without BIST_PASS and with that port's number. Every run must take at least the 10
+operations a word of March C- over all ports and at most 1.25 times that plus 1,000 core cycles, so
+a BIST that skips a memory fails. The two builds run at once.
 
 Four-state simulation
 ---------------------
@@ -350,6 +357,12 @@ Input in ``tests/cases/own/``                    Failure
 ``handoff_bad/lib_arc/``                          no clock to output arc on ``host_tx_valid`` at slow
 ``handoff_bad/spef_corner/``                      slow SPEF at the typical capacitance (1.00 of typical)
 ``handoff_bad/sdc_object/``                       a functional SDC that names a port ``host_strobe``
+``spares/reset_domains_bad.v``                   ``eco_00_dff``, tied low like a spare flip-flop but without
+                                                 the prefix, beside two listed spare clusters
+``spares/floorplan_bad.def``                     the same flip-flop and clusters on a small chip with the
+                                                 pad table's supply pads and three one-flop scan chains
+``spares/setup_bad.def``, ``spares/setup.sdc``   the same for CI's setup check, beside one register on
+                                                 ``core_clk``
 ================================================ ============================================================
 
 ``reset_domains_good.v`` is the same small chip without those registers. Its ``core_clk`` registers are
@@ -357,6 +370,11 @@ behind a clock gate, inverters and buffers, one is set through ``SET_B`` and one
 the reset domain check passes on it. ``make_supply_labels_bad.py`` writes the two GDS files and
 ``supply_labels_good.gds``, three pads with their bond pads and a ring, on which the supply label check
 passes.
+
+``make_spare_cases.py`` writes ``spares/``: the list ``clusters.txt`` of two clusters, each bad case,
+and a good one without ``eco_00_dff`` on which the check passes. The floorplan and setup cases run
+through the flow's environment, as ``make check-floorplan`` and ``make ci-flow`` run them, and
+``make own-bad`` also requires each of the three to name ``eco_00_dff`` in its failure.
 
 ``make_handoff_bad.py`` writes ``handoff_bad/``: the views of a small chip of ten signal ports and four
 supply pads in ``good/``, on which the hand-off check passes, each bad case as a copy of them with one
@@ -463,10 +481,62 @@ Derivative photinia-compact
 
 ``make own-checks VARIANT=compact`` runs the same scripts on the derivative's files: its routed database
 and netlist under ``build/compact/flow``, its sign-off run in ``build/signoff/photinia-compact``, its
-GDS, its func constraints (with ``compact_buffer.sdc``) and its SRAM views. Three things differ. The
+GDS, its func constraints (with ``compact_buffer.sdc``) and its SRAM views. Four things differ. The
 SRAM Liberty that the scripts read is the 2048x64's, chosen by ``OWN_MACROS``. The four-state check
-simulates the derivative's RTL, chosen by ``OWN_DESIGN``. And ``scripts/own/bist_run.py`` puts its
+simulates the derivative's RTL, chosen by ``OWN_DESIGN``. ``scripts/own/bist_run.py`` puts its
 stuck DOUT bit on bank 1's buffer SRAM, whose BIST_FAIL_ID is 1, rather than on the last lane port,
-since the derivative's own BIST change is on the buffer. March C- over the derivative's ports is
-46,080 operations, the same as release 1.0's, so the cycle bounds of that check are unchanged. The
-utilization check holds the derivative to the same 55% to 57%.
+since the derivative's own BIST change is on the buffer. And the BIST bench expects ID 0x52535011.
+March C- over the derivative's ports is 46,080 operations, the same as release 1.0's, so the cycle
+bounds of that check are unchanged. The utilization check holds the derivative to the same 55% to 57%.
+
+Spare cells
+-----------
+
+The derivative carries spare cells for metal-only fixes. After global placement and scan stitching,
+``flow/place_compact.tcl`` places one cluster at each line (``spare_NN X Y``) of
+``flow/spare_clusters_compact.txt``. A cluster holds twelve cells named after it, such as
+``spare_07_mux2``. Every input of every cell is tied to ``spare_NN_low``, the net of the cluster's own
+tie cell, and the outputs are left open:
+
+=================================== ================== =============================================
+Cells                               Master             Note
+=================================== ================== =============================================
+``_nand2_0``, ``_nand2_1``          ``sg13g2_nand2_1``
+``_nor2_0``, ``_nor2_1``            ``sg13g2_nor2_1``
+``_inv_0``, ``_inv_1``              ``sg13g2_inv_1``
+``_mux2``                           ``sg13g2_mux2_1``
+``_a21oi``                          ``sg13g2_a21oi_1``
+``_xor2``                           ``sg13g2_xor2_1``
+``_buf4``                           ``sg13g2_buf_4``
+``_dff``                            ``sg13g2_dfrbp_1`` D, CLK and RESET_B tied, so held in reset
+``_tielo``                          ``sg13g2_tielo``   drives ``spare_NN_low``
+=================================== ================== =============================================
+
+The spare flip-flop has no clock, so three checks would fail on it: the reset domain check (no clock
+traced), ``make check-floorplan`` (every register a scan flop) and CI's ``check_setup`` after global
+placement (unclocked register pins). Each takes the build's cluster list and sets the spares apart.
+The Makefile gives the derivative's list to ``scripts/own/reset_domains.py --spares`` (``OWN_SPARES``),
+to ``scripts/check_floorplan.tcl`` (``CHECK_SPARES``) and to ``flow/ci_checks.tcl``
+(``PHOTINIA_SPARES``), and gives the base none.
+
+A cell is a spare only if its name starts with ``spare_`` and its cluster is exactly as listed: every
+cluster of the list present, each with its twelve cells of the masters above, and every input pin on
+the net that the cluster's tie drives. Any other ``spare_`` cell, a missing cell, a wrong master or an
+input on another net fails the check, and that cluster's flip-flop is then judged like any other
+register. Without a list, as in the base, any ``spare_`` cell fails. A register outside the spares
+with a tied or untraced clock fails as before, even when it has the spares' form. The reset domain
+check leaves the whole clusters' flip-flops out of its registers, the floorplan check accepts them as
+the only registers that are not scan flops, and the setup check takes their clock pins off
+``check_setup``'s list of unclocked pins and fails on any other finding. Each prints how many spares it
+set apart. On release 1.1's global placement of the derivative with the 86 clusters added, legalised
+for the floorplan check, they printed (the list's path shortened)::
+
+    spares: 86 of the 86 clusters in flow/spare_clusters_compact.txt whole, 1032 cells, their 86 flip-flops listed apart and not judged
+    ok   86 spare clusters of 12 cells as listed in flow/spare_clusters_compact.txt
+    ok   5261 scan flops, 86 spare flip-flops apart
+    check_setup: 86 unclocked pins of spare flip-flops listed apart
+
+The scan shift, BIST and four-state checks need no change. The chains are traced from the scan pins
+and only scan flip-flops are counted, the BIST check counts SRAMs, and the spares' open outputs reach
+no port. The synthesized netlist comes before placement and has no spares, so the reset domain check
+is run on it with ``OWN_SPARES=`` (empty).

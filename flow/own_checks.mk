@@ -56,12 +56,19 @@ own_scan = python3 scripts/own/scan_shift.py $(OWN_NETLIST) $(OWN_BUILD)/scan
 
 # the derivative's stuck bit goes on the bank 1 buffer SRAM
 OWN_BIST_FAULT_compact := 1
-own_bist = python3 scripts/own/bist_run.py $(OWN_NETLIST) $(OWN_BUILD)/bist $(OWN_BIST_FAULT_$(VARIANT))
+# ID register of each build: bits 7:4 hold the build number
+OWN_BIST_ID_base := 52535001
+OWN_BIST_ID_compact := 52535011
+OWN_BIST_ID ?= $(OWN_BIST_ID_$(VARIANT))
+own_bist = python3 scripts/own/bist_run.py $(OWN_NETLIST) $(OWN_BUILD)/bist $(OWN_BIST_FAULT_$(VARIANT)) \
+    --id $(OWN_BIST_ID)
 
 own_four_state = python3 scripts/own/four_state.py $(OWN_BUILD)/four_state $(OWN_NETLIST)
 
+# spare clusters listed apart, from the Makefile; none in the base
+OWN_SPARES ?= $(SPARE_CLUSTERS_$(VARIANT))
 own_reset_domains = python3 scripts/own/reset_domains.py $(OWN_NETLIST) $(OWN_LIBERTY) \
-    --list $(OWN_BUILD)/reset_domains.txt
+    --list $(OWN_BUILD)/reset_domains.txt $(if $(OWN_SPARES),--spares $(OWN_SPARES))
 
 own_supply_labels = python3 scripts/own/supply_labels.py $(OWN_GDS)
 
@@ -118,6 +125,12 @@ own-bad:
 	        grep -hE "^FAIL " $(OWN_BUILD)/bad/$$name.log | sed "s/^/$$name: /"; \
 	    fi; \
 	}; \
+	expect_fail_on() { \
+	    reason=$$1; shift; expect_fail "$$@"; \
+	    if ! grep -qF -- "$$reason" $(OWN_BUILD)/bad/$$1.log; then \
+	        echo "own-bad: $$1 did not fail on '$$reason', see $(OWN_BUILD)/bad/$$1.log" >&2; status=1; \
+	    fi; \
+	}; \
 	expect_fail utilization env OWN_DB=$(OWN_CASES)/utilization_bad.def OWN_LEFS="$(OWN_LEFS)" \
 	    $(OWN_OPENROAD) scripts/own/utilization.tcl; \
 	expect_fail utilization-high env OWN_DB=$(OWN_CASES)/utilization_high.def OWN_LEFS="$(OWN_LEFS)" \
@@ -134,6 +147,18 @@ own-bad:
 	expect_fail four-state python3 scripts/own/four_state.py $(OWN_BUILD)/bad/four_state \
 	    $(OWN_CASES)/photinia_bad.v --netlist-only; \
 	expect_fail reset-domains python3 scripts/own/reset_domains.py $(OWN_CASES)/reset_domains_bad.v $(OWN_LIBERTY); \
+	expect_fail_on "reach sg13g2_tielo eco_00_tielo, for example eco_00_dff" reset-domains-spares \
+	    python3 scripts/own/reset_domains.py $(OWN_CASES)/spares/reset_domains_bad.v $(OWN_LIBERTY) \
+	    --spares $(OWN_CASES)/spares/clusters.txt; \
+	expect_fail_on "FAIL 1 registers are not scan flops, such as eco_00_dff" floorplan-spares \
+	    $(ORFS) run WORK_HOME=$(OWN_BUILD)/bad/flow RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=floorplan_spares CHECK_DB=$(abspath $(OWN_CASES))/spares/floorplan_bad.def \
+	    CHECK_MACROS="RM_IHPSG13_1P_512x64_c2_bm_bist {0 0}" CHECK_SPARES=$(abspath $(OWN_CASES))/spares/clusters.txt; \
+	expect_fail_on "  eco_00_dff/CLK" setup-spares \
+	    $(ORFS) run WORK_HOME=$(OWN_BUILD)/bad/flow RUN_SCRIPT=$(PROJECT)/flow/ci_checks.tcl \
+	    RUN_LOG_NAME_STEM=setup_spares PHOTINIA_ODB=$(abspath $(OWN_CASES))/spares/setup_bad.def \
+	    SDC_FILE=$(abspath $(OWN_CASES))/spares/setup.sdc PHOTINIA_SETUP_REPORT=$(OWN_BUILD)/bad/setup_spares.txt \
+	    PHOTINIA_SPARES=$(abspath $(OWN_CASES))/spares/clusters.txt; \
 	expect_fail supply-labels-ring python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_ring.gds; \
 	expect_fail supply-labels-unlabelled python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_unlabelled.gds; \
 	for case in lef_moved lef_layer lib_arc spef_corner sdc_object; do \

@@ -215,14 +215,109 @@ if {$high_wires} {
     pass "signal layers up to $top_layer"
 }
 
-# scan: every register a scan flop, three chains from scan_in to scan_out
+# Spare clusters of the build's list (CHECK_SPARES, none in the base): each
+# cell named after its cluster, of its master, with every input on the net
+# of the cluster's tie. Returns the flip-flops of the whole clusters.
+proc spare_flops {block list} {
+    set cells {
+        nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+        inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1
+        xor2 sg13g2_xor2_1 buf4 sg13g2_buf_4 dff sg13g2_dfrbp_1 tielo sg13g2_tielo
+    }
+    set clusters {}
+    if {$list ne ""} {
+        if {[catch {open $list} file]} {
+            fail "spare list: $file"
+            return {}
+        }
+        foreach line [split [read $file] \n] {
+            if {[regexp {^\s*(#|$)} $line]} {
+                continue
+            }
+            if {![regexp {^(spare_\d+)\s+[0-9.]+\s+[0-9.]+$} $line -> cluster] || $cluster in $clusters} {
+                fail "spare list $list: cannot read '$line'"
+                continue
+            }
+            lappend clusters $cluster
+        }
+        close $file
+        if {![llength $clusters]} {
+            fail "spare list $list names no cluster"
+        }
+    }
+
+    set faults {}
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(spare_\d+)_(\w+)$} $name -> cluster cell] || $cluster ni $clusters || ![dict exists $cells $cell]} {
+            lappend faults "$name is in no listed cluster"
+        } elseif {$master ne [dict get $cells $cell]} {
+            lappend faults "$name is a $master, not a [dict get $cells $cell]"
+        } else {
+            dict set found $name $inst
+        }
+    }
+
+    set flops {}
+    foreach cluster $clusters {
+        set low NULL
+        if {[dict exists $found ${cluster}_tielo]} {
+            set low [[dict get $found ${cluster}_tielo] findITerm L_LO]
+            set low [expr {$low eq "NULL" ? "NULL" : [$low getNet]}]
+            if {$low eq "NULL"} {
+                lappend faults "${cluster}_tielo drives no net"
+            }
+        }
+        set whole [expr {$low ne "NULL"}]
+        foreach cell [dict keys $cells] {
+            if {![dict exists $found ${cluster}_$cell]} {
+                if {[$block findInst ${cluster}_$cell] eq "NULL"} {
+                    lappend faults "${cluster}_$cell is missing"
+                }
+                set whole 0
+                continue
+            }
+            foreach iterm [[dict get $found ${cluster}_$cell] getITerms] {
+                if {$low ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne $low} {
+                    lappend faults "${cluster}_$cell/[[$iterm getMTerm] getName] is not on [$low getName]"
+                    set whole 0
+                }
+            }
+        }
+        if {$whole} {
+            lappend flops [dict get $found ${cluster}_dff]
+        }
+    }
+
+    if {[llength $faults]} {
+        fail "[llength $faults] spare cell faults against [expr {$list eq {} ? {no spare list} : $list}]:\
+            [join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? {; ...} : {}}]"
+    } elseif {[llength $clusters]} {
+        pass "[llength $clusters] spare clusters of [dict size $cells] cells as listed in $list"
+    } else {
+        pass "no spare cells, none expected"
+    }
+    return $flops
+}
+
+# scan: every register a scan flop but the spares, three chains from scan_in to scan_out
+set spares [spare_flops $block [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]]
+set spare_names [dict create]
+foreach flop $spares {
+    dict set spare_names [$flop getName] 1
+}
 set scan 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
         incr scan
-    } elseif {[string match sg13g2_df* $master]} {
+    } elseif {[string match sg13g2_df* $master] && ![dict exists $spare_names [$inst getName]]} {
         lappend plain [$inst getName]
     }
 }
@@ -231,7 +326,7 @@ if {$scan == 0} {
 } elseif {[llength $plain]} {
     fail "[llength $plain] registers are not scan flops, such as [lindex $plain 0]"
 } else {
-    pass "$scan scan flops"
+    pass "$scan scan flops[expr {[llength $spares] ? ", [llength $spares] spare flip-flops apart" : ""}]"
 }
 # Follow a net through buffers to the next scan data pin or to the pad.
 proc next_in_chain {net pad} {

@@ -1,6 +1,6 @@
 # Reset domains: in the core_clk domain only the chip reset reaches an asynchronous pin
 #
-#   python3 scripts/own/reset_domains.py NETLIST LIBERTY... [--list FILE]
+#   python3 scripts/own/reset_domains.py NETLIST LIBERTY... [--list FILE] [--spares CLUSTERS]
 
 import argparse
 import re
@@ -28,6 +28,13 @@ SYNCHRONIZER_STAGE = re.compile(r"\.(meta|stable)(\$\S*)?$")
 EXCEPTED = ("core.capture.sample_fifo.", "core.capture.running_sync.", "core.test_control.rx_fifo_reset.")
 CONSTANT = re.compile(r"^\d*'[bdh][0-9a-fA-FxXzZ]+$|^[01]$")
 EXAMPLES = 5
+
+# Each spare cluster of the build's list holds these cells, named after it,
+# with every input on the net of its own tie
+SPARE_CELLS = {"nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1",
+               "nor2_1": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
+               "mux2": "sg13g2_mux2_1", "a21oi": "sg13g2_a21oi_1", "xor2": "sg13g2_xor2_1",
+               "buf4": "sg13g2_buf_4", "dff": "sg13g2_dfrbp_1", "tielo": "sg13g2_tielo"}
 
 
 class CannotRun(Exception):
@@ -209,22 +216,93 @@ def allowed(source, design=None, memo=None, depth=0):
     return True
 
 
+def spare_clusters(path):
+    """The cluster names of a spare list: lines 'spare_NN X Y', with comments."""
+    clusters = []
+    for line in Path(path).read_text().splitlines():
+        if re.match(r"^\s*(#|$)", line):
+            continue
+        match = re.match(r"^(spare_\d+)\s+[0-9.]+\s+[0-9.]+$", line)
+        if not match or match.group(1) in clusters:
+            raise CannotRun(f"spare list {path}: cannot read '{line}'")
+        clusters.append(match.group(1))
+    if not clusters:
+        raise CannotRun(f"spare list {path} names no cluster")
+    return clusters
+
+
+def spares(design, clusters):
+    """The flip-flops of the whole spare clusters, and every fault of the spare cells."""
+    faults = []
+    found = {}
+    for name, (cell, _) in design.netlist.instances.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.match(r"^(spare_\d+)_(\w+)$", name)
+        if not match or match.group(1) not in clusters or match.group(2) not in SPARE_CELLS:
+            faults.append(f"{name} is in no listed cluster")
+        elif cell != SPARE_CELLS[match.group(2)]:
+            faults.append(f"{name} is a {cell}, not a {SPARE_CELLS[match.group(2)]}")
+        else:
+            found[name] = cell
+
+    flops = []
+    for cluster in clusters:
+        tie = f"{cluster}_tielo"
+        low = design.pin_net(tie, "L_LO") if tie in found else None
+        whole = low is not None
+        if tie in found and low is None:
+            faults.append(f"{tie} drives no net")
+        for cell in SPARE_CELLS:
+            name = f"{cluster}_{cell}"
+            if name not in found:
+                if name not in design.netlist.instances:
+                    faults.append(f"{name} is missing")
+                whole = False
+                continue
+            model = design.cells.get(found[name])
+            if model is None:
+                raise CannotRun(f"no Liberty for the spare cell {found[name]}")
+            for pin, direction in model.direction.items():
+                if direction == "input" and low is not None and design.pin_net(name, pin) != low:
+                    faults.append(f"{name} pin {pin} is on {design.pin_net(name, pin) or 'no net'}, not on {low}")
+                    whole = False
+        if whole:
+            flops.append(f"{cluster}_dff")
+    return flops, faults
+
+
 def module_of(name):
     parts = name.split(".")
     return ".".join(parts[:2]) if len(parts) > 1 else "(no hierarchy)"
 
 
-def check(netlist_path, liberty_paths, listing):
+def check(netlist_path, liberty_paths, listing, spare_list=None):
     design = Design(netlist_path, liberty_paths)
     if design.unknown:
         print("note: cells without Liberty, taken as macros: "
               + ", ".join(f"{cell} ({count})" for cell, count in sorted(design.unknown.items())))
 
+    # spare clusters, their flip-flops held in reset with a tied clock
+    clusters = spare_clusters(spare_list) if spare_list else []
+    spare_flops, spare_faults = spares(design, clusters)
+    if clusters:
+        print(f"spares: {len(spare_flops)} of the {len(clusters)} clusters in {spare_list} whole, "
+              f"{len(spare_flops) * len(SPARE_CELLS)} cells, their {len(spare_flops)} flip-flops listed apart "
+              f"and not judged")
+    else:
+        print("spares: none expected")
+    for fault in spare_faults[:EXAMPLES]:
+        print(f"  spare fault: {fault}")
+    if len(spare_faults) > EXAMPLES:
+        print(f"  and {len(spare_faults) - EXAMPLES} more spare faults")
+    spare_flops = set(spare_flops)
+
     # registers by clock
     by_clock = defaultdict(list)
     for name, (cell, _) in design.netlist.instances.items():
         model = design.cells.get(cell)
-        if model is None or model.kind != "register":
+        if model is None or model.kind != "register" or name in spare_flops:
             continue
         clocks = {design.clock(design.pin_net(name, pin)) for pin in model.clock_pins}
         by_clock[clocks.pop() if len(clocks) == 1 else "several clocks"].append(name)
@@ -292,17 +370,24 @@ def check(netlist_path, liberty_paths, listing):
                     out.write(f"{name} {pin} {' '.join(source.replace(' ', ':', 1) for source in wrong)}\n")
         print(f"every failing register is listed in {listing}")
 
+    spare_note = f", and {len(spare_faults)} spare cell faults" if spare_faults else ""
     if untraced:
         print(f"FAIL reset-domains: {sum(len(names) for _, names in untraced)} registers with no clock traced "
-              f"to {', '.join(CLOCKS)}" + (f", and {len(failing)} {JUDGED} registers on other resets" if failing else ""))
+              f"to {', '.join(CLOCKS)}" + (f", and {len(failing)} {JUDGED} registers on other resets" if failing else "")
+              + spare_note)
         return 1
     if failing:
         print(f"FAIL reset-domains: {len(failing)} of {len(judged)} {JUDGED} registers can be cleared or set "
-              f"by other than rst_n, test_mode and {CORE_RESET.rstrip('.')}")
+              f"by other than rst_n, test_mode and {CORE_RESET.rstrip('.')}" + spare_note)
+        return 1
+    if spare_faults:
+        print(f"FAIL reset-domains: {len(spare_faults)} spare cell faults against "
+              f"{spare_list or 'no spare list'}, such as {spare_faults[0]}")
         return 1
     print(f"PASS reset-domains: all {len(judged)} {JUDGED} registers cleared or set only by rst_n, test_mode, "
           f"{CORE_RESET.rstrip('.')} and reset synchronizers on those"
-          + (f", but for the {len(excepted)} of the ADC FIFO" if excepted else ""))
+          + (f", but for the {len(excepted)} of the ADC FIFO" if excepted else "")
+          + (f"; {len(spare_flops)} spare flip-flops apart" if spare_flops else ""))
     return 0
 
 
@@ -311,9 +396,10 @@ if __name__ == "__main__":
     parser.add_argument("netlist")
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--list")
+    parser.add_argument("--spares", help="the build's spare cluster list; without it no spare cell may exist")
     arguments = parser.parse_args()
     try:
-        status = check(arguments.netlist, arguments.liberty, arguments.list)
+        status = check(arguments.netlist, arguments.liberty, arguments.list, arguments.spares)
     except (CannotRun, ValueError, OSError, KeyError, AttributeError) as error:
         print(f"FAIL reset-domains: cannot run: {error}")
         status = 1

@@ -1,0 +1,133 @@
+"""Spare cell clusters of photinia-compact: places on a square grid over the rows.
+
+    openroad -python -exit scripts/spare_clusters.py FLOORPLAN.odb OUTPUT.txt [PLACED.odb]
+
+Grid points that fall on a macro or its halo move to the nearest row area
+outside it, or are dropped where the rows around them are already within
+reach of their neighbours. With a placed database the largest distance from
+a logic cell to the nearest cluster is printed and must stay within reach.
+"""
+
+import math
+import sys
+
+import odb
+
+PITCH = 170.0
+HALO = 10.0
+REACH = 200.0
+CLUSTER_WIDTH = 40.0
+
+
+def fail(message):
+    print(f"FAIL spare clusters: {message}")
+    sys.exit(1)
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        fail(f"{path} holds no design")
+    return chip.getBlock()
+
+
+def box_um(box, dbu, grow=0.0):
+    return (box.xMin() / dbu - grow, box.yMin() / dbu - grow, box.xMax() / dbu + grow, box.yMax() / dbu + grow)
+
+
+def inside(x, y, box):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def manhattan_to_nearest(x, y, points):
+    return min(abs(x - px) + abs(y - py) for px, py in points)
+
+
+if len(sys.argv) not in (3, 4):
+    fail("usage: spare_clusters.py FLOORPLAN.odb OUTPUT.txt [PLACED.odb]")
+block = load(sys.argv[1])
+dbu = block.getDbUnitsPerMicron()
+core = box_um(block.getCoreArea(), dbu)
+macros = [box_um(inst.getBBox(), dbu, HALO) for inst in block.getInsts() if inst.getMaster().isBlock()]
+if not macros:
+    fail(f"{sys.argv[1]} has no placed macro")
+rows = [box_um(row.getBBox(), dbu) for row in block.getRows()]
+if not rows:
+    fail(f"{sys.argv[1]} has no rows")
+
+# grid over the core, a whole number of pitches each way
+columns = max(1, round((core[2] - core[0]) / PITCH))
+lines = max(1, round((core[3] - core[1]) / PITCH))
+pitch_x = (core[2] - core[0]) / columns
+pitch_y = (core[3] - core[1]) / lines
+grid = [(core[0] + (i + 0.5) * pitch_x, core[1] + (j + 0.5) * pitch_y) for j in range(lines) for i in range(columns)]
+
+# A cluster needs a stretch of row clear of macros and halos.
+def clear(x, y):
+    if not (core[0] + CLUSTER_WIDTH / 2 <= x <= core[2] - CLUSTER_WIDTH / 2):
+        return False
+    for box in macros:
+        if box[0] - CLUSTER_WIDTH / 2 <= x <= box[2] + CLUSTER_WIDTH / 2 and box[1] - 5.0 <= y <= box[3] + 5.0:
+            return False
+    return any(row[0] <= x - CLUSTER_WIDTH / 2 and x + CLUSTER_WIDTH / 2 <= row[2] and row[1] <= y <= row[3]
+               for row in rows)
+
+# Row samples stand for where logic can go.
+samples = []
+step = 10.0
+for row in rows[::3]:
+    x = row[0] + step / 2
+    while x < row[2]:
+        samples.append((x, (row[1] + row[3]) / 2))
+        x += step
+
+clusters = [point for point in grid if clear(*point)]
+blocked = [point for point in grid if not clear(*point)]
+
+# A blocked point moves to the nearest clear place when row samples that
+# it would have served are out of reach of the clusters kept so far.
+for x, y in blocked:
+    served = [s for s in samples if abs(s[0] - x) <= pitch_x / 2 and abs(s[1] - y) <= pitch_y / 2]
+    if not served or (clusters and max(manhattan_to_nearest(sx, sy, clusters) for sx, sy in served) <= REACH * 0.9):
+        continue
+    best = None
+    for radius in range(5, int(PITCH), 5):
+        for angle in range(0, 360, 15):
+            cx = x + radius * math.cos(math.radians(angle))
+            cy = y + radius * math.sin(math.radians(angle))
+            if clear(cx, cy) and (best is None or radius < best[0]):
+                best = (radius, cx, cy)
+        if best:
+            break
+    if best is None:
+        fail(f"no clear place near blocked grid point {x:.1f} {y:.1f}")
+    clusters.append((best[1], best[2]))
+
+worst_rows = max(manhattan_to_nearest(sx, sy, clusters) for sx, sy in samples)
+print(f"grid {columns} x {lines} at {pitch_x:.1f} x {pitch_y:.1f} um, {len(clusters)} clusters, "
+      f"row samples within {worst_rows:.1f} um (Manhattan) of a cluster")
+
+worst_logic = None
+if len(sys.argv) == 4:
+    placed = load(sys.argv[3])
+    pdbu = placed.getDbUnitsPerMicron()
+    worst_logic = 0.0
+    for inst in placed.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE" or inst.getName().startswith("spare_"):
+            continue
+        box = box_um(inst.getBBox(), pdbu)
+        distance = manhattan_to_nearest((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, clusters)
+        worst_logic = max(worst_logic, distance)
+    print(f"logic cells of {sys.argv[3]} within {worst_logic:.1f} um (Manhattan) of a cluster")
+    if worst_logic > REACH:
+        fail(f"a logic cell lies {worst_logic:.1f} um from the nearest cluster, over {REACH} um")
+
+clusters.sort(key=lambda point: (round(point[1], 1), round(point[0], 1)))
+with open(sys.argv[2], "w") as output:
+    output.write("# Spare cell clusters of photinia-compact: centre x and y in um.\n")
+    output.write(f"# Generated by scripts/spare_clusters.py from the derivative's floorplan; pitch {PITCH:.0f} um.\n")
+    for number, (x, y) in enumerate(clusters):
+        output.write(f"spare_{number:02d} {x:.2f} {y:.2f}\n")
