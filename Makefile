@@ -73,13 +73,17 @@ route: constraints
 final: constraints
 	$(ORFS) finish
 
+# The derivative's spare clusters, which the checks list apart. The base
+# has none, so there any spare_ cell fails.
+SPARE_CLUSTERS_compact := $(PROJECT)/flow/spare_clusters_compact.txt
+
 # CI: through global placement, then the flow's own checks. A name in
 # the SDC that matches nothing shows as an STA warning in the check's log.
 ci-flow: constraints
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 	    PHOTINIA_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
-	    PHOTINIA_SETUP_REPORT=$(FLOW_WORK)/ci_check_setup.txt
+	    PHOTINIA_SETUP_REPORT=$(FLOW_WORK)/ci_check_setup.txt PHOTINIA_SPARES=$(SPARE_CLUSTERS_$(VARIANT))
 	@if grep -E "STA-0(349|35[0-9]|36[0-9]|47[0-9])" $(FLOW_LOGS)/ci_checks.log; then \
 	    echo "ci-flow: the SDC names objects that do not exist" >&2; exit 1; fi
 	@echo "ci-flow: passed"
@@ -91,7 +95,7 @@ CHECK_MACROS_compact := RM_IHPSG13_1P_2048x64_c2_bm_bist {2 2} RM_IHPSG13_2P_256
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(abspath $(CHECK_DB)) \
-	    CHECK_MACROS="$(CHECK_MACROS_$(VARIANT))"
+	    CHECK_MACROS="$(CHECK_MACROS_$(VARIANT))" CHECK_SPARES=$(SPARE_CLUSTERS_$(VARIANT))
 
 # cell counts and slack by mode at the slow and fast corners, on the
 # placed design or on REPORT_DB; propagated clocks once the tree is built
@@ -140,7 +144,8 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_place.odb || status=1; exit $$status
 else
 signoff:
 	mkdir -p $(BUILD)
@@ -153,6 +158,19 @@ signoff:
 	done; \
 	exit $$status
 endif
+
+# The kit's whole DRC deck, extra rules included, from a stand-alone
+# configuration for each build that includes only the locked limits; never
+# with --release, which leaves the extra rules out. DRC_RESULTS names another
+# run's results folder.
+DRC_CONFIG_base := signoff/photinia_drc.toml
+DRC_CONFIG_compact := signoff/photinia_compact_drc.toml
+DRC_RESULTS ?= $(FLOW_RESULTS)
+DRC_OUT ?= $(VARIANT_BUILD)/drc-extra
+.PHONY: drc-extra
+drc-extra:
+	signoff run $(DRC_CONFIG_$(VARIANT)) --only drc -j $(THREADS) -D results=$(abspath $(DRC_RESULTS)) \
+	    --out $(DRC_OUT)
 
 clean:
 	rm -rf $(FLOW_WORK) $(if $(filter compact,$(VARIANT)),$(CONSTRAINTS))
@@ -192,7 +210,9 @@ handoff-read:
 # CI: the model's self-test, the unit benches, sign-off's checks of the
 # sources, then the flow through global placement with its own checks and
 # sign-off's early checks. The floorplan and scan check needs legal cells,
-# since its keep-out test fails on unlegalised global placement.
+# since its keep-out test fails on unlegalised global placement, so CI
+# legalizes the global placement as it stands. The placement stage's repair
+# took 17 of CI's 39 minutes; a whole sign-off run checks its 3_place.odb.
 UNIT_BENCHES := $(sort $(wildcard tests/unit/run_*.sh))
 
 .PHONY: ci unit
@@ -217,8 +237,9 @@ ci:
 	$(MAKE) ci-flow
 	signoff run signoff/photinia.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(THREADS) \
 	    --out $(BUILD)/signoff-early
-	$(MAKE) place
-	$(MAKE) check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=ci_legalize \
+	    PHOTINIA_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb PHOTINIA_LEGAL_ODB=$(FLOW_WORK)/ci_legal.odb
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_WORK)/ci_legal.odb
 	signoff run signoff/photinia_compact.toml --only lock,design,bench -j $(THREADS) \
 	    --out $(BUILD)/signoff-ci-compact
 	@pid=$$(cat $(BUILD)/ci-flow-compact.pid); while kill -0 $$pid 2>/dev/null; do sleep 10; done; \

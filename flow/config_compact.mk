@@ -16,3 +16,20 @@ export DIE_AREA = 0 0 2560 2560
 export CORE_AREA = 360 360 2200 2200
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place_compact.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_compact.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/id_revision.tcl
+
+# placement: scan chains, then the ID revision ties and the spare clusters
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_compact.tcl
+export PHOTINIA_SPARE_CLUSTERS = $(FLOW_DIR)/spare_clusters_compact.txt
+
+# Decap after global routing, at least four times the peak window's
+# switched capacitance (doc/floorplan.rst); each cell's capacitance in fF
+# simulated at 1.08 V by scripts/decap_capacitance.py --simulate. The hot
+# units' gaps are filled first.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export PHOTINIA_DECAP_TARGET_PF = 1140
+export PHOTINIA_DECAP_CELLS = sg13g2_decap_8 35.4 sg13g2_decap_4 17.8
+export PHOTINIA_DECAP_RESERVE = 4
+export PHOTINIA_DECAP_HOT = core.moments.* core.autocorrelation.* core.lane_slot* core.oscillator.* \
+                            core.mixer.* core.decimator.* core.compensation.* core.framer.* core.capture.* \
+                            clkbuf_0_* clkbuf_1_*
