@@ -280,9 +280,11 @@ D3    The 1024x64's read data at 7.70 ns with the derate     high     The 1024x6
       leaves about 0.07 ns before clock skew, so a trial                                                        tree, in ``runs/compact_first.rst``
       with ideal clocks would pass a design that fails
       after the tree.
-D4    Decap in every free site before routing leaves the     medium   No decap fill. Rows are filled after the  the derivative's DRC, antenna and timing
-      post-route ECO no room, and the kit's decap cells               ECO as in release 1.0.                    in its sign-off run
-      break M1.b next to routed Metal1.
+D4    Decap in every free site before routing leaves the     medium   Release 1.1: no decap. From release 1.2   the derivative's DRC (main and extra
+      post-route ECO no room, and the kit's decap cells               the derivative's decap goes in after      rules), antenna and timing in run H;
+      break M1.b next to routed Metal1.                               global routing, before detailed routing,  the ECO's legalizer displacement in its
+                                                                      fixed, with 4 free sites kept at each     route log
+                                                                      end of every gap for the ECO.
 D5    Making the buffer organisation a parameter of 1.0's    high     1.0's module files, constraints and       a clean ``make signoff`` whose base build
       modules changes its netlist, so plain ``make                    scripts stay byte for byte. The           equals run E's netlist and DEF and whose
       signoff`` fails the record check, and the derivative            derivative has its own modules, file      derivative build gives SIGNOFF PASS
@@ -315,3 +317,37 @@ The unit bench of the derivative's BIST found that its compare treats an unknown
 because an unknown mismatch is not taken as a failure. This matters in simulation only, where a model
 that drives X could hide a fault, and the unit bench drives a wrong constant instead. The same compare
 is in release 1.0's ``mbist``. It is listed here and not changed.
+
+Tapeout readiness review
+------------------------
+
+The plan to take ``photinia-compact`` to masks (its own ID, spare cells, decap and the kit's whole DRC
+deck) was reviewed before it was built, with these findings:
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Failing case                                           Severity Fix                                       Covered by
+===== ====================================================== ======== ========================================= ==========================================
+E1    The extra DRC rules run from a configuration that      high     ``signoff/photinia_drc.toml`` and         ``make drc-extra`` on run H's GDS and on
+      includes the build's own would pass with the note               ``signoff/photinia_compact_drc.toml``     release 1.0's GDS: the report lists the
+      "the kit's extra rules were not run", since sign-off            include only the locked limits and set    extra deck's rules and has no "not run"
+      never runs them in a ``--release`` of over 10,000               no ``extra_rules``. ``make drc-extra``    note; the derivative has no marker
+      cells and an including file cannot turn them back on.           runs them with ``--only drc``, never
+                                                                      ``--release``, in its own folder.
+E2    A spare flip-flop with its clock tied fails the        medium   Spares are made after stitching under     ``make own-bad`` (a tied-clock flop
+      reset-domain check, CI's setup check, the floorplan             the prefix ``spare_``. The checks read    outside the prefix fails each changed
+      check or the scan check, and 50 clusters over the               the cluster list, check every cluster's   check); ``make ci`` and the own checks
+      rows give a pitch of about 212 um, over the 200 um              cells, masters and tied inputs, and       of run H passing with 86 clusters; the
+      rule.                                                           still fail on any other unclocked         spare distance figure in
+                                                                      register. 86 clusters on a 170 um grid.   ``doc/floorplan.rst``
+E3    The BIST simulation of the final netlist stops unless  medium   The simulation takes the build's ID as    ``make own-bist VARIANT=compact`` on run
+      ID reads 0x52535001, so with the derivative's ID the            it takes the fail id. The shared          H's netlist, and failing with
+      BIST deliverable is lost, and the register file's               register file keeps 0x52535001 as its     ``OWN_BIST_ID=52535001``; the unit
+      unit bench expects 0x52535001 too.                              default, which the derivative's core      benches unchanged
+                                                                      overrides.
+E4    The release run compares the derivative with its       medium   A first whole run with ``--record`` and   the release record giving each run's
+      recorded figures within 2%, and the spares alone add            the extra-rule DRC beside it, the         start and end
+      about 12,000 um2, so a recording run comes first; and           touched own checks tried early on the
+      the runs do not fit one session with room for a rerun.          placed files; the release run early in
+                                                                      a session of its own, with CI and the
+                                                                      release GDS's extra-rule DRC beside it.
+===== ====================================================== ======== ========================================= ==========================================

@@ -25,6 +25,8 @@ Reset domains           ``reset_domains.py``          ``own-reset-domains``     
                                                                                 reset alone
 Supply labels           ``supply_labels.py``          ``own-supply-labels``     one label of its supply on every supply pad's
                                                                                 bond pad, and none elsewhere
+Spare reach             ``scripts/spare_reach.py``    ``own-spare-reach``       the derivative only: every logic cell within
+                                                                                200 um (Manhattan) of a spare of each type
 Hand-off views          ``handoff_read.py``,          ``handoff-read``          every view readable, complete and consistent
                         ``handoff_sdc.tcl``                                     with the netlist, no negative slack
 ======================= ============================= ========================= =============================================
@@ -515,6 +517,11 @@ Cells                               Master             Note
 The spare flip-flop has no clock, so three checks would fail on it: the reset domain check (no clock
 traced), ``make check-floorplan`` (every register a scan flop) and CI's ``check_setup`` after global
 placement (unclocked register pins). Each takes the build's cluster list and sets the spares apart.
+
+``make own-spare-reach VARIANT=compact`` (part of the derivative's own checks) measures, on the routed
+database, the Manhattan distance between cell centres from every logic cell to the nearest spare of
+each type, and fails above 200 um. It was seen to fail with ``--reach 150`` on a placed database whose
+largest distance was 171.2 um.
 The Makefile gives the derivative's list to ``scripts/own/reset_domains.py --spares`` (``OWN_SPARES``),
 to ``scripts/check_floorplan.tcl`` (``CHECK_SPARES``) and to ``flow/ci_checks.tcl``
 (``PHOTINIA_SPARES``), and gives the base none.

@@ -34,7 +34,7 @@ OWN_LIBERTY := $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 own_spef = $(if $(filter placement,$(OWN_PARASITICS)),placement,$(OWN_PARASITICS)/$(1).spef)
 
 .PHONY: own-checks own-bad own-utilization own-supply-current own-clock-trunk own-clock-insertion \
-        own-scan own-bist own-four-state own-reset-domains own-supply-labels
+        own-scan own-bist own-four-state own-reset-domains own-supply-labels own-spare-reach
 
 # each check as one shell command, for its own target and for own-checks
 own_utilization = OWN_DB=$(OWN_ODB) OWN_LEFS="$(OWN_LEFS)" $(OWN_OPENROAD) scripts/own/utilization.tcl
@@ -72,8 +72,12 @@ own_reset_domains = python3 scripts/own/reset_domains.py $(OWN_NETLIST) $(OWN_LI
 
 own_supply_labels = python3 scripts/own/supply_labels.py $(OWN_GDS)
 
+# the derivative's spares: distance from every logic cell to the nearest of each type
+own_spare_reach = openroad -python -exit scripts/spare_reach.py $(OWN_ODB)
+OWN_EXTRA_compact := spare_reach
+
 OWN_ALL := utilization supply_current clock_trunk clock_insertion scan bist four_state reset_domains \
-           supply_labels
+           supply_labels $(OWN_EXTRA_$(VARIANT))
 
 own-utilization:
 	$(own_utilization)
@@ -102,6 +106,9 @@ own-reset-domains:
 
 own-supply-labels:
 	$(own_supply_labels)
+
+own-spare-reach:
+	$(own_spare_reach)
 
 # every check in turn, each log kept, and the verdicts together at the end
 own-checks:

@@ -1,6 +1,9 @@
 # Standard-cell area of a routed design by class, with macros, core and die
 #
-#   AREA_DB=6_final.odb openroad -exit -no_init scripts/area_by_class.tcl
+#   AREA_DB=6_final.odb [AREA_LIBERTY=typ.lib] openroad -exit -no_init scripts/area_by_class.tcl
+#
+# With a Liberty file, the leakage of the spares and the decap is printed
+# too, since the flow's netlist leaves the decap out of the power figure.
 
 read_db $::env(AREA_DB)
 set block [ord::get_db_block]
@@ -25,10 +28,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-set classes {logic registers clock_tree hold_and_repair_buffers sram_input_buffers ties antenna_diodes taps fill}
+set classes {logic registers clock_tree hold_and_repair_buffers sram_input_buffers ties antenna_diodes spares decap taps fill}
 foreach class $classes {
     set area($class) 0.0
     set count($class) 0
+    set masters_of_class($class) [dict create]
 }
 set macro_area 0.0
 set macros 0
@@ -45,8 +49,12 @@ foreach inst [$block getInsts] {
     if {![$master isCore]} {
         continue
     }
-    if {[regexp {^sg13g2_(fill|decap)} $cell]} {
+    if {[string match sg13g2_fill* $cell]} {
         set class fill
+    } elseif {[string match sg13g2_decap* $cell]} {
+        set class decap
+    } elseif {[string match spare_* $name]} {
+        set class spares
     } elseif {[$master getType] eq "CORE_WELLTAP" || [string match *tap* $cell]} {
         set class taps
     } elseif {[string match sg13g2_antennanp* $cell]} {
@@ -66,6 +74,7 @@ foreach inst [$block getInsts] {
     }
     set area($class) [expr {$area($class) + $size}]
     incr count($class)
+    dict incr masters_of_class($class) $cell
 }
 
 set core [$block getCoreArea]
@@ -74,7 +83,7 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set cells 0.0
 foreach class $classes {
     puts [format "%-26s %7d %12.0f um2" $class $count($class) $area($class)]
-    if {$class ni {fill taps}} {
+    if {$class ni {fill taps decap}} {
         set cells [expr {$cells + $area($class)}]
     }
 }
@@ -83,3 +92,24 @@ puts [format "%-26s %7s %12.0f um2" "standard cells" "" $cells]
 puts [format "%-26s %7s %12.0f um2 (%.1f x %.1f um)" core "" $core_area [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
 puts [format "%-26s %7s %12.0f um2 (%.1f um square)" die "" [expr {[$die dx] * [$die dy] / $dbu / $dbu}] [expr {[$die dx] / $dbu}]]
 puts [format "%-26s %7s %11.1f%%" utilization "" [expr {100.0 * ($cells + $macro_area) / $core_area}]]
+
+# leakage of spares and decap from the Liberty's cell_leakage_power
+if {[info exists ::env(AREA_LIBERTY)]} {
+    set liberty [open $::env(AREA_LIBERTY)]
+    set text [read $liberty]
+    close $liberty
+    if {![regexp {leakage_power_unit\s*:\s*"1pW"} $text]} {
+        error "$::env(AREA_LIBERTY): leakage unit is not 1pW"
+    }
+    foreach class {spares decap} {
+        set leakage 0.0
+        dict for {cell number} $masters_of_class($class) {
+            set pattern [string map [list CELL $cell] {cell \(CELL\) \{[^\}]*?cell_leakage_power : ([0-9.]+);}]
+            if {![regexp $pattern $text -> value]} {
+                error "no cell_leakage_power for $cell in $::env(AREA_LIBERTY)"
+            }
+            set leakage [expr {$leakage + $number * $value}]
+        }
+        puts [format "%-26s %7d %12.2f uW leakage" $class $count($class) [expr {$leakage / 1e6}]]
+    }
+}
