@@ -22,6 +22,7 @@ foreach {name capacitance} $::env(PHOTINIA_DECAP_CELLS) {
     lappend decaps [list $master [expr {[$master getWidth] / [[[lindex [$block getRows] 0] getSite] getWidth]}] $capacitance]
 }
 set decaps [lsort -integer -decreasing -index 1 $decaps]
+set ::photinia_decaps $decaps
 
 # units that switch the most current, and the clock tree's first two levels
 proc hot {name} {
@@ -79,7 +80,7 @@ foreach row [$block getRows] {
 proc plan_for {limit} {
     set plan {}
     set used 0
-    foreach decap $::decaps {
+    foreach decap $::photinia_decaps {
         set width [lindex $decap 1]
         while {$used + $width <= $limit} {
             lappend plan $decap
@@ -115,10 +116,11 @@ proc limits_for {gaps fraction} {
     return $limits
 }
 
-set count 0
-set placed_area 0.0
+set ::photinia_decap_count 0
+set ::photinia_decap_area 0.0
 proc fill_gap {row start sites plan} {
-    upvar #0 count count block block placed_area placed_area dbu dbu
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set site_width [[$row getSite] getWidth]
     set used 0
     foreach decap $plan {
@@ -128,13 +130,13 @@ proc fill_gap {row start sites plan} {
     set y [lindex [$row getOrigin] 1]
     foreach decap $plan {
         lassign $decap master width capacitance
-        set inst [odb::dbInst_create $block $master decap_$count]
+        set inst [odb::dbInst_create $block $master decap_$::photinia_decap_count]
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         incr x [expr {$width * $site_width}]
-        incr count
-        set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        incr ::photinia_decap_count
+        set ::photinia_decap_area [expr {$::photinia_decap_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     }
 }
 
@@ -194,7 +196,8 @@ foreach gap $gaps {
     incr free_sites [lindex $gap 2]
 }
 puts [format "decap: %d cells, %.1f pF (%.1f pF next to the hot units), %.0f um2; target %.1f pF" \
-    $count [expr {$placed_ff / 1000.0}] [expr {$hot_ff / 1000.0}] $placed_area [expr {$target_ff / 1000.0}]]
+    $::photinia_decap_count [expr {$placed_ff / 1000.0}] [expr {$hot_ff / 1000.0}] $::photinia_decap_area \
+    [expr {$target_ff / 1000.0}]]
 puts [format "decap: %d gaps of %d usable sites, rest filled to %.1f%%, %d sites kept free at each gap's ends" \
     [llength $gaps] $free_sites [expr {100.0 * $fraction}] $reserve]
 if {$placed_ff < $target_ff} {
