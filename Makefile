@@ -228,7 +228,7 @@ unit:
 # The derivative's flow runs beside the base's checks, on 4 threads.
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) ci-flow VARIANT=compact THREADS=4 > $(BUILD)/ci-flow-compact.log 2>&1 & echo $$! > $(BUILD)/ci-flow-compact.pid
+	$(MAKE) ci-compact VARIANT=compact THREADS=4 > $(BUILD)/ci-flow-compact.log 2>&1 & echo $$! > $(BUILD)/ci-flow-compact.pid
 	python3 model/test_model.py
 	$(MAKE) unit
 	$(MAKE) own-bad
@@ -243,7 +243,19 @@ ci:
 	signoff run signoff/photinia_compact.toml --only lock,design,bench -j $(THREADS) \
 	    --out $(BUILD)/signoff-ci-compact
 	@pid=$$(cat $(BUILD)/ci-flow-compact.pid); while kill -0 $$pid 2>/dev/null; do sleep 10; done; \
-	tail -n 5 $(BUILD)/ci-flow-compact.log; grep -q "^ci-flow: passed" $(BUILD)/ci-flow-compact.log
+	tail -n 5 $(BUILD)/ci-flow-compact.log; grep -q "^ci-compact: passed" $(BUILD)/ci-flow-compact.log
+
+# The derivative's part of CI: its flow through global placement with the
+# same checks as the base's, spares included
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(THREADS) \
+	    --out $(VARIANT_BUILD)/signoff-early
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ci_legalize.tcl RUN_LOG_NAME_STEM=ci_legalize \
+	    PHOTINIA_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb PHOTINIA_LEGAL_ODB=$(FLOW_WORK)/ci_legal.odb
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_WORK)/ci_legal.odb
+	@echo "ci-compact: passed"
 
 include flow/own_checks.mk
 

@@ -3,7 +3,7 @@
 #   AREA_DB=6_final.odb [AREA_LIBERTY=typ.lib] openroad -exit -no_init scripts/area_by_class.tcl
 #
 # With a Liberty file, the leakage of the spares and the decap is printed
-# too, since the flow's netlist leaves the decap out of the power figure.
+# too. Sign-off's power figure already holds it, since it reads the database.
 
 read_db $::env(AREA_DB)
 set block [ord::get_db_block]
