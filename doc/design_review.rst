@@ -351,3 +351,67 @@ E4    The release run compares the derivative with its       medium   A first wh
                                                                       a session of its own, with CI and the
                                                                       release GDS's extra-rule DRC beside it.
 ===== ====================================================== ======== ========================================= ==========================================
+
+The change as built (the ID ties, spare clusters, decap, own checks, stand-alone DRC and the CI change)
+was then reviewed by working cases through it, some by hand and some in scratch runs on run H's placed
+and globally routed databases and on run G's. Nothing of high severity was found:
+
+===== ====================================================== ======== ========================================= ==========================================
+Case  Failing case                                           Severity Fix                                       Covered by
+===== ====================================================== ======== ========================================= ==========================================
+R1    CI checked the floorplan and ran sign-off's early      medium   ``make ci-compact`` runs the early        ``make ci`` at 1c2f036: the derivative's
+      checks on the base alone, so the derivative's spares            checks and the floorplan check on the     log ends "ci-compact: passed"
+      met the floorplan check only in its small bad cases.            derivative's legalized placement.
+R2    A spare flip-flop used after masks is a plain          medium   Open. A scan flop (SE and SD tied) as     not covered
+      ``sg13g2_dfrbp_1``, so it cannot join a scan chain,             the spare, and a "used" column in the
+      and the own checks take any spare input off its tie             cluster list, would need a new run.
+      net as a fault, with no way to declare a spare used.
+R3    A spare flip-flop's clock cannot come from the         medium   Open. The recipe for a metal fix (a leaf  not covered
+      nearest tree leaf within the fanout limit of 8: 521             with a free slot, or the cluster's BUF4
+      of 747 leaves in run H's tree already drive 8 sinks,            as a new leaf) is to be written with the
+      and a leaf with room is a median 74 um away.                    first such fix.
+R4    The spare checks look at inputs only, so a spare       low      Open: the checks could require open       not covered
+      whose output drives logic while still tied passes.              outputs for every spare not listed used.
+R5    The decap is sized at the typical corner (35.4 fF a    low      Kept at typical, where the peak window's  ``flow/decap.tcl``'s figure in run H's
+      ``sg13g2_decap_8``). At slow and 125 C a cell gives             switched capacitance is measured: 4.0     route log; the slow figure in
+      33.8 fF, so the 1,140 pF is 1,088 pF there, 3.8                 times at typical, 3.8 times at slow.      ``doc/floorplan.rst``
+      times the switched capacitance.
+R6    The hot units are matched by instance name, and the    low      Open. Gaps by a density map of each hot   not covered
+      flattened netlist names its registers and few gates,            unit, or by each instance's power in the
+      so the first 340 pF sit next to the hot units'                  last run, would follow the current more
+      registers rather than their logic.                              closely.
+R7    A commit message said that the power figure leaves     low      Corrected: sign-off's power reads the     run H's ``power/instances.tsv``
+      the decap out; sign-off's power reads the database,             database. ``doc/floorplan.rst`` lists
+      which holds it. ``doc/floorplan.rst`` had no                    the clusters and the decap derivation.
+      clusters or decap derivation.
+R8    The ECO has no fallback if a cell finds no room next   low      Open. A replay of run G's ECO (407        not covered by a forced failure
+      to fixed decap: its legalizer would stop the stage.             resizes, 59 new cells) with and without
+                                                                      decap moved cells at most 17.6 um in
+                                                                      both.
+R9    22 of the 86 clusters have fewer than 50 logic cells   low      Open. Clusters could be dropped by the    ``make own-spare-reach VARIANT=compact``
+      within 100 um, five none, and cluster cells move up             placed density and fixed after their      (every type within 200 um)
+      to 51.8 um from their centre in later legalizations.            first legalization.
+R10   A metal fix cannot add an antenna diode, and a 100 to  low      Open. One antenna diode a cluster, or     not covered
+      200 um route to a spare gate can pass the cumulative            jumpers in the fix, would cover it.
+      antenna ratio.
+R11   About 91,400 um2 of thin gate oxide in decap sits at   low      Open. The kit gives no oxide breakdown    not covered
+      full supply for the part's life; a breakdown shorts             figure for this area.
+      the supplies.
+R12   The base core leaves the register file's new           low      Kept: connecting it changed the base's    the base's netlist and DEF byte compare
+      ``id_revision`` input open (lint only), and                     netlist. The declaration merge keeps the  of the release run
+      ``cfg_regs.v`` merged two register declarations to              synthesis source lines of release 1.0.
+      keep its later lines where they were.
+R13   The metal-revision procedure was not written down,     low      ``doc/floorplan.rst`` gives the steps     ``scripts/id_revision_report.py`` on run
+      and after a swap the RTL ties and the bench's                   and the shapes of each bit from the       H's routed DEF
+      expected ID must change with it.                                routed DEF.
+===== ====================================================== ======== ========================================= ==========================================
+
+Cases that came out right in the review's scratch runs: all eight ID ties kept, fixed and in pairs,
+each bit with one load within 20 um; all 1,032 spare cells with supplies joined and no spare clock on
+anything but its tie after the tree; the spares' tie nets, although of fanout 22, not reported since
+they are constant; sign-off's early checks on the derivative's placement clean; decap never nearer
+than 4 sites to a logic cell; the stand-alone DRC on release 1.0's GDS running 863 rules, the extra
+ones included, with no "not run" note; and an upsizing of every cell in a 50 x 50 um window of the
+moment calculator with 40 buffers legalizing with at most 26.9 um of movement with decap against 25.9
+without. The metal-only swap of a revision bit and the density of Metal1 with decap were reasoned
+through and not run.

@@ -306,3 +306,113 @@ the routed chip (``make own-clock-trunk``).
 ``runs/compact_layout.png`` is the routed derivative as OpenROAD drew it, and
 ``runs/compact_congestion.png`` the global router's congestion map after the tree
 (``runs/compact_first.rst``).
+
+Tapeout additions of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three things are added to ``photinia-compact`` for masks, all in its own flow files: ties for the ID's
+metal revision, spare cells for metal-only fixes, and decap. Release 1.0 has none of them.
+
+**ID revision ties.** The ID register's bits 3:0 are the metal revision (``doc/interface.rst``). Each
+bit is driven by a tie cell of its own, ``core.id_revision_bitN``, and a tie of the other value,
+``core.id_revision_bitN_other``, sits in the next site to its right with its output open.
+``flow/id_revision.tcl`` sets dont_touch on all eight and on the four revision nets before the
+floorplan stage, so that tie repair and dead-logic removal leave them alone, and ``flow/place_compact.tcl``
+places the four pairs side by side in one row near the ID read logic after global placement, fixed.
+In run H they lie in the row at y = 1455.30 um, from x = 1803.36 um in steps of 1.92 um, in the order
+bit 0 (tie-high), its tie-low, bit 1 (tie-low), its tie-high, and so on to bit 3's tie-high at 1816.80 um.
+
+A metal-only revision of one bit cuts the bit's net from the driver's output pin and joins it to the
+output pin of the tie beside it, on Metal1, Via1 and Metal2 within about 2 um, with no change below
+Metal1. ``scripts/id_revision_report.py`` lists, from the routed DEF, each bit's ties and the wires and
+vias of its net at the pair, which are the shapes such a change touches. The RTL's tie instances and the
+build's expected ID (``tb/photinia_build_compact.sv``) must be changed with it, or the bench and
+sign-off's equivalence will fail.
+
+**Spare cells.** ``flow/place_compact.tcl`` also makes one spare cluster at each line of
+``flow/spare_clusters_compact.txt``, after scan stitching. ``scripts/spare_clusters.py`` wrote that
+list from the floorplan: a grid of 11 x 11 points at 167.3 x 167.0 um over the core, of which the
+points that fall on a macro or its halo are dropped, or moved to the nearest clear row where the rows
+around them would otherwise be more than 180 um (Manhattan) from a cluster. That leaves 86 clusters.
+Each cluster has two NAND2, two NOR2, two inverters, a MUX2, an A21OI, an XOR2, a BUF4 and a reset
+flip-flop, with every input tied to the cluster's own tie-low and the outputs open. The flip-flop is
+held in reset with its clock and data low. It is not dont_touch, since that would stop the tree
+builder, while all other spare cells and their tie nets are. The own checks list the spares apart
+(``doc/own_checks.rst``).
+
+======================== ============================================================================
+Clusters                 Centre y and x (um)
+======================== ============================================================================
+``spare_00`` to ``05``   y = 446.4: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_06`` to ``11``   y = 613.4: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_12`` to ``17``   y = 780.4: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_18`` to ``23``   y = 947.4: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_24`` to ``26``   y = 1005.4: x = 960.9, 1128.2, 1462.7
+``spare_27`` to ``37``   y = 1114.4: x = 443.6, 610.9, 778.1, 945.4, 1112.7, 1279.9, 1447.2, 1614.4,
+                         1781.7, 1949.0, 2116.2
+``spare_38`` to ``48``   y = 1281.4: x = 443.6, 610.9, 778.1, 945.4, 1112.7, 1279.9, 1447.2, 1614.4,
+                         1781.7, 1949.0, 2116.2
+``spare_49`` to ``54``   y = 1448.4: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_55`` to ``59``   y = 1452.8: x = 947.9, 1115.2, 1282.4, 1449.7, 1616.9
+``spare_60`` to ``61``   y = 1557.5: x = 1097.1, 1431.7
+``spare_62`` to ``67``   y = 1615.4: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_68`` to ``73``   y = 1782.4: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_74`` to ``79``   y = 1949.5: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+``spare_80`` to ``85``   y = 2116.5: x = 443.6, 610.9, 778.1, 1781.7, 1949.0, 2116.2
+======================== ============================================================================
+
+These are the centres of ``flow/spare_clusters_compact.txt``; each cluster's cells are legalized round
+its centre. On run H's routed database the largest
+Manhattan distance from a logic cell to the nearest spare of each type is given in the table below
+(``make own-spare-reach VARIANT=compact``).
+
+============ ============ ============ ============ ============ ============ ============ ============
+NAND2        NOR2         Inverter     MUX2         A21OI        XOR2         BUF4         Flip-flop
+============ ============ ============ ============ ============ ============ ============ ============
+173.3 um     169.6 um     174.9 um     171.2 um     173.0 um     170.8 um     176.2 um     177.7 um
+============ ============ ============ ============ ============ ============ ============ ============
+
+The spares take 13,419 um2 (1,032 cells), 1.6% of the standard-cell area, and leak 0.17 uW at typical.
+
+**Decap.** Placed after global routing and before detailed routing, the kit's decap is clean of M1.b,
+since the router sees its Metal1 and keeps away. ``scripts/decap_capacitance.py`` takes each cell's
+capacitance from the kit's device sizes. A ``sg13g2_decap_8`` holds an nMOS of 0.84 x 1 um and a pMOS
+of 2 x 1 um, each in two fingers, which the low-voltage models' oxide (2.24 and 1.97 nm) gives as 48.0
+fF. An AC simulation of the kit's netlist of the cell measures 35.5 fF at 1.2 V and 35.4 fF at 1.08 V
+at the typical corner, less than the oxide figure because poly depletion and the depth of the
+inversion charge add series capacitance. We size with 35.4 fF (17.8 fF for ``sg13g2_decap_4``). The
+peak window switches 49.24 mW / (1.2 V)^2 / 120 MHz = 285 pF a cycle (run G, typical), so the target
+is 4 x 285 = 1,140 pF. At the slow corner and 125 C a cell gives 33.8 fF, so the same cells hold
+about 1,088 pF there, 3.8 times.
+
+``flow/decap.tcl`` (the derivative's hook after global routing) first fills the row gaps next to the
+moment calculator, autocorrelation, lane, receiver and the clock tree's first two levels, matched by
+instance name, then spreads the rest evenly over all other gaps with the smallest fill fraction that
+reaches the target. Every gap keeps 4 free sites (1.92 um) at each end next to its cells, for the
+post-route ECO's resizing and buffers, and the decap is fixed so that the ECO's legalizer works round
+it. In run H it placed 34,351 cells, 1,140.1 pF, 412,798 um2, 340.5 pF of it next to the hot units,
+and filled the other gaps to 28.6%. The ECO then resized 393 cells and added 51 (19 buffers, 14 hold
+buffers, 18 antenna diodes); the cells that existed before it moved at most 30.0 um (next to bank 1's
+SRAM pin edge), and the legalizer's largest move, 274.9 um, was one of the new cells. The decap leaks
+25.5 uW at typical, which sign-off's power figure holds, since it reads the database.
+
+The ID revision ties and their nets at each pair in run H's routed DEF
+(``python3 scripts/id_revision_report.py 6_final.def``), in um:
+
+=== ===== ==================================== ======================================================================
+Bit Value Ties (driver, other) at y = 1455.30   Shapes of the bit's net at the pair
+=== ===== ==================================== ======================================================================
+0   1     x = 1803.36, 1805.28                 wire Metal2 (1799.52 1456.56)-(1799.52 1456.98)
+                                               wire Metal3 (1799.52 1456.56)-(1804.80 1456.56)
+                                               via Via1_YY (1799.52 1456.98); via Via2_YX (1799.52 1456.56)
+                                               via Via1_YY (1804.80 1456.56); via Via2_YX (1804.80 1456.56)
+1   0     x = 1807.20, 1809.12                 wire Metal2 (1808.64 1457.40)-(1808.64 1458.24)
+                                               wire Metal3 (1789.44 1457.40)-(1808.64 1457.40)
+                                               via Via1_XY (1808.64 1458.24); via Via2_YX (1808.64 1457.40)
+2   0     x = 1811.04, 1812.96                 wire Metal3 (1812.48 1457.40)-(1819.20 1457.40)
+                                               wire Metal2 (1812.48 1457.40)-(1812.48 1458.24)
+                                               via Via1_XY (1819.20 1457.40); via Via2_YX (1819.20 1457.40)
+                                               via Via2_YX (1812.48 1457.40); via Via1_XY (1812.48 1458.24)
+3   0     x = 1814.88, 1816.80                 wire Metal3 (1801.44 1458.24)-(1816.32 1458.24)
+                                               via Via1_XY (1816.32 1458.24); via Via2_YX (1816.32 1458.24)
+=== ===== ==================================== ======================================================================

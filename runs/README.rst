@@ -32,6 +32,7 @@ compact trial, 2576 um die      clock tree   +0.105 (place)   0        n/a      
 compact, 2560 um, 0b80f15       sign-off     +0.740           0        +0.041    0                0 (deck)   0.814 mm2, 56.0%        ``compact_first.rst``
 run G, release 1.1, base        sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``release_1_1.rst``
 run G, release 1.1, compact     sign-off     +0.740           0        +0.041    0                0 (deck)   0.814 mm2, 56.0%        ``release_1_1.rst``
+run H, compact, tapeout cells   sign-off     +0.489           0        +0.080    0                1 short    0.822 mm2, 56.3%        ``compact_tapeout_first.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
 Run E is the release run of Release 1.0: SIGNOFF PASS under the release bars, every own check passed
