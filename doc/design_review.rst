@@ -404,6 +404,15 @@ R12   The base core leaves the register file's new           low      Kept: conn
 R13   The metal-revision procedure was not written down,     low      ``doc/floorplan.rst`` gives the steps     ``scripts/id_revision_report.py`` on run
       and after a swap the RTL ties and the bench's                   and the shapes of each bit from the       H's routed DEF
       expected ID must change with it.                                routed DEF.
+R14   Run H's sign-off: five spare tie nets, each one tie-   high     A tie-low for each spare cell, beside it  sign-off's parasitics check on run I
+      low for 21 inputs over three rows, read in two parts            (flow/place_compact.tcl). A test
+      by the extraction, each at a point where four wire              extraction of run H's routed database
+      segments meet; LVS found them whole.                            with only the 86 tie nets routed gave the
+                                                                      same five nets in two parts.
+R15   Run H's sign-off: one Metal5 short of a signal net     high     flow/route_repair.tcl after the ECO: the  sign-off's routing and LVS checks on run
+      against the SRAM grid's VSS at a macro's top edge,              nets of the router's leftover violations  I; the stage replayed on run H's routed
+      left by the router over 60 iterations.                          and their neighbours get a new global     database (runs/release_1_2.rst)
+                                                                      route and are routed again.
 ===== ====================================================== ======== ========================================= ==========================================
 
 Cases that came out right in the review's scratch runs: all eight ID ties kept, fixed and in pairs,

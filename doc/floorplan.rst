@@ -335,10 +335,19 @@ list from the floorplan: a grid of 11 x 11 points at 167.3 x 167.0 um over the c
 points that fall on a macro or its halo are dropped, or moved to the nearest clear row where the rows
 around them would otherwise be more than 180 um (Manhattan) from a cluster. That leaves 86 clusters.
 Each cluster has two NAND2, two NOR2, two inverters, a MUX2, an A21OI, an XOR2, a BUF4 and a reset
-flip-flop, with every input tied to the cluster's own tie-low and the outputs open. The flip-flop is
-held in reset with its clock and data low. It is not dont_touch, since that would stop the tree
-builder, while all other spare cells and their tie nets are. The own checks list the spares apart
+flip-flop, each followed in its row by a tie-low of its own (``spare_NN_CELL_tie``) that drives all
+its inputs on one net (``spare_NN_CELL_low``), and the outputs open. The flip-flop is held in reset
+with its clock and data low. It is not dont_touch, since that would stop the tree builder, while all
+other spare cells, their ties and their tie nets are. The own checks list the spares apart
 (``doc/own_checks.rst``).
+
+Run H had one tie-low for each cluster, driving all 21 inputs over three rows. The router joined five
+of those 86 nets at a point where four wire segments meet, and sign-off's extraction read each of
+these five nets in two parts ("no or partial parasitics"), while LVS found them whole. A test
+extraction of run H's routed database with every other wire removed gave the same five nets in two
+parts each, and all five, against 4 of the other 81, have such a point. A tie for each cell keeps
+every spare net to at most three pins beside one cell; it also lets a metal-only change free one
+spare by cutting one short net, without touching the others. It adds 860 tie cells.
 
 ======================== ============================================================================
 Clusters                 Centre y and x (um)

@@ -33,3 +33,8 @@ export PHOTINIA_DECAP_RESERVE = 4
 export PHOTINIA_DECAP_HOT = core.moments.* core.autocorrelation.* core.lane_slot* core.oscillator.* \
                             core.mixer.* core.decimator.* core.compensation.* core.framer.* core.capture.* \
                             clkbuf_0_* clkbuf_1_*
+
+# after detailed routing: release 1.0's ECO, then the nets of the router's
+# leftover violations routed again (flow/route_repair.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_compact.tcl
+export PHOTINIA_ROUTE_REPAIR_ROUNDS = 2

@@ -154,7 +154,7 @@ own-bad:
 	expect_fail four-state python3 scripts/own/four_state.py $(OWN_BUILD)/bad/four_state \
 	    $(OWN_CASES)/photinia_bad.v --netlist-only; \
 	expect_fail reset-domains python3 scripts/own/reset_domains.py $(OWN_CASES)/reset_domains_bad.v $(OWN_LIBERTY); \
-	expect_fail_on "reach sg13g2_tielo eco_00_tielo, for example eco_00_dff" reset-domains-spares \
+	expect_fail_on "reach sg13g2_tielo eco_00_dff_tie, for example eco_00_dff" reset-domains-spares \
 	    python3 scripts/own/reset_domains.py $(OWN_CASES)/spares/reset_domains_bad.v $(OWN_LIBERTY) \
 	    --spares $(OWN_CASES)/spares/clusters.txt; \
 	expect_fail_on "FAIL 1 registers are not scan flops, such as eco_00_dff" floorplan-spares \

@@ -92,8 +92,14 @@ foreach tie $ties {
 
 # Spare cells
 #
-# One cluster at each place of the committed list. The cells' inputs are
-# tied low and their outputs left open. The flip-flop is held in reset with
+# One cluster at each place of the committed list. Each cell's inputs are
+# tied low by a tie cell of its own, placed beside it, and its outputs are
+# left open. Ties of their own keep each spare's net to at most three pins
+# beside one cell: with one tie for the whole cluster (21 pins on three
+# rows), the router joined five of 86 such nets at a point where four wire
+# segments meet, and the extractor then read each of those nets in two
+# parts. They also let a metal change free one spare by cutting one short
+# net, without touching the others. The flip-flop is held in reset with
 # its clock and data low, so it joins no clock tree and no scan chain; it is
 # not dont_touch, since that stops the tree builder. Everything else is kept
 # from repair and resizing.
@@ -115,25 +121,27 @@ foreach line [split [read $clusters] "\n"] {
     if {![regexp {^(spare_\d+)\s+([0-9.]+)\s+([0-9.]+)$} $line -> cluster centre_x centre_y]} {
         error "spare cluster list: cannot read '$line'"
     }
-    set low [odb::dbNet_create $block ${cluster}_low]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${cluster}_tielo]
-    [$tie findITerm L_LO] connect $low
-    set made [dict create tielo $tie]
+    set made [dict create]
     dict for {name master} $cluster_cells {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${cluster}_$name]
+        set low [odb::dbNet_create $block ${cluster}_${name}_low]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${cluster}_${name}_tie]
+        [$tie findITerm L_LO] connect $low
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm connect $low
             }
         }
         dict set made $name $inst
+        dict set made ${name}_tie $tie
+        lappend kept_nets $low
     }
 
-    # three rows around the centre, the tie at the end of the middle one
+    # three rows around the centre, each cell followed by its tie
     set y [expr {round($centre_y * $dbu) - $row_height}]
-    foreach names [list [lindex $cluster_rows 0] [concat [lindex $cluster_rows 1] tielo] [lindex $cluster_rows 2]] {
+    foreach names $cluster_rows {
         set x [expr {round(($centre_x - 8.0) * $dbu)}]
-        foreach name $names {
+        foreach name [concat {*}[lmap one $names {list $one ${one}_tie}]] {
             set inst [dict get $made $name]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
@@ -147,11 +155,10 @@ foreach line [split [read $clusters] "\n"] {
             lappend kept $inst
         }
     }
-    lappend kept_nets $low
     incr count
 }
 close $clusters
-puts "spare clusters: $count, [expr {$count * ([dict size $cluster_cells] + 1)}] cells"
+puts "spare clusters: $count, [expr {$count * 2 * [dict size $cluster_cells]}] cells with their ties"
 
 # global_connect passes over dont_touch cells, so the ties and spares get
 # their supplies first and are kept from repair after

@@ -217,12 +217,17 @@ if {$high_wires} {
 
 # Spare clusters of the build's list (CHECK_SPARES, none in the base): each
 # cell named after its cluster, of its master, with every input on the net
-# of the cluster's tie. Returns the flip-flops of the whole clusters.
+# of its own tie, named after it. Returns the flip-flops of the whole clusters.
 proc spare_flops {block list} {
-    set cells {
+    set spare_cells {
         nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
         inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1
-        xor2 sg13g2_xor2_1 buf4 sg13g2_buf_4 dff sg13g2_dfrbp_1 tielo sg13g2_tielo
+        xor2 sg13g2_xor2_1 buf4 sg13g2_buf_4 dff sg13g2_dfrbp_1
+    }
+    set cells [dict create]
+    dict for {cell master} $spare_cells {
+        dict set cells $cell $master
+        dict set cells ${cell}_tie sg13g2_tielo
     }
     set clusters {}
     if {$list ne ""} {
@@ -265,25 +270,28 @@ proc spare_flops {block list} {
 
     set flops {}
     foreach cluster $clusters {
-        set low NULL
-        if {[dict exists $found ${cluster}_tielo]} {
-            set low [[dict get $found ${cluster}_tielo] findITerm L_LO]
-            set low [expr {$low eq "NULL" ? "NULL" : [$low getNet]}]
-            if {$low eq "NULL"} {
-                lappend faults "${cluster}_tielo drives no net"
-            }
-        }
-        set whole [expr {$low ne "NULL"}]
+        set whole 1
         foreach cell [dict keys $cells] {
             if {![dict exists $found ${cluster}_$cell]} {
                 if {[$block findInst ${cluster}_$cell] eq "NULL"} {
                     lappend faults "${cluster}_$cell is missing"
                 }
                 set whole 0
+            }
+        }
+        dict for {cell master} $spare_cells {
+            if {![dict exists $found ${cluster}_$cell] || ![dict exists $found ${cluster}_${cell}_tie]} {
+                continue
+            }
+            set low [[dict get $found ${cluster}_${cell}_tie] findITerm L_LO]
+            set low [expr {$low eq "NULL" ? "NULL" : [$low getNet]}]
+            if {$low eq "NULL"} {
+                lappend faults "${cluster}_${cell}_tie drives no net"
+                set whole 0
                 continue
             }
             foreach iterm [[dict get $found ${cluster}_$cell] getITerms] {
-                if {$low ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne $low} {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
                     lappend faults "${cluster}_$cell/[[$iterm getMTerm] getName] is not on [$low getName]"
                     set whole 0
                 }

@@ -38,9 +38,9 @@ logic = []
 for inst in block.getInsts():
     master = inst.getMaster()
     name = inst.getName()
-    match = re.match(r"^spare_\d+_([a-z0-9]+?)(_\d)?$", name)
+    match = re.match(r"^spare_\d+_([a-z0-9]+?)(_\d)?(_tie)?$", name)
     if match:
-        if match.group(1) != "tielo":
+        if not match.group(3):
             spares[match.group(1)].append(centre(inst))
         continue
     if master.isBlock() or master.getType() != "CORE" or re.match(r"sg13g2_(fill|decap|antenna)", master.getName()):

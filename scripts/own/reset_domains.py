@@ -30,11 +30,12 @@ CONSTANT = re.compile(r"^\d*'[bdh][0-9a-fA-FxXzZ]+$|^[01]$")
 EXAMPLES = 5
 
 # Each spare cluster of the build's list holds these cells, named after it,
-# with every input on the net of its own tie
-SPARE_CELLS = {"nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1",
-               "nor2_1": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
-               "mux2": "sg13g2_mux2_1", "a21oi": "sg13g2_a21oi_1", "xor2": "sg13g2_xor2_1",
-               "buf4": "sg13g2_buf_4", "dff": "sg13g2_dfrbp_1", "tielo": "sg13g2_tielo"}
+# each with every input on the net of a tie of its own, named after the cell
+GATES = {"nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1",
+         "nor2_1": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
+         "mux2": "sg13g2_mux2_1", "a21oi": "sg13g2_a21oi_1", "xor2": "sg13g2_xor2_1",
+         "buf4": "sg13g2_buf_4", "dff": "sg13g2_dfrbp_1"}
+SPARE_CELLS = dict(GATES, **{f"{cell}_tie": "sg13g2_tielo" for cell in GATES})
 
 
 class CannotRun(Exception):
@@ -248,23 +249,27 @@ def spares(design, clusters):
 
     flops = []
     for cluster in clusters:
-        tie = f"{cluster}_tielo"
-        low = design.pin_net(tie, "L_LO") if tie in found else None
-        whole = low is not None
-        if tie in found and low is None:
-            faults.append(f"{tie} drives no net")
+        whole = True
         for cell in SPARE_CELLS:
             name = f"{cluster}_{cell}"
             if name not in found:
                 if name not in design.netlist.instances:
                     faults.append(f"{name} is missing")
                 whole = False
+        for cell in GATES:
+            name, tie = f"{cluster}_{cell}", f"{cluster}_{cell}_tie"
+            if name not in found or tie not in found:
+                continue
+            low = design.pin_net(tie, "L_LO")
+            if low is None:
+                faults.append(f"{tie} drives no net")
+                whole = False
                 continue
             model = design.cells.get(found[name])
             if model is None:
                 raise CannotRun(f"no Liberty for the spare cell {found[name]}")
             for pin, direction in model.direction.items():
-                if direction == "input" and low is not None and design.pin_net(name, pin) != low:
+                if direction == "input" and design.pin_net(name, pin) != low:
                     faults.append(f"{name} pin {pin} is on {design.pin_net(name, pin) or 'no net'}, not on {low}")
                     whole = False
         if whole:

@@ -24,11 +24,12 @@ CLUSTER = [
 
 
 def tied_cells(prefix, cells):
-    """The cells of one tied group: (name, master, {pin: net}), the tie first."""
-    low = f"{prefix}_low"
-    group = [(f"{prefix}_tielo", "sg13g2_tielo", {"L_LO": low})]
+    """The cells of one tied group: (name, master, {pin: net}), each cell followed by its own tie."""
+    group = []
     for cell, master, pins in cells:
+        low = f"{prefix}_{cell}_low"
         group.append((f"{prefix}_{cell}", master, {pin: low for pin in pins.split()}))
+        group.append((f"{prefix}_{cell}_tie", "sg13g2_tielo", {"L_LO": low}))
     return group
 
 
