@@ -410,9 +410,10 @@ R14   Run H's sign-off: five spare tie nets, each one tie-   high     A tie-low 
       segments meet; LVS found them whole.                            with only the 86 tie nets routed gave the
                                                                       same five nets in two parts.
 R15   Run H's sign-off: one Metal5 short of a signal net     high     flow/route_repair.tcl after the ECO: the  sign-off's routing and LVS checks on run
-      against the SRAM grid's VSS at a macro's top edge,              nets of the router's leftover violations  I; the stage replayed on run H's routed
-      left by the router over 60 iterations.                          and their neighbours get a new global     database (runs/release_1_2.rst)
-                                                                      route and are routed again.
+      against the SRAM grid's VSS at a macro's top edge,              named nets' guides grow by a routing      I; the stage replayed on run H's routed
+      left by the router over 60 iterations; its guide kept           cell, and they and their neighbours are   database (runs/compact_tapeout_first.rst)
+      it in the routing-cell row of the macro's edge and              routed again.
+      the grid's top strap.
 ===== ====================================================== ======== ========================================= ==========================================
 
 Cases that came out right in the review's scratch runs: all eight ID ties kept, fixed and in pairs,

@@ -3,13 +3,18 @@
 # Sourced at the end of the derivative's POST_DETAIL_ROUTE_TCL, after
 # eco.tcl. The router's last report (5_route_drc.rpt) names the nets of each
 # violation it could not clear. In run H the router ended with two Metal5
-# shorts of one signal net against the SRAM grid's VSS at a macro's edge,
-# unchanged over 60 iterations with every other wire in place. Here those
-# nets, and every signal net with a wire within a few microns of the
-# violation, lose their wires and get a new global route, and the router
-# routes them again among the others. At most PHOTINIA_ROUTE_REPAIR_ROUNDS
-# rounds; whatever is left stays in the report for sign-off to judge.
-# With no violation left this does nothing.
+# shorts of one signal net against the SRAM grid's VSS at a macro's top
+# edge, unchanged over 60 iterations. The net's global route ran on Metal5
+# in the row of routing cells (7.2 um) that holds the macro's edge and the
+# grid's top VSS strap, and came down on Metal4 in the same row, where only
+# the row's top 2.5 um is free on either layer; the router, which keeps to
+# its guides, crossed the strap. A new global route of the net gave the same
+# row. Here each named net's guides grow by one routing cell on every side
+# (two in a second round), the net and every signal net with a wire within
+# a few microns of the violation lose their wires, and the router routes
+# them again among the others. At most PHOTINIA_ROUTE_REPAIR_ROUNDS rounds;
+# whatever is left stays in the report for sign-off to judge. With no
+# violation left this does nothing.
 
 proc photinia_route_violations {report} {
     set found {}
@@ -75,6 +80,8 @@ proc photinia_wire_near {wire windows} {
 
 set photinia_rounds [expr {[info exists ::env(PHOTINIA_ROUTE_REPAIR_ROUNDS)] ? $::env(PHOTINIA_ROUTE_REPAIR_ROUNDS) : 2}]
 set photinia_window 5.0
+# the routing cell of the global route (the router reports GCELLGRID STEP 7200)
+set photinia_gcell 7200
 set photinia_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set photinia_block [ord::get_db_block]
 set photinia_dbu [$photinia_block getDbUnitsPerMicron]
@@ -111,17 +118,29 @@ for {set round 1} {$round <= $photinia_rounds} {incr round} {
         }
     }
     puts "route repair round $round: [llength $rerouted] nets routed again"
-    global_route -start_incremental
+    set grow [expr {$round * $photinia_gcell}]
+    set die [$photinia_block getDieArea]
     foreach net $rerouted {
         odb::dbWire_destroy [$net getWire]
-        # a net whose pins are touched gets a new global route
-        set iterm [lindex [$net getITerms] 0]
-        if {![$net isDoNotTouch] && $iterm ne "" && ![[$iterm getInst] isDoNotTouch]} {
-            $iterm disconnect
-            $iterm connect $net
+        if {![dict exists $names [$net getName]]} {
+            continue
+        }
+        # the named nets' guides, each one routing cell wider on every side
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [expr {max([$box xMin] - $grow, [$die xMin])}] [expr {max([$box yMin] - $grow, [$die yMin])}] \
+                [expr {min([$box xMax] + $grow, [$die xMax])}] [expr {min([$box yMax] + $grow, [$die yMax])}] \
+                [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1 term
+            set made [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+            $made setIsConnectedToTerm $term
         }
     }
-    global_route -end_incremental
     # the router writes its report afresh, empty when clean
     file delete -force $photinia_report
     detailed_route {*}$::all_args

@@ -80,8 +80,46 @@ release 1.1's 42.5 minutes went was measured in a run of 39 minutes: 17 of them 
 placement repair, run only to give the floorplan check legal cells. CI now legalizes global placement
 as it stands for that check, and ``make signoff`` checks ``3_place.odb``.
 
+Causes of the misses
+--------------------
+
+Both were traced on run H's files after the run.
+
+*Spare tie nets.* Each of the five nets is one ``sg13g2_tielo`` driving all 21 inputs of its cluster
+over three rows. In sign-off's slow-corner SPEF each net's resistor network falls into two parts: the
+tie with the upper rows, and the lower row's NAND2 and NOR2 pins with the flip-flop. Every pin has
+exactly one via in the routed wire, so no pin joins two wires. The five nets each have one point where
+four wire segments meet (in ``spare_03_low``, Metal2 at 1776.00, 447.72 um, where the wire to the
+upper rows leaves the lower row's Metal2 chain); of the other 81 tie nets, 4 have such a point. The
+same extraction as sign-off's (OpenRCX with the kit's rules and via resistances) on run H's routed
+database, with every other signal wire removed, gave the same five nets in two parts and the other 81
+whole, in 90 seconds. The extractor's wire ordering is not in the installed tools' source, so why
+four of the 81 crosses read whole is not known. The fix removes the pattern: a tie for each spare
+cell, placed beside it (commit a8759a2), so no tie net has more than three pins or leaves its cell.
+
+*Metal5 short.* ``net14017`` runs from a placement buffer below an SRAM (``place14018``, 1464.5,
+1050.8 um) to one ``sg13g2_o21ai_1`` above it (1465.0, 1489.3 um), 440 um round the macro: Metal5
+over the SRAM, Metal4 up its east side, and back west on Metal5 along the macro's top edge. There a
+Metal5 jog of 3.8 um at x = 1446.98 (and a patch at 1424.18) crosses the SRAM grid's VSS at y
+1435.12 to 1437.52 um. The router's report after the ECO's full reroute gives these two shorts, the
+same from its fifth iteration to its sixtieth. Its global route (the guides in the database) runs on
+Metal5 along the row of 7.2 um routing cells from 1432.8 to 1440.0 um, which holds the macro's edge
+(1437.29) and the grid's top VSS strap (1435.12 to 1437.52), and comes down on Metal4 in the same
+row; only the row's top 2.5 um is free on either layer, and the router keeps to its guides. Run G's
+placement had no such net. The fix is a scripted stage after the ECO, ``flow/route_repair.tcl``: it
+reads the router's last report, grows each named signal net's guides by one routing cell on every
+side (two in a second round), removes the wires of those nets and of every signal net with a wire
+within 5 um of a violation, and routes again, at most two rounds.
+
+Replayed on run H's routed database (``5_2_route.odb``, 5 threads): a first version, which gave the
+net a new global route instead, took up ``net14017`` and two neighbours and ended with two shorts of
+the same net against VSS on Metal4 and then one on Metal5, as the new global route used the same row.
+The version with grown guides took up the same three nets, and the router reported 110, 67, 67 and
+then 0 violations in its first four iterations (16:37 to 16:49 UTC). The antenna check after it found
+one net that the new route made, which the stage's antenna pass then takes up.
+
 Not done
 --------
 
-The three misses above are not fixed, and the layout picture of run H was not drawn. The release run
-has not been made.
+The layout picture of run H was not drawn. The release run has not been made from this commit; run I
+(``compact_tapeout_second.rst``) is the whole run with both fixes.
