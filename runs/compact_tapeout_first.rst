@@ -116,7 +116,9 @@ net a new global route instead, took up ``net14017`` and two neighbours and ende
 the same net against VSS on Metal4 and then one on Metal5, as the new global route used the same row.
 The version with grown guides took up the same three nets, and the router reported 110, 67, 67 and
 then 0 violations in its first four iterations (16:37 to 16:49 UTC). The antenna check after it found
-one net that the new route made, which the stage's antenna pass then takes up.
+one net that the new route made; the stage's antenna pass repaired it and routed again (28, 1, 6, then
+0 violations), the antenna check found none, and the second round read an empty report ("route
+repair: no violation left"). The stage took 1,494 s.
 
 Not done
 --------
