@@ -370,8 +370,9 @@ R3    A spare flip-flop's clock cannot come from the         medium   Open. The 
       nearest tree leaf within the fanout limit of 8: 521             with a free slot, or the cluster's BUF4
       of 747 leaves in run H's tree already drive 8 sinks,            as a new leaf) is to be written with the
       and a leaf with room is a median 74 um away.                    first such fix.
-R4    The spare checks look at inputs only, so a spare       low      Open: the checks could require open       not covered
-      whose output drives logic while still tied passes.              outputs for every spare not listed used.
+R4    The spare checks look at inputs only, so a spare whose low      Fixed: the reset-domain, floorplan and CI make own-bad: the three *-spare-used cases
+      output drives logic while still tied passes.                    setup checks also fail on a spare output  fail on "spare_01_nand2_0 ... drives"
+                                                                      that anything reads.
 R5    The decap is sized at the typical corner (35.4 fF a    low      Kept at typical, where the peak window's  ``flow/decap.tcl``'s figure in run H's
       ``sg13g2_decap_8``). At slow and 125 C a cell gives             switched capacitance is measured: 4.0     route log; the slow figure in
       33.8 fF, so the 1,140 pF is 1,088 pF there, 3.8                 times at typical, 3.8 times at slow.      ``doc/floorplan.rst``

@@ -365,6 +365,8 @@ Input in ``tests/cases/own/``                    Failure
                                                  pad table's supply pads and three one-flop scan chains
 ``spares/setup_bad.def``, ``spares/setup.sdc``   the same for CI's setup check, beside one register on
                                                  ``core_clk``
+``spares/*_used.*``                              the two clusters, one NAND2's output driving an inverter
+                                                 while its inputs are still tied, for each of the three
 ================================================ ============================================================
 
 ``reset_domains_good.v`` is the same small chip without those registers. Its ``core_clk`` registers are
@@ -376,7 +378,8 @@ passes.
 ``make_spare_cases.py`` writes ``spares/``: the list ``clusters.txt`` of two clusters, each bad case,
 and a good one without ``eco_00_dff`` on which the check passes. The floorplan and setup cases run
 through the flow's environment, as ``make check-floorplan`` and ``make ci-flow`` run them, and
-``make own-bad`` also requires each of the three to name ``eco_00_dff`` in its failure.
+``make own-bad`` also requires each of the three to name ``eco_00_dff`` in its failure, and each
+``*_used`` case to name the NAND2's output that drives the inverter.
 
 ``make_handoff_bad.py`` writes ``handoff_bad/``: the views of a small chip of ten signal ports and four
 supply pads in ``good/``, on which the hand-off check passes, each bad case as a copy of them with one
@@ -496,9 +499,9 @@ Spare cells
 
 The derivative carries spare cells for metal-only fixes. After global placement and scan stitching,
 ``flow/place_compact.tcl`` places one cluster at each line (``spare_NN X Y``) of
-``flow/spare_clusters_compact.txt``. A cluster holds twelve cells named after it, such as
-``spare_07_mux2``. Every input of every cell is tied to ``spare_NN_low``, the net of the cluster's own
-tie cell, and the outputs are left open:
+``flow/spare_clusters_compact.txt``. A cluster holds eleven cells named after it, such as
+``spare_07_mux2``, each with a tie cell of its own beside it (``spare_07_mux2_tie``). Every input of
+a cell is tied to the net of its tie (``spare_07_mux2_low``), and the outputs are left open:
 
 =================================== ================== =============================================
 Cells                               Master             Note
@@ -511,7 +514,7 @@ Cells                               Master             Note
 ``_xor2``                           ``sg13g2_xor2_1``
 ``_buf4``                           ``sg13g2_buf_4``
 ``_dff``                            ``sg13g2_dfrbp_1`` D, CLK and RESET_B tied, so held in reset
-``_tielo``                          ``sg13g2_tielo``   drives ``spare_NN_low``
+``_CELL_tie`` for each of them      ``sg13g2_tielo``   drives ``spare_NN_CELL_low``
 =================================== ================== =============================================
 
 The spare flip-flop has no clock, so three checks would fail on it: the reset domain check (no clock
@@ -527,9 +530,10 @@ to ``scripts/check_floorplan.tcl`` (``CHECK_SPARES``) and to ``flow/ci_checks.tc
 (``PHOTINIA_SPARES``), and gives the base none.
 
 A cell is a spare only if its name starts with ``spare_`` and its cluster is exactly as listed: every
-cluster of the list present, each with its twelve cells of the masters above, and every input pin on
-the net that the cluster's tie drives. Any other ``spare_`` cell, a missing cell, a wrong master or an
-input on another net fails the check, and that cluster's flip-flop is then judged like any other
+cluster of the list present, each with its 22 cells of the masters above, every input pin on the net
+that the cell's own tie drives, and every output on no net or on a net that nothing reads. Any other
+``spare_`` cell, a missing cell, a wrong master, an input on another net or an output that drives
+something fails the check, and that cluster's flip-flop is then judged like any other
 register. Without a list, as in the base, any ``spare_`` cell fails. A register outside the spares
 with a tied or untraced clock fails as before, even when it has the spares' form. The reset domain
 check leaves the whole clusters' flip-flops out of its registers, the floorplan check accepts them as

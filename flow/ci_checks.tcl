@@ -30,7 +30,8 @@ proc fail {message} {
 
 # Spare clusters of the build's list (PHOTINIA_SPARES, none in the base): each
 # cell named after its cluster, of its master, with every input on the net
-# of its own tie, named after it. Returns the flip-flops of the whole clusters.
+# of its own tie, named after it, and every output open. Returns the
+# flip-flops of the whole clusters.
 proc spare_flops {block list} {
     set spare_cells {
         nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
@@ -93,7 +94,17 @@ proc spare_flops {block list} {
             }
         }
         dict for {cell master} $spare_cells {
-            if {![dict exists $found ${cluster}_$cell] || ![dict exists $found ${cluster}_${cell}_tie]} {
+            if {![dict exists $found ${cluster}_$cell]} {
+                continue
+            }
+            foreach iterm [[dict get $found ${cluster}_$cell] getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend faults "${cluster}_$cell/[[$iterm getMTerm] getName] drives [$net getName]"
+                    set whole 0
+                }
+            }
+            if {![dict exists $found ${cluster}_${cell}_tie]} {
                 continue
             }
             set low [[dict get $found ${cluster}_${cell}_tie] findITerm L_LO]

@@ -157,6 +157,18 @@ own-bad:
 	expect_fail_on "reach sg13g2_tielo eco_00_dff_tie, for example eco_00_dff" reset-domains-spares \
 	    python3 scripts/own/reset_domains.py $(OWN_CASES)/spares/reset_domains_bad.v $(OWN_LIBERTY) \
 	    --spares $(OWN_CASES)/spares/clusters.txt; \
+	expect_fail_on "spare_01_nand2_0 pin Y drives spare_01_nand2_0_y" reset-domains-spare-used \
+	    python3 scripts/own/reset_domains.py $(OWN_CASES)/spares/reset_domains_used.v $(OWN_LIBERTY) \
+	    --spares $(OWN_CASES)/spares/clusters.txt; \
+	expect_fail_on "spare_01_nand2_0/Y drives spare_01_nand2_0_y" floorplan-spare-used \
+	    $(ORFS) run WORK_HOME=$(OWN_BUILD)/bad/flow RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=floorplan_spare_used CHECK_DB=$(abspath $(OWN_CASES))/spares/floorplan_used.def \
+	    CHECK_MACROS="RM_IHPSG13_1P_512x64_c2_bm_bist {0 0}" CHECK_SPARES=$(abspath $(OWN_CASES))/spares/clusters.txt; \
+	expect_fail_on "spare_01_nand2_0/Y drives spare_01_nand2_0_y" setup-spare-used \
+	    $(ORFS) run WORK_HOME=$(OWN_BUILD)/bad/flow RUN_SCRIPT=$(PROJECT)/flow/ci_checks.tcl \
+	    RUN_LOG_NAME_STEM=setup_spare_used PHOTINIA_ODB=$(abspath $(OWN_CASES))/spares/setup_used.def \
+	    SDC_FILE=$(abspath $(OWN_CASES))/spares/setup.sdc PHOTINIA_SETUP_REPORT=$(OWN_BUILD)/bad/setup_spare_used.txt \
+	    PHOTINIA_SPARES=$(abspath $(OWN_CASES))/spares/clusters.txt; \
 	expect_fail_on "FAIL 1 registers are not scan flops, such as eco_00_dff" floorplan-spares \
 	    $(ORFS) run WORK_HOME=$(OWN_BUILD)/bad/flow RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=floorplan_spares CHECK_DB=$(abspath $(OWN_CASES))/spares/floorplan_bad.def \

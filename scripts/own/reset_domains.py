@@ -30,7 +30,8 @@ CONSTANT = re.compile(r"^\d*'[bdh][0-9a-fA-FxXzZ]+$|^[01]$")
 EXAMPLES = 5
 
 # Each spare cluster of the build's list holds these cells, named after it,
-# each with every input on the net of a tie of its own, named after the cell
+# each with every input on the net of a tie of its own, named after the cell,
+# and every output open (on no net, or on a net that nothing reads)
 GATES = {"nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1",
          "nor2_1": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
          "mux2": "sg13g2_mux2_1", "a21oi": "sg13g2_a21oi_1", "xor2": "sg13g2_xor2_1",
@@ -247,6 +248,17 @@ def spares(design, clusters):
         else:
             found[name] = cell
 
+    # nets that something reads: an input pin, an assignment or a port
+    read = set()
+    for _, (cell, pins) in design.netlist.instances.items():
+        model = design.cells.get(cell)
+        for pin, expression in pins.items():
+            if model is None or not model.is_output(pin):
+                read.update(bits(expression))
+    for target, source in design.netlist.aliases:
+        read.update(bits(target))
+        read.update(bits(source))
+
     flops = []
     for cluster in clusters:
         whole = True
@@ -269,6 +281,12 @@ def spares(design, clusters):
             if model is None:
                 raise CannotRun(f"no Liberty for the spare cell {found[name]}")
             for pin, direction in model.direction.items():
+                expression = design.netlist.instances[name][1].get(pin)
+                if direction == "output" and expression:
+                    loads = [net for net in bits(expression) if net in read or design.is_port(net)]
+                    if loads:
+                        faults.append(f"{name} pin {pin} drives {loads[0]}")
+                        whole = False
                 if direction == "input" and design.pin_net(name, pin) != low:
                     faults.append(f"{name} pin {pin} is on {design.pin_net(name, pin) or 'no net'}, not on {low}")
                     whole = False

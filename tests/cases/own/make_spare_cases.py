@@ -33,8 +33,17 @@ def tied_cells(prefix, cells):
     return group
 
 
+USED = False
+
+
 def spares():
-    return [cell for cluster in CLUSTERS for cell in tied_cells(cluster, CLUSTER)]
+    cells = [cell for cluster in CLUSTERS for cell in tied_cells(cluster, CLUSTER)]
+    if USED:
+        # one spare NAND2 whose output drives logic while its inputs are still tied
+        cells = [(name, master, dict(pins, Y="spare_01_nand2_0_y") if name == "spare_01_nand2_0" else pins)
+                 for name, master, pins in cells]
+        cells.append(("core.spare_user", "sg13g2_inv_1", {"A": "spare_01_nand2_0_y"}))
+    return cells
 
 
 def stray():
@@ -169,4 +178,9 @@ for label, extra in (("good", []), ("bad", stray())):
         + reset_domains(extra))
     (FOLDER / f"floorplan_{label}.def").write_text(floorplan(extra))
     (FOLDER / f"setup_{label}.def").write_text(setup(extra))
+USED = True
+(FOLDER / "reset_domains_used.v").write_text(
+    "// reset_domains_good.v with two spare clusters, one spare's output driving an inverter\n" + reset_domains([]))
+(FOLDER / "floorplan_used.def").write_text(floorplan([]))
+(FOLDER / "setup_used.def").write_text(setup([]))
 (FOLDER / "setup.sdc").write_text("create_clock -name core_clk -period 8.333 [get_ports core_clk]\n")
