@@ -405,16 +405,19 @@ R12   The base core leaves the register file's new           low      Kept: conn
 R13   The metal-revision procedure was not written down,     low      ``doc/floorplan.rst`` gives the steps     ``scripts/id_revision_report.py`` on run
       and after a swap the RTL ties and the bench's                   and the shapes of each bit from the       H's routed DEF
       expected ID must change with it.                                routed DEF.
-R14   Run H's sign-off: five spare tie nets, each one tie-   high     A tie-low for each spare cell, beside it  sign-off's parasitics check on run I
-      low for 21 inputs over three rows, read in two parts            (flow/place_compact.tcl). A test
+R14   Run H's sign-off: five spare tie nets, each one tie-   high     A tie-low for each spare cell, beside it  sign-off's parasitics check on run I: 3 of
+      low for 21 inputs over three rows, read in two parts            (flow/place_compact.tcl). A test          3 passed
       by the extraction, each at a point where four wire              extraction of run H's routed database
       segments meet; LVS found them whole.                            with only the 86 tie nets routed gave the
                                                                       same five nets in two parts.
-R15   Run H's sign-off: one Metal5 short of a signal net     high     flow/route_repair.tcl after the ECO: the  sign-off's routing and LVS checks on run
-      against the SRAM grid's VSS at a macro's top edge,              named nets' guides grow by a routing      I; the stage replayed on run H's routed
-      left by the router over 60 iterations; its guide kept           cell, and they and their neighbours are   database (runs/compact_tapeout_first.rst)
-      it in the routing-cell row of the macro's edge and              routed again.
-      the grid's top strap.
+R15   Run H's sign-off: one Metal5 short of a signal net     high     flow/route_repair.tcl after the ECO: the  the stage replayed on run H's routed
+      against the SRAM grid's VSS at a macro's top edge,              named nets' guides grow by a routing      database: no violation left
+      left by the router over 60 iterations; its guide kept           cell, and they and their neighbours are   (runs/compact_tapeout_first.rst); run I's
+      it in the routing-cell row of the macro's edge and the          routed again.                             routing and LVS passed, with the stage
+      grid's top strap.                                                                                         idle
+R16   Run I's sign-off: setup -0.011 ns, hold -0.0006 ns and high     Open: a last ECO round on the routed      not covered
+      three long-wire buffers over 300 fF, from routes made           database, timed on its extraction, with
+      after the post-route ECO had timed the design.                  incremental routing of the touched nets.
 ===== ====================================================== ======== ========================================= ==========================================
 
 Cases that came out right in the review's scratch runs: all eight ID ties kept, fixed and in pairs,

@@ -371,17 +371,18 @@ Clusters                 Centre y and x (um)
 ======================== ============================================================================
 
 These are the centres of ``flow/spare_clusters_compact.txt``; each cluster's cells are legalized round
-its centre. On run H's routed database the largest
+its centre. On run I's routed database the largest
 Manhattan distance from a logic cell to the nearest spare of each type is given in the table below
 (``make own-spare-reach VARIANT=compact``).
 
 ============ ============ ============ ============ ============ ============ ============ ============
 NAND2        NOR2         Inverter     MUX2         A21OI        XOR2         BUF4         Flip-flop
 ============ ============ ============ ============ ============ ============ ============ ============
-173.3 um     169.6 um     174.9 um     171.2 um     173.0 um     170.8 um     176.2 um     177.7 um
+174.1 um     177.5 um     186.4 um     190.8 um     174.1 um     178.1 um     181.9 um     177.7 um
 ============ ============ ============ ============ ============ ============ ============ ============
 
-The spares take 13,419 um2 (1,032 cells), 1.6% of the standard-cell area, and leak 0.17 uW at typical.
+In run I the spares with their ties take 19,661 um2 (1,892 cells), 2.4% of the standard-cell area,
+and leak 0.22 uW at typical (run H, with one tie a cluster: 13,419 um2, 1,032 cells, 0.17 uW).
 
 **Decap.** Placed after global routing and before detailed routing, the kit's decap is clean of M1.b,
 since the router sees its Metal1 and keeps away. ``scripts/decap_capacitance.py`` takes each cell's

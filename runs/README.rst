@@ -33,6 +33,7 @@ compact, 2560 um, 0b80f15       sign-off     +0.740           0        +0.041   
 run G, release 1.1, base        sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``release_1_1.rst``
 run G, release 1.1, compact     sign-off     +0.740           0        +0.041    0                0 (deck)   0.814 mm2, 56.0%        ``release_1_1.rst``
 run H, compact, tapeout cells   sign-off     +0.489           0        +0.080    0                1 short    0.822 mm2, 56.3%        ``compact_tapeout_first.rst``
+run I, compact, tie each spare  sign-off     -0.011           -0.011   -0.001    0                0 (deck)   0.828 mm2, 56.4%        ``compact_tapeout_second.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
 Run E is the release run of Release 1.0: SIGNOFF PASS under the release bars, every own check passed
@@ -42,6 +43,11 @@ on its files, and its hand-off views read back clean. It rebuilt run C's chip un
 Run G is the release run of Release 1.1 (commit bd857e5): both builds at SIGNOFF PASS under the
 release bars from one ``make signoff``, with every own check passed on each build's files and the
 derivative's hand-off views read back clean. Its base rebuilt run E's chip.
+
+Run I is the derivative's second whole run for release 1.2 (commit f63068d): run H's two misses
+fixed, SIGNOFF FAIL on a setup miss of 11 ps, a hold miss of 0.6 ps and three pins over their
+capacitance, all from the last routes after the post-route ECO. ``compact_tapeout_layout.png`` is its
+routed chip.
 
 The compact rows are the derivative ``photinia-compact`` (one 2048x64 buffer SRAM a bank);
 ``compact_area.rst`` sets its areas, power and slack beside release 1.0's.

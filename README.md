@@ -29,15 +29,18 @@ database passed `make handoff-read VARIANT=compact` (11 of 11 checks). The recor
 release commit adds only this README, run records and documents to bd857e5. See "Closed and open".
 
 **Release 1.2 in progress (not released).** The derivative is being made ready for masks: its own ID
-(0x52535011, build 1, metal revision from tie cells), 86 spare clusters, 1,140 pF of decap placed
-before detailed routing, and the kit's whole DRC deck from a stand-alone configuration
-(`make drc-extra`). Its first whole run, run H (`runs/compact_tapeout_first.rst`, commits b6a9311 and
-53d53b6), gave `SIGNOFF FAIL photinia-compact: 26 passed; failed: routing, lvs, parasitics` (one
-signal short to VSS on Metal5, five spare tie nets without parasitics) with every own check passing,
-setup +0.489 ns, hold +0.080 ns and 56.3% utilization; its figures are recorded in `runs/signoff.csv`.
-The extra-rule DRC found no marker on run H's GDS nor on release 1.0's. The tables below are still
-release 1.0's and 1.1's; the commit that rebuilds release 1.1's chip is bd857e5. The base's files are
-unchanged in effect: its synthesized netlist equals release 1.0's at the same checkout path.
+(0x52535011, build 1, metal revision from tie cells), 86 spare clusters, each spare cell with a tie of
+its own, 1,140 pF of decap placed before detailed routing, and the kit's whole DRC deck from a
+stand-alone configuration (`make drc-extra`). Its latest whole run, run I (`runs/compact_tapeout_second.rst`,
+one clean run of commit f63068d), gave `SIGNOFF FAIL photinia-compact: 27 passed; failed: slack,
+electrical`: setup -0.011 ns at slow on one endpoint, hold -0.0006 ns at fast on one, and three
+long-wire buffers over their 300 fF capacitance limit, all from the routes made after the post-route
+ECO had timed the design. Run H's misses (a Metal5 short, five spare tie nets read in two parts) are
+fixed: routing, LVS and parasitics passed in run I. Its figures are recorded in `runs/signoff.csv`.
+The tables below are still release 1.0's and 1.1's; the commit that rebuilds release 1.1's chip is
+bd857e5. For the base, the flow configuration is as at release 1.1; of its inputs only `rtl/cfg_regs.v` (a
+declaration merge) and the bench list changed, and its synthesized netlist equals release 1.0's at
+the same checkout path (a whole rebuild of the base has not been made since).
 
 Release 1.0 was signed off by run E of commit ed83821 (`runs/release_1_0.rst`); its table below is
 that run's.
@@ -246,30 +249,38 @@ Open:
 
 ### Release 1.2 work, `photinia-compact`
 
-Closed (run H and CI at 1c2f036):
+Closed (runs H and I, CI at a8759a2):
 
 - ID register fields defined (`doc/interface.rst`); the derivative reads 0x52535011. Its four revision
   bits come from tie cells kept dont_touch from the floorplan on and placed in pairs with a tie of the
   other value (`doc/floorplan.rst`). The chip bench and `make own-bist` take the expected ID from the
   build; only the bench's `CHIP_ID` line changed, now read from `tb/photinia_build_{base,compact}.sv`.
-- 86 spare clusters, every logic cell within 177.7 um (Manhattan) of a spare of each type; the reset
-  domain, floorplan and CI setup checks list them apart and fail on a tied-clock flop outside them
-  (`make own-bad`).
+- 86 spare clusters, each cell with a tie-low of its own beside it; the reset domain, floorplan and CI
+  setup checks list them apart, and fail on a tied-clock flop outside them and on a spare output that
+  drives anything (`make own-bad`). In run I every logic cell is within 190.8 um (Manhattan) of a
+  spare of each type, and every own check passed.
 - 1,140 pF of decap at typical (1,088 pF at slow and 125 C), placed after global routing with 4 free
-  sites kept at each gap's end; the ECO's existing cells moved at most 30 um.
-- The kit's whole DRC deck: no marker on run H's GDS or on release 1.0's.
-- CI passed in 25.7 minutes on 4 threads at 1c2f036 (23.9 at b6a9311), under the 40 aimed at.
+  sites kept at each gap's end.
+- The kit's whole DRC deck: no marker on the GDS of runs H and I nor on release 1.0's.
+- Run H's misses fixed at their causes: five spare tie nets that the extraction read in two parts
+  (one tie for 21 inputs, routed with four-way wire junctions) and a Metal5 short that the router
+  left after the ECO (a guide confined to the routing-cell row of an SRAM's edge strap; the new stage
+  `flow/route_repair.tcl` grows the guides of the nets of leftover violations and routes them again,
+  shown on run H's database). In run I parasitics, routing and LVS passed.
+- CI passed in 26.6 minutes on 4 threads at a8759a2 (25.7 at 1c2f036), under the 40 aimed at.
 
 Open:
 
-- Run H's three sign-off misses (routing and LVS: one short of `net14017` to VSS on Metal5;
-  parasitics: five spare tie nets unrouted or open). Their causes are not yet found.
-- Run H is not one clean run of one commit (stopped at global routing and continued after a hook
-  fix). The release run, the hand-off views of the derivative and release 1.2's column of
-  `runs/compact_area.rst` are not made.
-- Review findings R2 to R11 (`doc/design_review.rst`): spare flip-flop not a scan flop, clock leaves
-  full near spares, no check that spare outputs stay open, decap matched to hot units by name only, no
-  ECO fallback, idle clusters, no antenna diode in a cluster, decap oxide life not quantified.
+- Run I's misses: setup -0.011 ns (slow, func and bist, one endpoint), hold -0.0006 ns (fast, one SRAM
+  data input) and three `sg13g2_buf_1` long-wire buffers at up to 321.9 fF against 300 fF. The
+  post-route ECO times the first route, then removes every wire and routes again, and three antenna
+  rounds follow; nothing times the last route. A last ECO round on the routed database with
+  incremental routing of the touched nets is planned, not written.
+- The release run, the hand-off views of the derivative and release 1.2's own column of
+  `runs/compact_area.rst` are not made (run I's column is there).
+- Review findings R2, R3, R5 to R11 and R16 (`doc/design_review.rst`): spare flip-flop not a scan flop,
+  clock leaves full near spares, decap matched to hot units by name only, no ECO fallback, idle
+  clusters, no antenna diode in a cluster, decap oxide life not quantified.
 
 ## Documents
 
