@@ -38,3 +38,15 @@ export PHOTINIA_DECAP_HOT = core.moments.* core.autocorrelation.* core.lane_slot
 # leftover violations routed again (flow/route_repair.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_compact.tcl
 export PHOTINIA_ROUTE_REPAIR_ROUNDS = 2
+
+# The last ECO round, timed on the final route (flow/final_eco.tcl), before
+# the fillers: setup at slow to at least the target (repaired with a
+# margin above it), hold at fast likewise, and every Liberty limit with a
+# margin in percent; nets whose pins changed or moved are routed again
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/final_eco.tcl
+export PHOTINIA_FINAL_ECO_ROUNDS = 2
+export PHOTINIA_FINAL_ECO_SETUP_TARGET = 0.25
+export PHOTINIA_FINAL_ECO_SETUP_MARGIN = 0.3
+export PHOTINIA_FINAL_ECO_HOLD_TARGET = 0.02
+export PHOTINIA_FINAL_ECO_HOLD_MARGIN = 0.05
+export PHOTINIA_FINAL_ECO_LIMIT_MARGIN = 5
