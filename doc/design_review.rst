@@ -415,9 +415,13 @@ R15   Run H's sign-off: one Metal5 short of a signal net     high     flow/route
       left by the router over 60 iterations; its guide kept           cell, and they and their neighbours are   (runs/compact_tapeout_first.rst); run I's
       it in the routing-cell row of the macro's edge and the          routed again.                             routing and LVS passed, with the stage
       grid's top strap.                                                                                         idle
-R16   Run I's sign-off: setup -0.011 ns, hold -0.0006 ns and high     Open: a last ECO round on the routed      not covered
-      three long-wire buffers over 300 fF, from routes made           database, timed on its extraction, with
-      after the post-route ECO had timed the design.                  incremental routing of the touched nets.
+R16   Run I's sign-off: setup -0.011 ns, hold -0.0006 ns and high     Fixed: flow/final_eco.tcl, before the     the stage replayed on run I's routed
+      three long-wire buffers over 300 fF, from routes made           fillers, extracts the final route as      database: its first extraction gave
+      after the post-route ECO had timed the design.                  sign-off does, repairs, legalizes only    sign-off's three misses; one round met
+                                                                      new and resized cells and routes again    every target; sign-off's timing, routing,
+                                                                      only the nets whose pins changed or       antenna, LVS and DRC on the replay's GDS
+                                                                      moved, until the targets hold.            (``runs/compact_tapeout_third.rst``);
+                                                                                                                run J
 ===== ====================================================== ======== ========================================= ==========================================
 
 Cases that came out right in the review's scratch runs: all eight ID ties kept, fixed and in pairs,
