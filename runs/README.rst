@@ -34,6 +34,7 @@ run G, release 1.1, base        sign-off     +0.449           0        +0.072   
 run G, release 1.1, compact     sign-off     +0.740           0        +0.041    0                0 (deck)   0.814 mm2, 56.0%        ``release_1_1.rst``
 run H, compact, tapeout cells   sign-off     +0.489           0        +0.080    0                1 short    0.822 mm2, 56.3%        ``compact_tapeout_first.rst``
 run I, compact, tie each spare  sign-off     -0.011           -0.011   -0.001    0                0 (deck)   0.828 mm2, 56.4%        ``compact_tapeout_second.rst``
+run J, compact, final ECO       sign-off     +0.364           0        +0.058    0                0 (deck)   0.828 mm2, 56.4%        ``compact_tapeout_third.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
 Run E is the release run of Release 1.0: SIGNOFF PASS under the release bars, every own check passed
@@ -46,8 +47,11 @@ derivative's hand-off views read back clean. Its base rebuilt run E's chip.
 
 Run I is the derivative's second whole run for release 1.2 (commit f63068d): run H's two misses
 fixed, SIGNOFF FAIL on a setup miss of 11 ps, a hold miss of 0.6 ps and three pins over their
-capacitance, all from the last routes after the post-route ECO. ``compact_tapeout_layout.png`` is its
-routed chip.
+capacitance, all from the last routes after the post-route ECO.
+
+Run J is the derivative's third whole run for release 1.2 (commit 3ded315), with a last ECO round
+timed on the final route: SIGNOFF PASS, 29 passed, with ``--record``; it is no release run.
+``compact_tapeout_layout.png`` is its routed chip.
 
 The compact rows are the derivative ``photinia-compact`` (one 2048x64 buffer SRAM a bank);
 ``compact_area.rst`` sets its areas, power and slack beside release 1.0's.

@@ -65,6 +65,62 @@ fast in every mode, +0.118 ns at typical. The extraction in the stage and sign-o
 checks (23:15 to 23:22 UTC). This replay is no sign-off of a commit: its routed database came from
 run I's commit.
 
+Run J: the whole run
+--------------------
+
+One clean run of one commit: a fresh checkout of 3ded315 with an empty build folder, ``make signoff
+VARIANT=compact THREADS=6 SIGNOFF_FLAGS=--record``, from 22:06:45 UTC. The GDS was written at 00:49,
+sign-off ended at 01:35, the own checks and the floorplan check at 01:51 (run's end). Beside it ran the replay and its sign-off (until
+23:22), CI (22:37 to 23:01) and a rebuild of the base (below).
+
+``SIGNOFF PASS photinia-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``.
+The figures went to ``runs/signoff.csv`` with ``--record``.
+
+The run's route up to the stage is run I's: its ``5_2_route.odb`` equals run I's byte for byte, the
+stage's ``final ECO`` lines are the replay's, and its ``6_final.def`` and ``6_final.v`` equal the
+replay's byte for byte. The stage met its targets after one round (the log above).
+
+========================================= ================ ================== ==================
+Figure                                    Run G (1.1)      Run I              Run J
+========================================= ================ ================== ==================
+setup, slow, func and bist                +0.740 ns        -0.011 ns          +0.364 ns
+setup, slow, shift                        +2.705 ns        +2.545 ns          +2.538 ns
+hold, worst corner (fast)                 +0.041 ns        -0.001 ns          +0.058 ns
+hold, typical                             +0.108 ns        +0.049 ns          +0.118 ns
+utilization                               56.0%            56.4%              56.4%
+standard cells (without fill and decap)   813,811 um2      828,304 um2        828,326 um2
+wire length                               3.063 m          3.040 m            3.040 m
+power in the peak window (typical)        49.24 mW         48.60 mW           48.60 mW
+IR drop (VDD)                             0.280%           0.240%             0.240%
+========================================= ================ ================== ==================
+
+The layout picture ``compact_tapeout_layout.png`` is now run J's ``final_all.webp.png``, reduced as
+before. Release 1.2's own area column comes with the release run; run J differs from run I's column by
+the three resized buffers and one hold buffer.
+
+Own checks
+----------
+
+Every own check passed on run J's files (``make own-checks`` and ``make check-floorplan`` on
+``3_place.odb`` in the run): utilization 56.4%, supply current density 0.239 of the LEF limit, clock
+trunk 0.065, ADC clock insertion inside its window at every corner (hold margin 0.319 ns at slow),
+scan shift (3 chains of 2408/2408/445, 9,379 bits through unchanged), memory BIST with ID 0x52535011
+and a stuck bit on bank 1's SRAM reported as 1, four-state, reset domains (4,816 registers, 86 spare
+flip-flops apart), supply labels (20), spare reach (NAND2 174.1, NOR2 177.5, inverter 186.4, MUX2
+190.8, A21OI 174.1, XOR2 178.1, BUF4 181.9, flip-flop 177.7 um; limit 200) and the floorplan check.
+
+The extra-rule DRC (``make drc-extra``) was not run on run J's GDS: the cores were taken by run J and
+the base rebuild, and it goes with the release run on both release GDS files. Run I's GDS, which
+differs from run J's in 16 nets and four cells, had no marker.
+
+The base beside it
+------------------
+
+To try the release run's byte compare ahead of it, the base was built from a clean checkout of
+adcf04b (``make gds VARIANT=base THREADS=8``, 23:24 to 01:32 UTC, beside run J). Its ``6_final.def``
+and ``6_final.v`` equal, byte for byte, those of the rebuild of run E's commit ed83821 and those of
+run G. Sign-off was not run on it.
+
 CI
 --
 

@@ -18,17 +18,17 @@ photinia,wire_length_um,4.3499e+06
 photinia-compact,bench_gate_cycles,4218
 photinia-compact,bench_peak_end_ns,1.79051e+06
 photinia-compact,bench_peak_start_ns,1.40361e+06
-photinia-compact,cell_area_um2,828304
+photinia-compact,cell_area_um2,828326
 photinia-compact,core_area_um2,3.37993e+06
 photinia-compact,die_area_um2,6.5536e+06
 photinia-compact,excepted_endpoints,9764
 photinia-compact,exceptions,24
-photinia-compact,hold_slack_ns,-0.000572
+photinia-compact,hold_slack_ns,0.058265
 photinia-compact,max_delays_ns,48.333
 photinia-compact,multicycles,3
 photinia-compact,period_ns,8.333
-photinia-compact,power_mw,48.6028
-photinia-compact,setup_slack_ns,-0.011457
+photinia-compact,power_mw,48.6033
+photinia-compact,setup_slack_ns,0.364244
 photinia-compact,synth_cells,44086
 photinia-compact,timed_endpoints,44787
-photinia-compact,wire_length_um,3.04027e+06
+photinia-compact,wire_length_um,3.04035e+06

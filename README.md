@@ -31,16 +31,16 @@ release commit adds only this README, run records and documents to bd857e5. See 
 **Release 1.2 in progress (not released).** The derivative is being made ready for masks: its own ID
 (0x52535011, build 1, metal revision from tie cells), 86 spare clusters, each spare cell with a tie of
 its own, 1,140 pF of decap placed before detailed routing, and the kit's whole DRC deck from a
-stand-alone configuration (`make drc-extra`). Its latest whole run, run I (`runs/compact_tapeout_second.rst`,
-one clean run of commit f63068d), gave `SIGNOFF FAIL photinia-compact: 27 passed; failed: slack,
-electrical`: setup -0.011 ns at slow on one endpoint, hold -0.0006 ns at fast on one, and three
-long-wire buffers over their 300 fF capacitance limit, all from the routes made after the post-route
-ECO had timed the design. Run H's misses (a Metal5 short, five spare tie nets read in two parts) are
-fixed: routing, LVS and parasitics passed in run I. Its figures are recorded in `runs/signoff.csv`.
+stand-alone configuration (`make drc-extra`). Its latest whole run, run J (`runs/compact_tapeout_third.rst`,
+one clean run of commit 3ded315, `make signoff VARIANT=compact THREADS=6 SIGNOFF_FLAGS=--record`), gave
+`SIGNOFF PASS photinia-compact: 29 passed` with setup +0.364 ns at slow and hold +0.058 ns at fast;
+its figures are recorded in `runs/signoff.csv`. Run I's misses (11 ps of setup, 0.6 ps of hold, three
+long-wire buffers over 300 fF) are fixed by a last ECO round timed on the final route
+(`flow/final_eco.tcl`). Release 1.2 itself, the release run of both builds at one commit, has not been
+made; a rebuild of the base from adcf04b gave run E's netlist and DEF byte for byte.
 The tables below are still release 1.0's and 1.1's; the commit that rebuilds release 1.1's chip is
 bd857e5. For the base, the flow configuration is as at release 1.1; of its inputs only `rtl/cfg_regs.v` (a
-declaration merge) and the bench list changed, and its synthesized netlist equals release 1.0's at
-the same checkout path (a whole rebuild of the base has not been made since).
+declaration merge) and the bench list changed.
 
 Release 1.0 was signed off by run E of commit ed83821 (`runs/release_1_0.rst`); its table below is
 that run's.
@@ -249,7 +249,7 @@ Open:
 
 ### Release 1.2 work, `photinia-compact`
 
-Closed (runs H and I, CI at a8759a2):
+Closed (runs H, I and J, CI at 3ded315):
 
 - ID register fields defined (`doc/interface.rst`); the derivative reads 0x52535011. Its four revision
   bits come from tie cells kept dont_touch from the floorplan on and placed in pairs with a tie of the
@@ -267,18 +267,23 @@ Closed (runs H and I, CI at a8759a2):
   left after the ECO (a guide confined to the routing-cell row of an SRAM's edge strap; the new stage
   `flow/route_repair.tcl` grows the guides of the nets of leftover violations and routes them again,
   shown on run H's database). In run I parasitics, routing and LVS passed.
-- CI passed in 26.6 minutes on 4 threads at a8759a2 (25.7 at 1c2f036), under the 40 aimed at.
+- Run I's misses fixed at their cause: `flow/final_eco.tcl`, before the fillers, extracts the final
+  route as sign-off does (capacitance times 1.12 at slow and 0.88 at fast), repairs capacitance,
+  slew, setup (0.3 ns margin) and hold (0.05 ns), legalizes only new and resized cells and routes
+  again only the nets whose pins changed or moved, until setup is at least 0.25 ns, hold 0.02 ns and
+  no pin is over a Liberty limit. Run J (commit 3ded315): one round, four cells, 16 nets; SIGNOFF
+  PASS with 29 passed, setup +0.364 ns (slow, func and bist), hold +0.058 ns (fast), 48.60 mW, IR
+  drop 0.240%, utilization 56.4%, and every own check passed.
+- CI passed in 24.0 minutes on 4 threads at 3ded315 (26.6 at a8759a2), under the 40 aimed at.
 
 Open:
 
-- Run I's misses: setup -0.011 ns (slow, func and bist, one endpoint), hold -0.0006 ns (fast, one SRAM
-  data input) and three `sg13g2_buf_1` long-wire buffers at up to 321.9 fF against 300 fF. The
-  post-route ECO times the first route, then removes every wire and routes again, and three antenna
-  rounds follow; nothing times the last route. A last ECO round on the routed database with
-  incremental routing of the touched nets is planned, not written.
-- The release run, the hand-off views of the derivative and release 1.2's own column of
-  `runs/compact_area.rst` are not made (run I's column is there).
-- Review findings R2, R3, R5 to R11 and R16 (`doc/design_review.rst`): spare flip-flop not a scan flop,
+- The release run of both builds at one commit, the extra-rule DRC of both release GDS files, the
+  hand-off views from the release run and release 1.2's own column of `runs/compact_area.rst` are not
+  made (run I's column is there). The hand-off views of run J's routed design (the same DEF, made in a
+  replay of the stage on run I's route) passed `make handoff-read VARIANT=compact`; the extra-rule
+  DRC was not run on run J's GDS.
+- Review findings R2, R3, R5 to R11 (`doc/design_review.rst`): spare flip-flop not a scan flop,
   clock leaves full near spares, decap matched to hot units by name only, no ECO fallback, idle
   clusters, no antenna diode in a cluster, decap oxide life not quantified.
 
