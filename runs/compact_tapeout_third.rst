@@ -109,8 +109,9 @@ and a stuck bit on bank 1's SRAM reported as 1, four-state, reset domains (4,816
 flip-flops apart), supply labels (20), spare reach (NAND2 174.1, NOR2 177.5, inverter 186.4, MUX2
 190.8, A21OI 174.1, XOR2 178.1, BUF4 181.9, flip-flop 177.7 um; limit 200) and the floorplan check.
 
-The extra-rule DRC (``make drc-extra``) was not run on run J's GDS: the cores were taken by run J and
-the base rebuild, and it goes with the release run on both release GDS files. Run I's GDS, which
+The extra-rule DRC (``make drc-extra VARIANT=compact THREADS=12``) on run J's GDS was started after
+the run, at 01:55 UTC, and stopped unfinished at 02:37 to land the session's work; it has no result.
+It goes with the release run on both release GDS files. Run I's GDS, which
 differs from run J's in 16 nets and four cells, had no marker.
 
 The base beside it

@@ -282,7 +282,7 @@ Open:
   hand-off views from the release run and release 1.2's own column of `runs/compact_area.rst` are not
   made (run I's column is there). The hand-off views of run J's routed design (the same DEF, made in a
   replay of the stage on run I's route) passed `make handoff-read VARIANT=compact`; the extra-rule
-  DRC was not run on run J's GDS.
+  DRC of run J's GDS was stopped unfinished and has no result.
 - Review findings R2, R3, R5 to R11 (`doc/design_review.rst`): spare flip-flop not a scan flop,
   clock leaves full near spares, decap matched to hot units by name only, no ECO fallback, idle
   clusters, no antenna diode in a cluster, decap oxide life not quantified.
