@@ -103,8 +103,11 @@ The flow alone adds ``set_max_transition 0.6`` (in ``flow/photinia.sdc``), which
 read. Routed nets carry more capacitance than the estimates that repair works from, and with the
 library's own limit of 2.5 ns the first routed run lost 0.7 ns of setup to slow edges at the SRAM
 inputs after extraction. For the same reason the flow repairs setup to 0.3 ns and hold to 0.1 ns of
-margin (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``), and after the tree it gives every SRAM input
-whose estimated edge reaches 0.3 ns a buffer of its own in front of the macro (``flow/cts.tcl``).
+margin (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``), and after the tree it gives every input pin of
+every SRAM but its clocks a buffer of its own in front of the macro (``flow/cts.tcl``, with
+``PHOTINIA_SRAM_SLEW`` 0 in ``flow/config.mk``, which photinia-compact includes). On the base chip that
+is 2,560 buffers (printed in ``runs/closure_trials.rst``, trial 3), 650 of them on pins that the RTL ties
+to constants (``A_DLY``, ``B_DLY``, the BIST bit masks and the lanes' bit masks).
 
 Asynchronous and static inputs
 ------------------------------
@@ -161,13 +164,13 @@ pin.
 The lockup latch exists only once the flow has stitched the chains. In shift mode it is timed like any
 other register path, with the clocks in phase.
 
-Sign-off's crossing check finds the same structures in the netlist, and ``signoff/photinia.toml``
-lists them by register name: the Gray pointers (``*.wr_gray*``, ``*.rd_gray*``, and ``*.rd_bin*``,
-since synthesis merges the top bit of the read pointer's Gray and binary counts), the FIFO running
-flags, ``capture.adc_side_ready``, ``bist_start``, the FIFO words (``*.mem*``), and the resets
-(``rst_n``, each ``reset_sync``'s second stage, and the rx clear register ``test_control.rx_clear``,
-which resets the ADC side). In shift mode the reset bypass gets an entry of its own, since
-``rst_n`` then reaches every register directly.
+Sign-off's crossing check finds the same structures in the netlist, and ``signoff/photinia.toml`` and
+``signoff/photinia_compact.toml`` list them by register name: the Gray pointers (``*.wr_gray*``,
+``*.rd_gray*`` and ``*.wr_bin*``, since synthesis merges the top bit of the write pointer's Gray and
+binary counts), the FIFO running flags, ``capture.adc_side_ready``, ``bist_start``, the FIFO words
+(``*.mem*``), and the resets (``rst_n``, each ``reset_sync``'s second stage, and the rx clear register
+``test_control.rx_clear``, which resets the ADC side). In shift mode the reset bypass gets an entry of
+its own, since ``rst_n`` then reaches every register directly.
 
 Reset synchronizer resets
 -------------------------

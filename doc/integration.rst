@@ -39,7 +39,7 @@ Start-up
    order once a dwell has been processed.
 
 Memory BIST can be run at any time by a write of CTRL.BIST_START or a rising edge of ``bist_start``. It
-takes about 0.43 ms, during which no dwell is accepted. Poll STATUS for BIST_DONE and BIST_PASS.
+takes about 0.39 ms, during which no dwell is accepted. Poll STATUS for BIST_DONE and BIST_PASS.
 
 Host software should read ID before anything else and take the build from its bits 7:4, because the
 two builds name their memories differently in STATUS.BIST_FAIL_ID. With build 0 (release 1.0) a fail id

@@ -89,11 +89,19 @@ Errors
     register.
 
   After an error, and after reset, the chip ignores bytes until the next START. Bytes between packets are
-  ignored and not counted. Packets are executed in the order they arrive.
+  ignored and not counted. Packets are executed in the order they arrive. Dropped packets are counted in
+  packet order, so a WRITE of RX_ERRORS clears the errors of the packets before it and none after it.
 
   A host that sees a START inside a packet from the chip must drop the partial packet. This happens only
   when ``rst_n`` cuts a packet short. No other reset cuts a chip packet, because the chip to host FIFO
   takes only whole packets.
+
+Latency
+  A command is executed at a ``core_clk`` edge within one ``host_clk`` cycle plus four ``core_clk``
+  cycles after the ``host_clk`` edge that takes its last byte (CHECK, or the byte at which the packet is
+  dropped), unless a READ before it is still waiting: while a READ_DATA waits to be written into the
+  chip to host FIFO (behind a MOMENT packet being written, or for room), no command is executed, and the
+  next one is executed at the ``core_clk`` edge after the READ_DATA starts to be written.
 
 Registers
 ---------
@@ -158,7 +166,7 @@ Bit   Name           Meaning
 5     BIST_DONE      BIST has finished since it was last started
 6     BIST_PASS      the last BIST found no error (valid with BIST_DONE)
 11:8  BIST_FAIL_ID   first failing macro port: 0 to 7 buffer SRAMs, 8 + 2L lane L port A,
-                     9 + 2L lane L port B, 15 none
+                     9 + 2L lane L port B, 15 none (valid with BIST_DONE)
 ===== ============== ===========================================================================
 
 A lane is busy from the first SRAM read of a gate's window step until the gate's last result is taken.
@@ -172,17 +180,19 @@ Resets
   link stops at once (a chip packet may be cut short). Each domain leaves reset within three cycles of
   its own clock after ``rst_n`` rises. ``host_rx_ready`` is low during reset and rises once both sides
   of the host to core FIFO run (within eight ``host_clk`` cycles after ``rst_n`` rises); the first byte
-  offered while it is high is accepted. ADC samples are used once STATUS.RX_ACTIVE is 1, and the first
-  ``adc_sync`` taken then starts a provisional pulse 0. Registers read their reset values.
+  offered while it is high is accepted. RX_ACTIVE becomes 1 within eight ``adc_clk`` cycles plus eight
+  ``core_clk`` cycles after ``rst_n`` rises. ADC samples are used once STATUS.RX_ACTIVE is 1, and the
+  first ``adc_sync`` taken then starts a provisional pulse 0. Registers read their reset values.
 
 RX_RESET (CTRL bit 0)
   While it is 1, the ADC capture, the ADC FIFO, the receiver, the framer and the buffer's write side are
   held in reset, STATUS.RX_ACTIVE reads 0, and samples are discarded. The receiver's clear rises at the
   edge after the write and takes effect at the next one, so a sample, sync or buffer write of those two
-  cycles is still handled. A started dwell, or a completed one still waiting for its last gate, is
-  dropped (STATUS.DWELL_DROPPED), and counted once. The processing side, moment packets and the host link carry on, and the bank
-  being read is finished. After it is written to 0, RX_ACTIVE becomes 1 within eight ``adc_clk`` cycles
-  plus eight ``core_clk`` cycles; from then on the first ``adc_sync`` starts a provisional pulse 0.
+  cycles is still handled. A started dwell is dropped (STATUS.DWELL_DROPPED) and counted once. A dwell
+  whose pulse 15 has just ended follows Where requests meet. The processing side, moment packets and the
+  host link carry on, and the bank being read is finished. After it is written to 0, RX_ACTIVE becomes 1
+  within eight ``adc_clk`` cycles plus eight ``core_clk`` cycles; from then on the first ``adc_sync``
+  starts a provisional pulse 0.
 
 PROC_RESET (CTRL bit 1)
   While it is 1, the buffer's read side, the scheduler, the lanes and the estimators are held in reset,
@@ -191,6 +201,8 @@ PROC_RESET (CTRL bit 1)
   lost. A moment packet already handed to the link, or taken by it in the cycle the clear takes effect,
   is sent whole. The receiver, the host link and the registers carry on. After it is written to 0 the
   reader is idle and the next completed dwell is accepted, numbered 0, and processed from its first gate.
+  STATUS.PROC_ACTIVE falls at the ``core_clk`` edge after a write of 1 is executed and rises at the edge
+  after a write of 0, unless BIST runs.
 
 BIST
   While BIST runs it holds both RX_RESET and PROC_RESET in effect, with the outcomes above, whatever CTRL
@@ -200,6 +212,12 @@ BIST
 Where requests meet
 -------------------
 
+A host command takes effect as given under Host link, Latency. The framer takes an ``adc_sync`` at a
+``core_clk`` edge within one ``adc_clk`` cycle plus five ``core_clk`` cycles after the ``adc_clk`` edge
+that samples it at the pin. When that sync completes a dwell whose last gate is already written, the
+buffer swaps its banks (or drops the dwell as an overrun) two ``core_clk`` edges later, and DWELLS counts
+the dwell at the next edge.
+
 * A host packet against an rx clear, a processing clear or BIST: the host link, its two FIFOs and the
   registers lie outside both clears, so the packet is taken and executed as at any other time, in order.
   A READ is answered whole, and CTRL reads back the last value written to it, also while BIST runs.
@@ -207,21 +225,24 @@ Where requests meet
   NCO_MODE are taken by the receiver at the next provisional pulse 0, PASSES and NOTCH_WIDTH by the buffer at the next bank
   swap for every gate of that dwell. A dwell in flight is never changed.
 * A READ against moment packets: packets leave in the order they are written into the chip to host FIFO.
+  That FIFO holds 32 bytes before escaping (13 for a MOMENT, 8 for a READ_DATA) and takes a packet only
+  when the whole packet fits with one byte to spare, so at most two MOMENT packets wait in it besides the
+  one on the link.
   Between packets, a waiting READ_DATA goes before a waiting MOMENT, so a READ_DATA waits for at most the
   one MOMENT packet being written. MOMENT packets stay in gate order.
 * A WRITE followed by a READ of the same register: the READ returns the register's value after the
   write (for RW registers the written value). Packets are executed in order.
 * A WRITE of STATUS with a bit to clear in the same cycle as a new event that sets it: the bit stays set.
-* A WRITE to RW0 registers in the same cycle as an update: the register reads 0 afterwards, and the
-  update is lost.
+* A WRITE to a LANEn_GATE_MAX register in the same cycle as an update: the register reads 0
+  afterwards, and the update is lost. (For RX_ERRORS see Errors.)
 * BIST against traffic: BIST starts at once. The rx and proc clears rise at the next edge and take effect at the one after. Memories
   are rewritten, so the dwell in flight is dropped and the one being processed is abandoned. A start
   (pin or CTRL) while BIST runs is ignored.
 * A bank swap against a slow reader: the completed dwell is dropped whole as an overrun, and the reader
   finishes its own dwell undisturbed.
-* RX_RESET or BIST taking effect between the sync that ends PULSE 15 and the writing of that pulse's
-  last gate: the order is free, so that dwell may be accepted or dropped, and it is counted once either
-  way.
+* RX_RESET or BIST taking effect after the sync that ends PULSE 15 reaches the pins and before that
+  dwell's bank swap (the latency above, or later if that pulse's last gate is still to be written): the
+  order is free, so that dwell may be accepted or dropped, and it is counted once either way.
 * A dwell completing while the processing clear is high, including its first cycle, is dropped as an
   overrun, and the banks do not swap.
 * A dwell completing in the cycle in which PROC_RESET is released: the order is free, so the dwell may be
@@ -229,8 +250,9 @@ Where requests meet
 * A register write executed in the cycle in which the receiver takes its copy at PROVISIONAL, or the
   buffer at a bank swap: the order is free, so the copy holds either the old or the new value.
 * Host back-pressure: while ``host_tx_ready`` is low the chip holds its byte. Moment packets wait in
-  order, the lanes wait behind them, and when the buffer's reader cannot finish a dwell in time the next
-  dwell is dropped as an overrun. No moment of an accepted dwell is lost.
+  order in the chip to host FIFO (depth above), the lanes wait behind them, and when the buffer's reader
+  cannot finish a dwell in time the next dwell is dropped as an overrun. No moment of an accepted dwell
+  is lost.
 * The link stalled when a dwell completes: the dwell is accepted if the reader has already loaded every
   gate of the dwell before into a lane, even though MOMENT packets of that dwell still wait, and it is
   then processed behind them. If the reader is still loading, the dwell is dropped as an overrun. The

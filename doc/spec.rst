@@ -66,7 +66,8 @@ NCO and mixer
   when an interval does not hold a whole number of IF cycles (600 us of a 30.0005 MHz IF is 18,000.3
   cycles, which would turn clutter by 108 degrees a pulse if the phase restarted at every sync). The
   phase of sample k is ``phase(k) = (phase(k-1) + F(k-1)) mod 2^32``, where F(k-1) is the receiver's copy
-  of NCO_FREQ in force when sample k-1 was taken, so the step into a sync sample still uses the old copy.
+  of NCO_FREQ in force when sample k-1 was taken, so the step into a sync sample still uses the old copy
+  and the step out of it uses the new copy.
   The phase is 0 at the sync sample that takes the framer out of HUNT (the first sync after ``rst_n``, an
   rx reset or BIST). A transmitter that restarts its IF at every trigger needs the old behaviour instead,
   so NCO_MODE.RESTART, copied with NCO_FREQ, sets the phase of a sync sample to 0 whenever the copy in
@@ -227,9 +228,11 @@ Transforms
   W8x  C: 13107 9268 0 -9268 -13107 -9268 0 9268, S: 0 9268 13107 9268 0 -9268 -13107 -9268 (A = 0.8)
   ==== ======================================================================
 
-  So SPEC holds the DFT over 8, and a round trip gives back u to within about 1 LSB rms. Over every
-  reachable gate (windowed 16-bit inputs, any pass) the stage outputs stay below 18,000, 20,000, 11,100
-  and 17,900, so no stage saturates. The product of a word (a, b) and a twiddle
+  So SPEC holds the DFT over 8, and a round trip gives back u to within about 1 LSB rms. For any 16-bit
+  gate samples, any pass count and either notch width the stage outputs stay below 18,000, 22,300, 13,400
+  and 25,000, so no stage saturates: each bound is the largest sum of absolute coefficients from the 32
+  gate sample parts to one output part, times 32,768, plus the rounding of every earlier step carried
+  through the stages (at most 100 LSB in I2 at pass 4). The product of a word (a, b) and a twiddle
   (c, d) is ``(a c - b d, a d + b c)``, each product 16 x 16 bits. A sum of eight terms needs 36 bits.
 
 Notch and interpolation
@@ -271,8 +274,12 @@ Timing of a lane
   is 200 + 320 = 520 terms, so a pass costs about 1,060 cycles with the notch and the pipeline's fill.
 
 In pass 1 F1 takes only the 80 terms at measured slots (two of the five in every sum), since the others
-are zero, so pass 1 costs about 980 cycles with the window step. Four passes take 4,147 cycles in the
-lane alone, and the chip's workload run measures 4,218, the difference being waits to hand results on.
+are zero, so pass 1 costs about 980 cycles with the window step. A lane whose results are taken as they
+come needs 973 cycles for a gate at one pass and 4,147 at four (unit bench ``tests/unit/run_cf_lane.sh``).
+In the chip a gate takes 71 cycles more, 1,044 and 4,218, even with the estimators and the link idle,
+because the lane waits for ``ac_est``: it takes a result only when idle and works five cycles on each
+(one on the first pulse's), so it takes one every six cycles and the last of the 16 is taken
+2 + 14 x 6 - 15 = 71 cycles later. The chip's workload run measures 4,218.
 
   The sequencer issues no read of an address in the cycle that the same address is written, because the
   two-port macro has no conflict handling; ``lane_sram`` asserts this. A pass's last result must turn into
@@ -415,9 +422,21 @@ stopped, BIST first waits two cycles, and a macro's BIST enable pin changes four
 starts, so the last functional access lands before the wrapper's guard cycle. The held resets are
 released four cycles after the last BIST enable falls. The macros' BIST clock pins are tied to their functional clock nets, and
 the wrappers keep both memory enables low in the cycle before and the cycle after a BIST enable changes.
-BIST ends by releasing the held resets, so the first dwell after it starts fresh. A run takes about
-5,100 cycles for each 512-word port and 2,600 for each 256-word port, 46,202 cycles (0.39 ms) in all with
-one lane.
+BIST ends by releasing the held resets, so the first dwell after it starts fresh. A run takes:
+
+=============================== ============
+Part                            Cycles
+=============================== ============
+Start and clears                2
+Each buffer SRAM, 512 x 10      5,120 + 12
+Each lane port, 256 x 10        2,560 + 12
+Total with one lane             46,202
+Total with two lanes            51,346
+Total with three lanes          56,490
+=============================== ============
+
+The 12 cycles added to each port are the idle bus around its enable changes: four after the port's
+enable rises, four before it falls and four after. With one lane the run takes 0.385 ms at 120 MHz.
 
 Test
 ----

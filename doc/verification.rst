@@ -461,7 +461,7 @@ Peak window with one lane
 
 The power and drop checks need a window in which every lane runs four-pass gates while samples stream.
 One lane takes 4,147 cycles a gate at four passes on its own, and the workload run measures 4,218
-with the waits to hand results on, so a dwell of G gates needs a little under 4,400 G core cycles. A dwell lasts 8 (T1 + T2) ADC samples, or 20 T1
+with the lane waiting for ``ac_est`` (:doc:`spec`, Timing of a lane), so a dwell of G gates needs a little under 4,400 G core cycles. A dwell lasts 8 (T1 + T2) ADC samples, or 20 T1
 samples when T2 is 1.5 T1, and each sample is 1.2 core cycles, so the lane keeps up when T1 is above
 about 185 G. The model's own estimate counts 5,000 cycles a gate and marks dwells as timing dependent
 below 208 G. The workload uses 16 gates and T1 3,400 (212 G): a dwell lasts 680 us (81,600 cycles)
@@ -532,10 +532,10 @@ gates. With the model's receiver, the largest gate part found from full-scale ta
 32,274. Only a waveform that changes sign sample by sample, following the filters' impulse response,
 drives the FIR into saturation.
 
-The depth of the chip to host FIFO is not given in :doc:`interface`, so under a stall the number of a
-dwell's gates that the reader can load while that dwell's MOMENT packets wait is known only up to the two
-input regions of each lane. The ``backpressure`` run therefore shows an accepted dwell on a shut link
-only behind a dwell of two gates. Behind a longer dwell the outcome depends on that depth.
+Under a stall, the number of a dwell's gates that the reader can load while that dwell's MOMENT packets
+wait follows from the depth of the chip to host FIFO (:doc:`interface`) and the two input regions of each
+lane. The ``backpressure`` run shows an accepted dwell on a shut link only behind a dwell of two gates.
+Behind a longer dwell, where that depth decides the outcome, no run tests it.
 
 PROC_RESET is released as close before a dwell's completion as the host link allows (about 50 samples)
 rather than in the exact cycle before it.

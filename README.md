@@ -184,12 +184,12 @@ Open:
   of the unfolded Nyquist is removed with the clutter (design review S1, S2): the requirements define
   the filter that way and a change needs the customer's agreement.
 - Two cases have no directed test (`doc/verification.rst`, Not covered and Resets one at a time): a
-  sync in the first ADC cycles after `rst_n`, and a register write in the exact copy cycle. The bench
-  has its twelve runs, the most allowed, so they must join existing runs. `doc/interface.rst` does not
-  state how soon STATUS.RX_ACTIVE rises after `rst_n`, so a test of the first case could only accept a
-  lost or a taken sync. The documents give no depth for the chip to host FIFO, so acceptance of a dwell
-  on a stalled link is tested only behind a previous dwell of two gates, which the reader has loaded
-  whole.
+  sync in the first ADC cycles after `rst_n`, before and as STATUS.RX_ACTIVE rises (within eight
+  `adc_clk` plus eight `core_clk` cycles, `doc/interface.rst`), and a register write in the exact copy
+  cycle. The bench has its twelve runs, the most allowed, so they must join existing runs. Acceptance
+  of a dwell on a stalled link is tested only behind a previous dwell of two gates, which the reader
+  has loaded whole, not behind a longer one, where the chip to host FIFO's depth (`doc/interface.rst`)
+  decides the outcome.
 - The BIST sweep across the pulse-15 window has two points in the bench, since each BIST takes
   0.39 ms. A 20-point sweep from -100 to +850 ns in a scratch copy of the bench was run once and not
   kept.
