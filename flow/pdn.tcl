@@ -15,9 +15,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The ring joins the pads' core supply bus, which runs through
-# every pad by abutment and is fed by the six VDD and six VSS pads.
+# every pad by abutment and is fed by the six VDD and six VSS pads. The ring
+# is 12 um wide; its TopMetal2 sides keep 5 um between VDD and VSS, the
+# kit's rule TM2.bR for lines over 5 um wide running over 50 um side by side.
+# TopMetal1 has no such rule and keeps 3 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} -spacings {3.0 3.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} -spacings {3.0 5.0} \
     -core_offsets {6.0 6.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
