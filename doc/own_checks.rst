@@ -5,7 +5,8 @@ The ``signoff`` command judges timing, the power grid's drop, layout, the decks 
 several targets of the chip are outside it: core utilization, supply current density, the current in
 the clock trunks, clock insertion over all registers, the scan, BIST and four-state simulations of
 the final netlist, the reset domains of its registers, the supply labels of the GDS, the kit's
-recommended rules on the GDS and the hand-off views as an integrator reads them. We check
+spacing rules beside wide lines measured without shielding, and the hand-off views as an integrator
+reads them. We check
 these with the short scripts in ``scripts/own/``. They read the routed database, the GDS and the files
 of a whole sign-off run in ``build/signoff/photinia/``, and each prints one line starting with
 ``PASS`` or ``FAIL`` with its figure and exits non-zero on a failure. A missing file, a column or
@@ -25,10 +26,9 @@ Reset domains           ``reset_domains.py``          ``own-reset-domains``     
                                                                                 reset alone
 Supply labels           ``supply_labels.py``          ``own-supply-labels``     one label of its supply on every supply pad's
                                                                                 bond pad, and none elsewhere
-Recommended rules       ``drc_recommended.py``        ``own-drc-recommended``   no marker of the kit's recommended rules in
-                                                                                the TopMetal2, MIM and NPN tables; no gap
-                                                                                under 5.0 um beside TopMetal2 wider than 5.0
-                                                                                um over a run of more than 50 um (TM2.bR)
+Wide-line spacing       ``wide_spacing.py``           ``own-wide-spacing``      no gap under the kit's M1.e, M1.f, Mn.e, Mn.f
+                                                                                (Metal2 to Metal5) and TM2.bR, measured
+                                                                                without shielding
 Spare reach             ``scripts/spare_reach.py``    ``own-spare-reach``       the derivative only: every logic cell within
                                                                                 200 um (Manhattan) of a spare of each type
 Hand-off views          ``handoff_read.py``,          ``handoff-read``          every view readable, complete and consistent
@@ -57,7 +57,7 @@ Variable             Default                                                  Us
 ``OWN_IR``           ``build/signoff/photinia/ir`` (NET.current.csv)          current density
 ``OWN_CORNERS``      the three sign-off corners                               insertion
 ``OWN_POWER_CORNER`` ``typ_1p20V_25C``, with ``OWN_SUPPLY_V`` 1.2                trunk
-``OWN_GDS``          the flow's ``photinia.gds``, which sign-off also reads     supply labels, recommended rules
+``OWN_GDS``          the flow's ``photinia.gds``, which sign-off also reads     supply labels, wide-line spacing
 ``OWN_SPARES``       ``flow/spare_clusters_compact.txt`` in the derivative,   reset domains
                      empty in the base
 ``OWN_BIST_ID``      the build's ID, 52535001 (base) or 52535011 (compact)    BIST
@@ -281,37 +281,34 @@ On the GDS of run C (``runs/signoff_fifth.rst``) and of the release run E (``run
 4 IOVDD, 4 IOVSS) are all on 134/25 at the centres of their bond pads, for example VDD at
 (105, 1391) um on the west side, and the top cell has no other supply label.
 
-Recommended rules
+Wide-line spacing
 -----------------
 
-The kit's DRC deck has recommended rules besides its main ones. Sign-off's DRC gave no marker for the
-core ring's TopMetal2 sides when their two nets were 3 um apart, which breaks the recommended rule
-TM2.bR: 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50.0 um.
-``drc_recommended.py`` judges the recommended rules on the final GDS in two parts, and fails on any
-marker of either:
+Some of the kit's spacing rules hold only beside a wide line: M1.e (0.22 um beside Metal1 wider than
+0.3 um over a parallel run of more than 1.0 um), M1.f and Mn.f (0.6 um beside lines wider than 10 um
+over more than 10 um), Mn.e (0.24 um beside Metal2 to Metal5 wider than 0.39 um over more than 1.0 um)
+and the recommended TM2.bR (5.0 um beside TopMetal2 wider than 5.0 um over more than 50.0 um). The
+kit's deck derives the wide parts of a layer by opening it by half the width and measures the space
+from the layer to them with KLayout's shielding on. Where both lines are wide, the edge of each line
+coincides with the edge of its own wide part, and the two hide the gap: the deck gives no marker for
+two TopMetal2 lines 12 um wide and 3 um apart over 100 um, nor for two Metal2 lines 0.5 um wide and
+0.22 um apart over 2 um, while it does mark the same Metal2 gap beside a line 0.2 um wide
+(``wide_spacing_bad.gds``, measured by a scratch KLayout script with the deck's own expressions).
+Sign-off's DRC runs that deck with the recommended rules on, and gave no marker for the core ring's
+TopMetal2 sides when their two nets were 3 um apart.
 
-* The kit's deck ``ihp-sg13g2.drc``, run by KLayout in the kit's full mode (recommended rules on, the
-  pre-check mode off), on the three tables that hold a recommended rule and can be judged on this chip:
-  TopMetal2 (TM2.bR), MIM (MIM.gR) and the NPN substrate tie (npn13G2.bR, npn13G2L.cR, npn13G2V.cR).
-  The other rules of those tables run too. Its log must show each of the five recommended rules
-  executed, and its report must be read, or the check fails.
-* TM2.bR once more, as the kit's rule states it, with the klayout Python module: the merged TopMetal2
-  drawing less inductor areas, its parts wider than 5.0 um (an opening by 2.5 um, as the deck derives
-  them), and every edge closer than 5.0 um to such a part along a projection of more than 50.0 um. The
-  deck measures this with KLayout's shielding on, under which the coincident edges of a line and of its
-  own wide part hide each other: on ``drc_recommended_bad.gds`` (two lines 12 um wide, 3 um apart over
-  100 um) it gives no marker. Here shielding is off. The edge pairs of both directions are merged, so
-  each gap is printed once with its centre and size.
+``wide_spacing.py`` reads the final GDS with the klayout Python module, hierarchically, derives the
+wide parts as the deck does and measures the same spaces with shielding off, for each of the eleven
+rules (M1.e, M1.f, M2.e to M5.e, M2.f to M5.f, TM2.bR; TopMetal2 less inductor areas, as in the deck).
+The values are read from the kit's rule file ``sg13g2_tech_default.json``. The edge pairs of both
+directions are merged, so each gap is printed once with its centre and size. Any gap fails; so do a
+missing rule value, a GDS that cannot be read or has no top cell ``photinia``, and a GDS with no shape
+on the six layers. The shapes inside the kit's cells, SRAMs and pads included, are measured too. It
+takes about two minutes on the base chip's GDS.
 
-The pad table, whose recommended rule Pad.fR asks for 7 um of metal leaving a pad opening, is left
-out: the kit's bond pad against its I/O cell breaks it at every pad, as the ``signoff`` command notes
-for its own DRC. Recommended rules of other tables are not run. The check takes the kit's deck and
-the GDS as they are and knows nothing of this chip beyond the top cell's name ``photinia``.
-
-On the TopMetal2 wires of the base chip's floorplan database with the grid built, written to a scratch
-GDS (not kept), the check passes with the ring's gap of 5 um, and so it does for the derivative. With the
-south side's gap put back to 3 um in a copy, the unshielded part finds it, 2,019.68 x 3.00 um centred
-at (1347.84, 343.38), and the kit's deck gives no marker.
+On run K's base GDS (``runs/ring_spacing.rst``) the check passes. On a copy of that GDS with the south
+side of the ring's outer net moved back to leave 3 um, it finds the one gap, 2,019.68 x 3.00 um centred
+at (1347.84, 343.38).
 
 Hand-off views
 --------------
@@ -391,7 +388,9 @@ Input in ``tests/cases/own/``                    Failure
                                                  and a FIFO pointer on the ``host_clk`` reset
 ``supply_labels_ring.gds``                       the VDD label moved from its bond pad onto the core ring
 ``supply_labels_unlabelled.gds``                 the VSS pad's bond pad without a label
-``drc_recommended_bad.gds``                      two TopMetal2 lines 12 um wide and 100 um long, 3 um apart
+``wide_spacing_bad.gds``                         two TopMetal2 lines 12 um wide and 100 um long, 3 um apart;
+                                                 on Metal2 two lines 0.5 um wide, and a line 0.5 um wide
+                                                 beside one 0.2 um wide, each pair 0.22 um apart over 2 um
 ``handoff_bad/lef_moved/``                        LEF pin ``host_tx_valid`` 100 um off its terminal
 ``handoff_bad/lef_layer/``                        LEF pin VDD on TopMetal1 in place of TopMetal2
 ``handoff_bad/lib_arc/``                          no clock to output arc on ``host_tx_valid`` at slow
@@ -413,9 +412,10 @@ the reset domain check passes on it. ``make_supply_labels_bad.py`` writes the tw
 ``supply_labels_good.gds``, three pads with their bond pads and a ring, on which the supply label check
 passes.
 
-``make_drc_recommended_cases.py`` writes ``drc_recommended_bad.gds`` and ``drc_recommended_good.gds``, the
-same two lines 5 um apart, two lines 4 um wide 2 um apart and two lines 12 um wide and 40 um long 3 um
-apart, on which the recommended-rule check passes (run by hand, not in ``make own-bad``).
+``make_wide_spacing_cases.py`` writes ``wide_spacing_bad.gds`` and ``wide_spacing_good.gds``: the same
+pairs 5 um and 0.24 um apart, two TopMetal2 lines 4 um wide 2 um apart, two TopMetal2 lines 12 um wide
+and 40 um long 3 um apart and two Metal2 lines 0.3 um wide 0.22 um apart, on which the wide-line
+spacing check passes (run by hand, not in ``make own-bad``).
 
 ``make_spare_cases.py`` writes ``spares/``: the list ``clusters.txt`` of two clusters, each bad case,
 and a good one without ``eco_00_dff`` on which the check passes. The floorplan and setup cases run

@@ -35,7 +35,7 @@ own_spef = $(if $(filter placement,$(OWN_PARASITICS)),placement,$(OWN_PARASITICS
 
 .PHONY: own-checks own-bad own-utilization own-supply-current own-clock-trunk own-clock-insertion \
         own-scan own-bist own-four-state own-reset-domains own-supply-labels own-spare-reach \
-        own-drc-recommended
+        own-wide-spacing
 
 # each check as one shell command, for its own target and for own-checks
 own_utilization = OWN_DB=$(OWN_ODB) OWN_LEFS="$(OWN_LEFS)" $(OWN_OPENROAD) scripts/own/utilization.tcl
@@ -73,16 +73,15 @@ own_reset_domains = python3 scripts/own/reset_domains.py $(OWN_NETLIST) $(OWN_LI
 
 own_supply_labels = python3 scripts/own/supply_labels.py $(OWN_GDS)
 
-# the kit's recommended rules that sign-off leaves out, TM2.bR also unshielded
-own_drc_recommended = python3 scripts/own/drc_recommended.py $(OWN_GDS) $(OWN_BUILD)/drc_recommended \
-    --threads $(OWN_THREADS)
+# the kit's spacing rules beside wide lines, measured without shielding
+own_wide_spacing = python3 scripts/own/wide_spacing.py $(OWN_GDS)
 
 # the derivative's spares: distance from every logic cell to the nearest of each type
 own_spare_reach = openroad -python -exit scripts/spare_reach.py $(OWN_ODB)
 OWN_EXTRA_compact := spare_reach
 
 OWN_ALL := utilization supply_current clock_trunk clock_insertion scan bist four_state reset_domains \
-           supply_labels drc_recommended $(OWN_EXTRA_$(VARIANT))
+           supply_labels wide_spacing $(OWN_EXTRA_$(VARIANT))
 
 own-utilization:
 	$(own_utilization)
@@ -115,8 +114,8 @@ own-supply-labels:
 own-spare-reach:
 	$(own_spare_reach)
 
-own-drc-recommended:
-	$(own_drc_recommended)
+own-wide-spacing:
+	$(own_wide_spacing)
 
 # every check in turn, each log kept, and the verdicts together at the end
 own-checks:
@@ -188,8 +187,8 @@ own-bad:
 	    PHOTINIA_SPARES=$(abspath $(OWN_CASES))/spares/clusters.txt; \
 	expect_fail supply-labels-ring python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_ring.gds; \
 	expect_fail supply-labels-unlabelled python3 scripts/own/supply_labels.py $(OWN_CASES)/supply_labels_unlabelled.gds; \
-	expect_fail_on "TM2.bR unshielded: gap at (50.00, 13.50), 100.00 x 3.00 um" drc-recommended \
-	    python3 scripts/own/drc_recommended.py $(OWN_CASES)/drc_recommended_bad.gds $(OWN_BUILD)/bad/drc_recommended; \
+	expect_fail_on "FAIL wide-spacing: 3 gaps without shielding (M2.e 2, TM2.bR 1)" wide-spacing \
+	    python3 scripts/own/wide_spacing.py $(OWN_CASES)/wide_spacing_bad.gds; \
 	for case in lef_moved lef_layer lib_arc spef_corner sdc_object; do \
 	    expect_fail handoff-$$case python3 scripts/own/handoff_read.py $(OWN_CASES)/handoff_bad/$$case \
 	        --def $(OWN_CASES)/handoff_bad/photinia.def --liberty $(HANDOFF_LIBERTY) --threads 1; \
