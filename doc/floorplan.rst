@@ -99,8 +99,8 @@ Power grid
 (horizontal sides), 12 um wide per net, 6 um outside the core. Its two nets are 3 um apart on
 TopMetal1 and 5 um apart on TopMetal2, where the kit's recommended rule TM2.bR asks for 5.0 um beside a
 line wider than 5.0 um over a run of more than 50 um, so the ring and its offset take 33 um of the 40
-um margin at the sides and 35 um at the top and bottom. Sign-off's DRC showed no marker for the 3 um
-gap that the ring had before; ``make own-wide-spacing`` measures the rule (``doc/own_checks.rst``). The pads carry the core supplies in buses that run through
+um margin at the sides and 35 um at the top and bottom. Sign-off's DRC does not mark a gap under it between
+two wide lines; ``make own-wide-spacing`` measures the rule (``doc/own_checks.rst``). The pads carry the core supplies in buses that run through
 every pad and filler by abutment, and the six VDD and six VSS pads feed those buses from their bond
 pads. The ring is joined to the buses by a TopMetal2 stub into every signal pad it faces. The supply
 pads themselves get no stub, because their own TopMetal2 obstruction covers the bus, so a supply pad's

@@ -294,8 +294,7 @@ coincides with the edge of its own wide part, and the two hide the gap: the deck
 two TopMetal2 lines 12 um wide and 3 um apart over 100 um, nor for two Metal2 lines 0.5 um wide and
 0.22 um apart over 2 um, while it does mark the same Metal2 gap beside a line 0.2 um wide
 (``wide_spacing_bad.gds``, measured by a scratch KLayout script with the deck's own expressions).
-Sign-off's DRC runs that deck with the recommended rules on, and gave no marker for the core ring's
-TopMetal2 sides when their two nets were 3 um apart.
+Sign-off's DRC runs that deck with the recommended rules on, so it does not mark such a gap either.
 
 ``wide_spacing.py`` reads the final GDS with the klayout Python module, hierarchically, derives the
 wide parts as the deck does and measures the same spaces with shielding off, for each of the eleven

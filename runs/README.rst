@@ -35,6 +35,8 @@ run G, release 1.1, compact     sign-off     +0.740           0        +0.041   
 run H, compact, tapeout cells   sign-off     +0.489           0        +0.080    0                1 short    0.822 mm2, 56.3%        ``compact_tapeout_first.rst``
 run I, compact, tie each spare  sign-off     -0.011           -0.011   -0.001    0                0 (deck)   0.828 mm2, 56.4%        ``compact_tapeout_second.rst``
 run J, compact, final ECO       sign-off     +0.364           0        +0.058    0                0 (deck)   0.828 mm2, 56.4%        ``compact_tapeout_third.rst``
+run K, base, ring 5 um on TM2   sign-off     +0.449           0        +0.072    0                0 (deck)   0.892 mm2, 56.3%        ``ring_spacing.rst``
+run K, compact, same            sign-off     +0.364           0        +0.058    0                0 (deck)   0.828 mm2, 56.4%        ``ring_spacing.rst``
 =============================== ============ ================ ======== ========= ================ ========== ======================= =======================
 
 Run E is the release run of Release 1.0: SIGNOFF PASS under the release bars, every own check passed
@@ -52,6 +54,12 @@ capacitance, all from the last routes after the post-route ECO.
 Run J is the derivative's third whole run for release 1.2 (commit 3ded315), with a last ECO round
 timed on the final route: SIGNOFF PASS, 29 passed, with ``--record``; it is no release run.
 ``compact_tapeout_layout.png`` is its routed chip.
+
+Run K (commit eb5819d) rebuilt both builds with 5 um between the core ring's two nets on TopMetal2,
+where they had been 3 um apart against the kit's recommended rule TM2.bR: both at SIGNOFF PASS, 29
+passed, with ``--record``, every own check passed, and every recorded figure equal to run E's (base)
+and run J's (derivative). It is no release run. ``ring_spacing_base.png`` and
+``ring_spacing_compact.png`` are close-ups of its ring.
 
 The compact rows are the derivative ``photinia-compact`` (one 2048x64 buffer SRAM a bank);
 ``compact_area.rst`` sets its areas, power and slack beside release 1.0's.

@@ -42,6 +42,17 @@ The tables below are still release 1.0's and 1.1's; the commit that rebuilds rel
 bd857e5. For the base, the flow configuration is as at release 1.1; of its inputs only `rtl/cfg_regs.v` (a
 declaration merge) and the bench list changed.
 
+**Core ring spacing, both builds (not released).** Since commit eb5819d the core ring's two nets are
+5 um apart on TopMetal2 (3 um on TopMetal1), as the kit's recommended rule TM2.bR asks beside
+TopMetal2 lines wider than 5.0 um over a run of more than 50 um; they had been 3 um apart on both
+layers, and sign-off's DRC did not mark it (see Known issues). Run K, one clean `make signoff
+SIGNOFF_FLAGS=--record` of eb5819d (`runs/ring_spacing.rst`), gave `SIGNOFF PASS photinia: 29 passed`
+and `SIGNOFF PASS photinia-compact: 29 passed`, every own check passed on each build's files, and
+every figure it records equals run E's (base) and run J's (derivative). The own check `make
+own-wide-spacing` (commit bc88ffb) measures the kit's spacing rules beside wide lines (M1.e, M1.f, Mn.e,
+Mn.f, TM2.bR) without the shielding that hides such gaps from the kit's deck, and passes on both of run
+K's GDS files. No release has been made from these commits.
+
 Release 1.0 was signed off by run E of commit ed83821 (`runs/release_1_0.rst`); its table below is
 that run's.
 
@@ -74,7 +85,7 @@ runs C, D and E, whose netlists and DEFs are equal.
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Routing rules | clean | 0 markers | sign-off routing |
 | Antenna | clean | 0 nets | sign-off antenna |
-| DRC | clean | 0 markers (591 rules and density; the centre window at 29.05% Metal2) | sign-off drc |
+| DRC | clean | 0 markers (591 rules and density; the centre window at 29.05% Metal2); the core ring breaks the recommended rule TM2.bR twice, which sign-off's deck does not mark (Known issues) | sign-off drc |
 | LVS | clean | 24 of 24 items pass, pads and SRAMs included | sign-off lvs |
 | IR drop | <= 1.6% per rail at the peak | VDD 0.277% (3.33 mV), VSS 0.282% (3.38 mV) | sign-off ir |
 | Power in the peak window | (reported) | 58.27 mW at typical | sign-off power |
@@ -115,7 +126,7 @@ release 1.0's; the die is the derivative's own target, sized from its routed cel
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing |
 | Routing rules | clean | 0 markers | sign-off routing |
 | Antenna | clean | 0 nets | sign-off antenna |
-| DRC | clean | 0 markers (591 rules and density) | sign-off drc |
+| DRC | clean | 0 markers (591 rules and density); the core ring breaks the recommended rule TM2.bR twice, which sign-off's deck does not mark (Known issues) | sign-off drc |
 | LVS | clean | 24 of 24 items pass, pads and SRAMs included | sign-off lvs |
 | IR drop | <= 1.6% per rail at the peak | VDD 0.280% (3.36 mV), VSS 0.207% (2.48 mV) | sign-off ir |
 | Power in the peak window | (reported) | 49.24 mW at typical | sign-off power |
@@ -134,6 +145,19 @@ release 1.0's; the die is the derivative's own target, sized from its routed cel
 
 `runs/compact_area.rst` sets the derivative's macro and cell areas by class, core, die, wire, power and
 slack beside release 1.0's.
+
+## Known issues
+
+- `photinia:drc:rule/TM2.bR` and `photinia-compact:drc:rule/TM2.bR`, two each, in the GDS files of
+  release 1.0 (run E, commit ed83821), of release 1.1 (run G, commit bd857e5, both builds) and of
+  every run before commit eb5819d: the core ring's TopMetal2 sides have 3 um between VDD and VSS, 12
+  um wide each, along 2,011.68 um on the base and 1,875.84 um on the derivative, where TM2.bR asks
+  for 5.0 um. The gaps are centred at (1347.84, 343.38) and (1347.84, 2351.76) on the base and at
+  (1279.92, 343.38) and (1279.92, 2219.46) on the derivative. Sign-off's DRC runs the kit's deck with
+  its recommended rules on, and the deck's shielded measurement does not mark a gap between two wide
+  lines. Those releases' GDS files were not rebuilt here; `make own-wide-spacing` finds the south gap
+  of each build at the place above on a copy of run K's GDS with the old gap put back
+  (`runs/ring_spacing.rst`). Fixed from commit eb5819d on (run K); no release carries the fix yet.
 
 ## Closed and open
 
@@ -261,7 +285,8 @@ Closed (runs H, I and J, CI at 3ded315):
   spare of each type, and every own check passed.
 - 1,140 pF of decap at typical (1,088 pF at slow and 125 C), placed after global routing with 4 free
   sites kept at each gap's end.
-- The kit's whole DRC deck: no marker on the GDS of runs H and I nor on release 1.0's.
+- The kit's whole DRC deck: no marker on the GDS of runs H and I nor on release 1.0's (its shielded
+  TM2.bR does not mark the core ring's 3 um gap that both have; see Known issues).
 - Run H's misses fixed at their causes: five spare tie nets that the extraction read in two parts
   (one tie for 21 inputs, routed with four-way wire junctions) and a Metal5 short that the router
   left after the ECO (a guide confined to the routing-cell row of an SRAM's edge strap; the new stage
@@ -286,6 +311,27 @@ Open:
 - Review findings R2, R3, R5 to R11 (`doc/design_review.rst`): spare flip-flop not a scan flop,
   clock leaves full near spares, decap matched to hot units by name only, no ECO fallback, idle
   clusters, no antenna diode in a cluster, decap oxide life not quantified.
+
+### Core ring spacing, both builds
+
+Closed (run K, CI at bc88ffb):
+
+- The core ring keeps 5 um between its nets on TopMetal2 in both grids (`flow/pdn.tcl`,
+  `flow/pdn_compact.tcl`), so TM2.bR holds; the supply feed points of the drop analysis are unchanged.
+  Run K signed off both builds (29 passed each) with every own check passed and every recorded figure
+  unchanged.
+- `make own-wide-spacing` (`scripts/own/wide_spacing.py`, in `make own-checks`) measures M1.e, M1.f,
+  M2.e to M5.e, M2.f to M5.f and TM2.bR without shielding, with the kit's values. It passes on both of
+  run K's GDS files, fails on its bad case in `make own-bad` (two TopMetal2 lines 12 um wide 3 um apart,
+  and two Metal2 gaps of 0.22 um beside 0.5 um lines), and finds the old gap on a copy of run K's GDS.
+- CI passed at bc88ffb in 19.0 minutes on 4 threads.
+
+Open:
+
+- The fix is in no release: the GDS files of releases 1.0 and 1.1 keep the gaps (Known issues).
+- The own check covers the kit's eleven wide-line spacing rules only. Whether other rules of the
+  deck measure a gap between a layer and a layer derived from it with shielding on, and so miss
+  gaps in the same way, was not examined.
 
 ## Documents
 
