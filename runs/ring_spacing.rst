@@ -99,6 +99,20 @@ inner edge, the ring's outer and inner nets 5 um apart, and the first TopMetal2 
 (``scripts/ring_picture.py``). The whole-chip pictures ``layout.png`` and ``compact_layout.png`` do not
 show a 2 um change at their scale and were not redrawn.
 
+Kit's whole deck on run K's GDS
+-------------------------------
+
+``make drc-extra VARIANT=base`` and ``VARIANT=compact``, 4 threads each, side by side, on run K's
+results folders with their own output folders, 10:17:33 to 11:03:02 (base, drc 2,724 s) and to 10:56:24
+UTC (derivative, 2,327 s)::
+
+    photinia-drc:         ran 863 KLayout rules, density; 0 shapes of the database are missing from
+                          the GDS; 0 cells differ; PASS drc 3 of 3 items passed
+    photinia-compact-drc: ran 863 KLayout rules, density; the same; PASS drc 3 of 3 items passed
+
+Each notes the 833 Pad.fR markers inside the kit's black boxes, not counted. The deck's shielded
+wide-line rules are among the 863, so this run says nothing more about them than ``wide-spacing``.
+
 CI
 --
 

@@ -324,14 +324,16 @@ Closed (run K, CI at bc88ffb):
   M2.e to M5.e, M2.f to M5.f and TM2.bR without shielding, with the kit's values. It passes on both of
   run K's GDS files, fails on its bad case in `make own-bad` (two TopMetal2 lines 12 um wide 3 um apart,
   and two Metal2 gaps of 0.22 um beside 0.5 um lines), and finds the old gap on a copy of run K's GDS.
+- The kit's whole deck (`make drc-extra`, 863 rules) gives no marker on either of run K's GDS files.
 - CI passed at bc88ffb in 19.0 minutes on 4 threads.
 
 Open:
 
 - The fix is in no release: the GDS files of releases 1.0 and 1.1 keep the gaps (Known issues).
-- The own check covers the kit's eleven wide-line spacing rules only. Whether other rules of the
-  deck measure a gap between a layer and a layer derived from it with shielding on, and so miss
-  gaps in the same way, was not examined.
+- The own check covers the kit's eleven wide-line spacing rules only. A search of the deck's rule
+  files for layers opened by a half width found these eleven and the slit density rule Slt.i, which
+  measures no space; the deck's other two-layer spacing checks, between layers not derived from each
+  other, were not examined for gaps that shielding could hide.
 
 ## Documents
 
