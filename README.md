@@ -157,7 +157,7 @@ slack beside release 1.0's.
   its recommended rules on, and the deck's shielded measurement does not mark a gap between two wide
   lines. Those releases' GDS files were not rebuilt here; `make own-wide-spacing` finds the south gap
   of each build at the place above on a copy of run K's GDS with the old gap put back
-  (`runs/ring_spacing.rst`). Fixed from commit eb5819d on (run K); no release carries the fix yet.
+  (`runs/ring_spacing.rst`); the north places follow from the core's height and the ring's offsets. Fixed from commit eb5819d on (run K); no release carries the fix yet.
 
 ## Closed and open
 
