@@ -325,7 +325,7 @@ Closed (run K, CI at bc88ffb):
   run K's GDS files, fails on its bad case in `make own-bad` (two TopMetal2 lines 12 um wide 3 um apart,
   and two Metal2 gaps of 0.22 um beside 0.5 um lines), and finds the old gap on a copy of run K's GDS.
 - The kit's whole deck (`make drc-extra`, 863 rules) gives no marker on either of run K's GDS files.
-- CI passed at bc88ffb in 19.0 minutes on 4 threads.
+- CI passed at bc88ffb in 19.0 minutes and at 7bc7dfe in 22.2 minutes, on 4 threads each.
 
 Open:
 
